@@ -1,0 +1,85 @@
+# ----------------------------------------------------------------------------
+# tools.mk
+# Tool commands and options used by the Makefile
+# ----------------------------------------------------------------------------
+
+# Every run uses exactly this many threads, so results repeat
+THREADS := 8
+
+SYNTH    := gatesyn
+LAYOUT   := laypnr
+EQUIV    := eqcheck
+SIM      := poppy
+OPENROAD := openroad
+
+FLOW_HOME ?= /opt/orfs/flow
+KIT_REF   := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+export FLOW_HOME
+export FLOW_THREADS := $(THREADS)
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+# $(call synthesize,TOP,OUT_DIR,SDC,RTL_FILES,BLACK_BOXES)
+synthesize = SYNTH_TOP=$(1) SYNTH_OUT=$(2) SYNTH_SDC=$(3) SYNTH_RTL="$(4)" \
+	SYNTH_BLACKBOX="$(5)" SYNTH_THREADS=$(THREADS) \
+	$(SYNTH) tools/synth.tcl > $(2)/1_synth.log 2>&1 \
+	|| { tail -30 $(2)/1_synth.log; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------------
+# $(call layout,SCRIPT,LOG[,VARIABLES])
+layout = $(3) $(LAYOUT) -no_init -no_splash -exit -threads $(THREADS) $(1) > $(2) 2>&1 \
+	|| { tail -30 $(2); exit 1; }
+
+# $(call picture,DEF,PNG,LEF_FILES)
+picture = PICTURE_DEF=$(1) PICTURE_PNG=$(2) PICTURE_LEFS="$(3)" QT_QPA_PLATFORM=offscreen \
+	$(OPENROAD) -no_init -no_splash -exit flow/lib/picture.tcl > $(2:.png=_picture.log) 2>&1 \
+	|| { tail -20 $(2:.png=_picture.log); exit 1; }
+
+# ----------------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------------
+# The reference leaves out the scan outputs, which the stitch rewires, and the
+# netlist copy turns them into plain wires. Reads past the end of an array
+# are x in the RTL, so such an x may take any value in the netlist. The checker refuses linked paths
+# and inputs in its working folder, so it runs in the real folder with the
+# inputs one level down.
+EQUIV_LIBS := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+
+# $(call equivalence,TOP,DIR,NETLIST,RTL_FILES,STAGES,CLOCKS,RESET)
+define equivalence
+	rm -rf $(2) && mkdir -p $(2)/in
+	$(SYNTH) ref --top $(1) $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
+		--findings $(2)/in/findings.txt -o $(2)/in/ref.v $(4) > $(2)/ref.log 2>&1 \
+		|| { tail -20 $(2)/ref.log; exit 1; }
+	sed -e '/^module $(1)\b/,/);/s/\bscan_out,\?//' \
+		-e 's/^\( *\)output \(\[[0-9:]*\] \)\?scan_out;/\1wire \2scan_out;/' $(3) > $(2)/in/net.v
+	cp -r $(5) $(2)/in/stages
+	printf '%s\n' \
+		"input_paths:" \
+		"  - ['in/ref.v', 'in/ref.v.boxes']" \
+		"  - ['in/net.v', 'in/ref.v.boxes']" \
+		"verilog_design1_top: '$(1)'" \
+		"verilog_design2_top: '$(1)'" \
+		"liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(EQUIV_LIBS),'$(lib)'))]" \
+		"mode: replace" \
+		"golden_x: dont_care" \
+		"coarse_cells: true" \
+		"clock: [$(subst $(space),$(comma) ,$(foreach clock,$(6),'$(clock)'))]" \
+		"constants: {scan_en: 0}" \
+		"reset: {$(7): 0}" \
+		"reset_cycles: 3" \
+		"control_rule: off" \
+		"hints: ['in/stages']" \
+		"threads: $(THREADS)" \
+		"budget_wall_s: 3600" \
+		"report_json: 'report.json'" > $(2)/job.yaml
+	cd "$$(realpath $(2))" && $(EQUIV) --config job.yaml > eqcheck.log 2>&1 \
+		|| { tail -30 eqcheck.log; exit 1; }
+	tail -5 $(2)/eqcheck.log
+endef
+comma := ,
+space := $(subst x, ,x)
