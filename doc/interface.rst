@@ -335,7 +335,7 @@ The global registers are listed in the following table.
      - COEF_ADDR
      - RW
      - 0
-     - Bits 8:7 slot, bits 6:0 word index (entry times 16 plus word, 0 to 95)
+     - Bits 8:7 slot, bits 6:0 word index (entry times 16 plus word, 0 to 95). A COEF_HI write with an index of 96 to 127 stores nothing and sets the index to 0
    * - 0x014
      - COEF_LO
      - RW

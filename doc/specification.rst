@@ -3,9 +3,9 @@
 .. Functional specification of the correlator
 .. ----------------------------------------------------------------------------
 
-====================================
+=====================================
 Caerleon-ROC Functional Specification
-====================================
+=====================================
 
 1. Overview
 ===========
@@ -236,7 +236,7 @@ accumulators step, all from their values before the step:
 - D2 <= wrap85(D2 + sign-extended D3)
 
 With these formats a full epoch of 2,048,000 samples keeps the value within
-about one unit of 2^-32 of the exact cubic.
+about 1.5 units of 2^-32 of the exact cubic, from the two truncating steps.
 
 5.2 Code replicas
 -----------------
@@ -364,7 +364,9 @@ The longest pass is reported on sts_pass_cycles and kept in PASS_MAX.
 
 A sample that reaches the slot while the front stage still holds an
 earlier sample that the map stage has not taken is lost. It is counted as
-one dropped sample and does not count in the interval.
+one dropped sample and has no other effect: it does not count in the
+interval, and the polynomials, carriers and delay lines do not step for it.
+The sample spacing of section 2.3 never lets this happen in operation.
 
 6.2 Intervals and banks
 -----------------------
@@ -374,12 +376,20 @@ samples i times L to (i + 1) times L - 1 of the run, where L is
 cfg_interval. The four banks of each macro hold one accumulating interval
 and up to three waiting for the drain, served in the order that they
 closed. When an interval closes after its last map write, it joins the
-drain queue and the next free bank in the order 0, 1, 2, 3 accumulates.
-If three banks are already waiting, the closed interval is discarded, its
-bank accumulates the next interval, sts_overrun pulses, and its samples
-are reported on sts_drop_count. The next record sent carries the overrun
-flag. At the close of an interval the direct lags are copied to the held
+drain queue and the bank after it in the cycle 0, 1, 2, 3, 0 accumulates
+the next interval, so the bank field of the headers advances by one with
+each kept interval, whatever the drain timing. If three banks are already
+waiting, the closed interval is discarded, its bank accumulates the next
+interval, sts_overrun pulses, and its samples are reported on
+sts_drop_count. The overrun flag goes on the record of the next interval
+that closes and is kept, never on one that was already waiting. A partial
+interval closed by a stop while three banks wait is discarded in the same
+way. At the close of an interval the direct lags are copied to the held
 set of its bank.
+
+The samples of a run are counted from its first one, and an interval
+always closes at its L-th sample, so a stop finds 0 to L - 1 samples in
+the accumulating interval.
 
 6.3 Drain
 ---------

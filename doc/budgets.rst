@@ -1,0 +1,479 @@
+.. ----------------------------------------------------------------------------
+.. budgets.rst
+.. Derivation of the main sizes and margins
+.. ----------------------------------------------------------------------------
+
+====================================
+Caerleon-ROC Sizes and Margins
+====================================
+
+1. Map Schedule
+===============
+
+A decimated sample leaves the CIC filter every ten clk_adc cycles, so the
+mean spacing in core cycles is::
+
+    140 MHz / 2.048 MHz = 68.359 core cycles per sample
+
+The sample crossing passes its toggle through three flops, and the first
+can resolve an edge one cycle late. Two samples are 68 or 69 whole cycles
+apart, so with this jitter the detected spacing P lies between 67 and 70
+cycles. The map pass takes 64 cycles, which leaves at least 3 cycles at the
+shortest spacing.
+
+Port A is busy in cycles 0 to 63 of a pass and port B in cycles 3 to 66.
+Each port is therefore free for P - 64 cycles in every sample period::
+
+    shortest spacing  67 - 64 = 3 free cycles per port
+    longest spacing   70 - 64 = 6 free cycles per port
+    mean              68.359 - 64 = 4.36 free cycles per port
+
+The read-modify-write of word w starting in cycle c runs over four clock
+edges, listed in the following table.
+
+======  ===================================================
+Edge    Step
+======  ===================================================
+c       Port A takes the read address
+c + 1   DOUT is captured by the flop at the macro pin
+c + 2   The saturated sum enters the write register
+c + 3   Port B takes the write
+======  ===================================================
+
+Within a pass every cycle addresses a different word, so the write in cycle
+c, of the word read in cycle c - 3, never meets the read of that cycle. The last write of a pass
+falls in cycle 66, before the next pass can start in cycle 67. Word w is
+read again with the next sample, at least 67 cycles after its read, which
+leaves 64 cycles after its write.
+
+2. Banks
+========
+
+Each map macro has 256 words of 32 bits. One interval needs 32 lags for
+each of the macro's two Doppler bins::
+
+    32 lags x 2 bins           = 64 words per bank
+    256 words / 64 words       = 4 banks per macro
+
+Word (b, l) of bank k lies at address 64k + 32 (b mod 2) + l. One bank
+accumulates and up to three wait for the drain. An interval is discarded
+only when it closes while three banks wait, and section 3 gives the stream
+stall that this allows.
+
+3. Drain Rate and Stream Share
+==============================
+
+A record holds a header, the direct lags and the map words::
+
+    1 + DIRECT_LAGS + 128 = 1 + 8 + 128 = 137 words
+    (133 words at 4 lags, 141 words at 12 lags)
+
+The header and the direct lags come from flops. The 128 map words come
+from the two macros, 64 from each, read on both ports in the free cycles
+of section 1::
+
+    reads per sample period, one macro    2 x 4.36 = 8.72
+    reads per sample period, two macros   4 x 4.36 = 17.4
+
+The record sends the words of macro 0 (bins 0 and 1) before those of
+macro 1 (bins 2 and 3), and the drain FIFO holds 16 words. The drain
+therefore reads one macro at a time, on both of its ports::
+
+    one bank, mean spacing      128 / 8.72 = 14.7 sample periods
+                                14.7 x 68.359 = 1,004 core cycles
+    one bank, shortest spacing  128 / (2 x 3) = 21.3 sample periods
+    one bank, no samples        2 x 64 / 2 = 64 core cycles
+
+Reading both macros at once would take 128 / 17.4 = 7.3 sample periods,
+but would need 64 words of buffering for macro 1. At 32-sample intervals a
+bank closes every 32 sample periods, so even the one-macro figure frees
+each bank within half an interval, and at most one bank waits while the
+stream flows.
+
+Four slots at 32-sample intervals share the result stream::
+
+    interval                    32 x 68.359 = 2,187.5 core cycles
+    stream share                4 x 137 / 2,187.5 = 25.1%
+                                (24.3% at 4 lags, 25.8% at 12 lags)
+
+With res_tready low in 25% of cycles the stream still takes a word in 75%
+of cycles, three times the need. The arbiter grants bursts of at most 16
+words, so no slot waits for a whole record of another.
+
+A slot discards an interval when a fourth interval closes before the
+oldest waiting bank has drained. If the stream stops just as bank A
+closes, the third interval after it closes 3 x 2,187.5 = 6,562.5 cycles
+later, and bank A needs about 1,004 cycles of reads once words flow
+again::
+
+    stall allowed at 32-sample intervals   6,562.5 - 1,004 = 5,558 cycles
+                                           5,558 / 140 MHz = 40 us
+    stall allowed at 2,048-sample intervals
+                                3 x 2,048 x 68.359 - 1,004 = 419,000 cycles
+                                           419,000 / 140 MHz = 3.0 ms
+
+4. Coefficient Ring
+===================
+
+Each slot keeps six epoch entries of 16 words of 64 bits (four polynomials
+of value and three differences), and each SRAM serves two slots::
+
+    6 epochs x 16 words x 2 slots = 192 of 256 words
+
+At an epoch boundary each SRAM reads 16 words for each of its slots. Both
+SRAMs run in parallel, slots 0 and 1 first and then slots 2 and 3::
+
+    16 words x 2 slots = 32 read cycles per SRAM
+
+Every word must reach its slot within 40 core cycles of that slot's
+smp_valid, which leaves 8 cycles for the SRAM read and the registers on
+coef\_. An APB coefficient write that meets a fetch waits for it, at most
+32 cycles. The shortest epoch (16 samples) lasts 16 x 68.359 = 1,094
+cycles, far more than one fetch.
+
+5. CIC Word Widths
+==================
+
+The filter has N = 5 stages, decimation R = 10, differential delay M = 1,
+input width Bin = 4 bits and output width Bout = 8 bits. The register
+growth and the full width are::
+
+    N log2(RM) = 5 x log2(10) = 16.61 bits
+    N log2(RM) + Bin = 16.61 + 4 = 20.61, so 21 bits at the first integrator
+    bits dropped at the output  B(2N+1) = 21 - 8 = 13
+
+The bits dropped at each stage follow Hogenauer's rule. The truncation
+noise of the output has variance 2^(2 B(2N+1)) / 12, and each of the 2N
+earlier stages may add at most 1/(2N) of that noise at the output::
+
+    B(j) = floor( B(2N+1) + 0.5 log2(1/12) + 0.5 log2(6/N) - log2 F(j) )
+         = floor( 13 - 1.792 + 0.132 - log2 F(j) )
+         = floor( 11.339 - log2 F(j) )
+
+F(j)^2 is the sum of the squared impulse response from stage j to the
+output. For integrator k it is taken from (1 + z^-1 + ... + z^-9)^(6-k)
+times (1 - z^-10)^(k-1) at 20.48 MHz, and for comb k from
+(1 - z^-1)^(6-k) at 2.048 MHz. The results are listed in the following
+table. They equal the per-stage table of the Caerleon-ROC Functional
+Specification, section 2.2. The rule gives a negative value at the first
+integrator, which keeps all 21 bits.
+
+=============  ===========  ==========  =======  =======
+Stage          F(j)^2       log2 F(j)   B(j)     Width
+=============  ===========  ==========  =======  =======
+Integrator 1   4.325e8      14.344      0 (-4)   21
+Integrator 2   4.914e6      11.114      0        21
+Integrator 3   1.604e5      8.646       2        19
+Integrator 4   8,450        6.522       4        17
+Integrator 5   700          4.726       6        15
+Comb 1         252          3.989       7        14
+Comb 2         70           3.065       8        13
+Comb 3         20           2.161       9        12
+Comb 4         6            1.292       10       11
+Comb 5         2            0.500       10       11
+Output         1            0           13       8
+=============  ===========  ==========  =======  =======
+
+The gain of the filter is (RM)^N / 2^13 = 10^5 / 8,192 = 12.21. A
+full-scale input of -8 gives -97.7, well inside the 8-bit output.
+
+6. Polynomial Precision
+=======================
+
+6.1 Separate binary points
+--------------------------
+
+Each polynomial is stepped over an epoch of N = 2,048,000 samples. The
+words of the four orders have separate binary points, 21 bits apart, as
+given in the Caerleon-ROC Functional Specification, section 4.1::
+
+    P   85 bits, weight 2^-53
+    D1  85 bits, weight 2^-74
+    D2  85 bits, weight 2^-95
+    D3  64 bits, weight 2^-95
+
+Errors below are in units of 2^-32, the weight of bit 0 of the coefficient
+word P. Each truncating step (x >>> 21) loses less than one unit of the
+accumulator it feeds, and the D2 step is exact::
+
+    P step, after N steps     N x 2^-53 / 2^-32 = 2,048,000 / 2^21 = 0.98
+    D1 step, after N steps    N(N-1)/2 x 2^-74 / 2^-32 = 2.10e12 / 2^42 = 0.48
+    D2 step                   0
+    total, worst case         1.45 units of 2^-32
+
+A truncation error is always of one sign, so 1.45 units is also the bound
+on the drift. The rounding of each coefficient word by the software adds
+at most half its own unit, carried through the epoch as listed in the
+following table.
+
+=====  ==============  ============================  ================
+Word   Unit            Growth over N samples         Error (2^-32)
+=====  ==============  ============================  ================
+P      2^-32           1                             0.50
+D1     2^-53           N = 2.05e6                    0.49
+D2     2^-74           N(N-1)/2 = 2.10e12            0.24
+D3     2^-95           N(N-1)(N-2)/6 = 1.43e18       0.08
+=====  ==============  ============================  ================
+
+The value therefore stays within about 1.5 units of 2^-32 of the cubic
+given by the words, and within about 2.8 units of the exact cubic. For a
+code delay that is 6.4e-10 chips. For a Doppler it is 6.4e-10 cycles per
+sample, or 1.3 mHz. The carrier NCO takes bits 52:21 of the Doppler
+accumulator and drops the lower bits, which loses less than 2^-32 cycles
+per sample, or N x 2^-32 = 4.8e-4 cycles of phase over an epoch.
+
+6.2 One binary point
+--------------------
+
+With all four words sharing the least significant bit q of a 64-bit word,
+the rounding of D3 (up to q/2) is summed N(N-1)(N-2)/6 times into P::
+
+    error   N^3 / 12 = (2.048e6)^3 / 12 = 7.2e17 q
+    range   2^64 q = 1.84e19 q
+    ratio   7.2e17 / 1.84e19 = 3.9% of the 64-bit range
+
+Where the word spans the 1,023 chips of the code, that is 40 chips of
+delay. Where it spans one cycle per sample (2.048 MHz), it is 80 kHz of
+Doppler. The separate binary points of section 6.1 remove this error.
+
+7. Restart Count
+================
+
+A restart runs from the APB write to STATUS.READY. The planned count is
+listed in the following table.
+
+==============================================  ======
+Step                                            Cycles
+==============================================  ======
+Register bridge, pclk to clk_core               4
+Root gate opens                                 1
+Two clock edges before the release              2
+Slot synchronizer                               2
+Release tree to every slot flop                 1
+Slot initialization                             4
+Status back to roc_regs                         2
+Total                                           16
+==============================================  ======
+
+The limit is 48 core cycles, which leaves 32 cycles of margin.
+
+8. Outline
+==========
+
+The cell areas in this section are estimates. The synthesized areas
+replace them when the first synthesis is recorded, and the outline
+becomes a locked goal at RTL freeze. Utilization counts the standard-cell
+area over the core less the macros and their halos. A halo of 10 um round
+each macro is assumed here.
+
+8.1 Slot
+--------
+
+The two map macros lie side by side along the slot's outer edge::
+
+    width     2 x 702.83 + 4 x 10 = 1,445.7 um, so 1,450 um
+    macro row 136.97 + 2 x 10 = 157.0 um
+
+The estimated cell area is 350,000 um2 for about 16,000 cells, about
+22 um2 a cell. At the starting utilization of 52%::
+
+    free area needed   350,000 / 0.52 = 673,000 um2
+    row height         673,000 / 1,450 = 464 um
+    slot height        464 + 157 = 621 um, so 620 um
+
+Checked at the rounded outline::
+
+    slot area          1,450 x 620 = 899,000 um2
+    macros with halo   2 x 722.83 x 156.97 = 226,900 um2
+    free area          899,000 - 226,900 = 672,100 um2
+    utilization        350,000 / 672,100 = 52%
+
+The halo sets the height. With the macros flush with the outer edge and a
+40 um halo below them, the macro row takes 136.97 + 40 = 177 um, and the
+same cell area needs a slot 464 + 177 = 641 um tall.
+
+8.2 Top
+-------
+
+The die is two slots wide plus a stub, and two slots tall plus the spine::
+
+    width     2 x 1,450 + 120 = 3,020 um
+    height    2 x 620 + 180 = 1,420 um
+    aspect    3,020 / 1,420 = 2.1
+
+The top owns the stubs and the spine::
+
+    stubs              2 x 120 x 620 = 148,800 um2
+    spine              3,020 x 180 = 543,600 um2
+    coefficient SRAMs  2 x 804.48 x 138.78 = 223,300 um2 with halo
+    free area          148,800 + 543,600 - 223,300 = 469,100 um2
+    cells at 54%       0.54 x 469,100 = 253,300 um2
+
+That is about 19.5 um2 a cell for the estimated 13,000 cells. A
+coefficient SRAM with its halo takes 138.8 um of the spine's 180 um, which
+leaves 41 um beside it. In this outline the slots abut the stubs and the
+spine, so there is no plain channel, and any gap that the floorplan
+leaves stays under 30 um.
+
+9. Pin Edges
+============
+
+The pins of each edge are counted in the following table.
+
+=====  ===========================================================  =====
+Edge   Ports                                                        Pins
+=====  ===========================================================  =====
+North  APB (83), result stream (37), clk_core and rst_core_n (2),   185
+       test (63)
+South  clk_adc, rst_adc_n, adc_i, adc_q                             10
+West   clk_sys, rst_sys_n, nav_in_data, nav_in_be, nav_in_valid     147
+East   nav_out_data, nav_out_be, nav_out_valid                      145
+=====  ===========================================================  =====
+
+The north pins share the 120 um of the north stub. Metal2 and Metal4 run
+north-south at a pitch of 0.48 um, which gives 2 x 250 = 500 tracks, so
+the pins take 37% of them. The west pins share the 180 um of the spine.
+Metal3 and Metal5 run east-west at 0.42 um, which gives 2 x 428 = 856
+tracks, so the pins take 17%.
+
+10. Timing Budgets
+==================
+
+10.1 Map read
+-------------
+
+The read data leave the macro 5.55 ns after its clock at most, and the
+capture flop sits at the pin::
+
+    period                               7.142
+    setup uncertainty                  - 0.214
+    clock-to-output with 5% OCV        - 5.83   (5.55 x 1.05)
+    scan flop setup                    - 0.3
+    derate on separate clock branches  - 0.2
+    left for the DOUT wire and skew      0.6 ns
+
+A macro clock lead of up to 0.1 ns adds to this figure, but the budget
+does not depend on it.
+
+10.2 Read-modify-write
+----------------------
+
+The add and saturation have one full cycle, 7.142 - 0.214 = 6.93 ns less
+the flop overheads. The DOUT pins of one 16-bit half lie between x = 19.0
+um and x = 284.2 um on the macro edge, a span of 265 um, and the matching
+B_DIN pins lie within 10 um of them. The carry chain of one add therefore
+runs along about 275 um.
+
+10.3 Result stream
+------------------
+
+The stream ports carry a budget of 3.2 ns outside the block::
+
+    7.142 - 3.2 - 0.214 = 3.7 ns each way
+
+This covers about 600 um through the north stub, whose length is 620 um,
+between roc_drain_arb at the spine centre and the north pins.
+
+10.4 Through bus
+----------------
+
+The stages sit at one third and two thirds of the die width, so each of
+the three paths covers about 3,020 / 3 = 1,007 um::
+
+    west pin to stage 1   10.0 - 5.0 - 0.3 = 4.7 ns
+    stage 1 to stage 2    10.0 - 0.3 = 9.7 ns
+    stage 2 to east pin   10.0 - 5.0 - 0.3 = 4.7 ns
+
+Each figure still has to cover the clock-to-output and setup of the
+registers.
+
+10.5 Slot boundary
+------------------
+
+Each side of a slot port gets half a period, and each level closes its
+side with its own uncertainty::
+
+    half period            7.142 / 2 = 3.571 ns
+    each side              3.571 - 0.214 = 3.357 ns
+    flat path              2 x 3.357 + 0.214 = 6.928 ns
+    spare at flat timing   7.142 - 6.928 = 0.214 ns
+
+The slot registers every port within 50 um of its pin, so the slot side
+uses little of its half.
+
+10.6 Clock insertion and skew
+-----------------------------
+
+The clk_core insertion is split between the levels::
+
+    2.4 ns top tree to a slot port + 2.7 ns inside a slot = 5.1 ns
+
+The skew is shared out as follows::
+
+    slot tree                      0.2 ns
+    macro clock lead               0.1 ns at most
+    top tree and top registers     0.2 ns
+    total                          0.5 ns
+
+This meets 0.6 ns for clk_core with 0.1 ns to spare, and 0.5 ns for
+test_clk in shift mode. With the macro clocks 0.3 ns to 0.5 ns ahead,
+only 0.1 ns to 0.3 ns would have been left for both trees in clk_core, and
+at most 0.2 ns in shift mode.
+
+10.7 Macro input hold
+---------------------
+
+The data at a macro input must arrive the hold time after the macro clock.
+A lead of the macro clock reduces the delay that this needs, and the delay
+cells are sized for no lead::
+
+    slow corner   1.05 + 0.05 - lead = 1.10 ns to 1.00 ns
+    fast corner   0.40 + 0.05 - lead = 0.45 ns to 0.35 ns
+
+The derate on the clock branches that the flop and the macro do not share
+comes on top. The clock-to-output of the launching flop counts towards
+the delay. The inputs that need delay cells are the address, data and
+enables of each port::
+
+    map macros          8 x 2 ports x (8 + 32 + 3) = 688
+    coefficient SRAMs   2 x (8 + 64 + 3) = 150
+    total               838 at most
+
+A port whose write inputs are tied needs fewer.
+
+10.8 Slot reset release
+-----------------------
+
+The release leaves the synchronizer at the slot's port end and must reach
+every slot flop within one cycle::
+
+    7.142 - 0.214 - recovery time = 6.93 ns less recovery
+
+The farthest flop lies about 1,450 + 620 = 2,070 um away along the routes.
+The release tree is balanced, with a skew of at most 0.6 ns.
+
+11. IR Drop
+===========
+
+The drop inside a slot is measured from its TopMetal1 pins, and the top's
+drop from the block's TopMetal2 pins to the slot pins and to its own
+cells. The two add on the path to a slot cell, so the 3% limit is shared::
+
+    slot   2.0%   (24 mV at the 1.2 V nominal supply)
+    top    1.0%   (12 mV)
+    total  3.0%   (36 mV)
+
+12. TopMetal2 Spacing
+=====================
+
+The kit's TM2.bR asks for 5.0 um between TopMetal2 lines where one is
+wider than 5.0 um and they run side by side for over 50 um. Otherwise
+the spacing is 2.0 um. The block's TopMetal2 straps run the whole width of
+the die, 3,020 um, so every pair of neighbouring straps exceeds the 50 um
+run. For straps of widths w1 and w2 with centres d apart::
+
+    gap = d - (w1 + w2) / 2
+    gap >= 5.0 um where w1 or w2 is above 5.0 um
+    two 10 um straps: d >= 10 + 5 = 15 um
+
+A ring line counts as a strap. At 5.0 um or less the 2.0 um spacing holds.

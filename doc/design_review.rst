@@ -1,0 +1,188 @@
+.. ----------------------------------------------------------------------------
+.. design_review.rst
+.. Findings of the design review and their cover
+.. ----------------------------------------------------------------------------
+
+====================================
+Caerleon-ROC Design Review
+====================================
+
+1. Review
+=========
+
+The plan was reviewed against the requirements, twice, by reviewers who
+had no part in it. They worked concrete cases through it step by step,
+recomputed its budgets and reported only faults that they could show with
+a failing case. The plan and the specification were then fixed. Findings
+R1 to R9 come from the first review and C1 to C5 from the second.
+
+The first review also recomputed and found sound the restart count, the
+read-modify-write spacing, the bank sizes, the coefficient ring and its
+32-cycle fetch, the CIC widths, the port windows, the die size, the edge
+pin counts, the uncertainties and the IR drop split.
+
+2. Findings
+===========
+
+Each finding is listed in the following table with its failing case, its
+severity, the fix and the test or run that covers it. A status of open
+names the stage at which the covering run takes place.
+
+.. list-table:: Findings
+   :header-rows: 1
+   :widths: 5 30 8 27 20 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covering test or run
+     - Status
+   * - R1
+     - Four slots on 32-sample intervals. Reading a bank in the free cycles
+       of one port and granting the stream a whole record at a time needs
+       about 190% of the interval, so the banks fill after about six
+       intervals and the sustained run drops 70 to 80 of them.
+     - High
+     - The drain reads on either port in every cycle that the map pass
+       leaves free. The arbiter grants by burst, res_tid carries the slot
+       and slot_drain has a 16-word FIFO.
+     - test=workload, test=backpressure (res_tready low in 25% of cycles,
+       with a check that no slot ever holds three waiting banks),
+       test=allclose
+     - Covered
+   * - R2
+     - A slot started at an epoch boundary that is not an interval
+       boundary (interval 48 with the default epoch, or epoch length 100
+       with interval 32) adds into a bank that holds an old interval, or
+       unknown data after power-up.
+     - Medium
+     - Each slot counts its own intervals from its start. The first sample
+       after a start and after each interval end writes without reading.
+     - test=xstart, run in the four-state simulator too
+     - Covered
+   * - R3
+     - The plan evaluated carrier phase cubics, but the requirement names
+       Doppler polynomials. A cubic Doppler gives a quartic phase, so the
+       phase error grows through the epoch and jumps at each boundary.
+     - Medium
+     - slot_model evaluates delay and Doppler cubics, and the carrier NCOs
+       integrate Doppler to phase, continuous across epochs.
+     - test=cubic, and the model tests (tests/model) for full-epoch
+       polynomial precision and carrier continuity
+     - Covered
+   * - R4
+     - Toggle crossings were reset in halves. After an odd transfer count
+       rst_adc_n alone makes the core see a phantom sample, rst_core_n
+       alone makes it take the old sample again, and the register bridge
+       replays its last write.
+     - High
+     - Each half of a crossing reacts to a reset of either domain. The
+       form of this fix was replaced by that of C1.
+     - test=resets, test=reset_all
+     - Covered
+   * - R5
+     - The front end turns off in the middle of a record. With no samples
+       the drain had no free cycles, so the record never ended, the
+       arbiter stayed locked and no slot could stop or restart.
+     - Medium
+     - The drain reads in every cycle without a map pass. A stop closes
+       the accumulating interval (at a sample boundary, see C3).
+     - test=frontoff
+     - Covered
+   * - R6
+     - Slot 1 overruns, then is stopped and reset. Its overrun count and
+       high-water mark clear, so the workload figures report 0.
+     - Medium
+     - Sticky per-slot counts in roc_regs, cleared only by core reset or a
+       register write.
+     - test=overrun
+     - Covered
+   * - R7
+     - The coefficient SRAMs fill both ends of the spine, and with fixed
+       slot ports and one orientation one slot of each row faces an SRAM,
+       where about 545 signals meet about 573 tracks. The top grid did not
+       reach the SRAMs' Metal4 supply pins.
+     - High
+     - Slot ports at the slot's inner 600 um, slots placed R0, MY, MX and
+       R180, and Metal5 straps over u_coef0 and u_coef1.
+     - check_floorplan.tcl (no slot pin within a coefficient SRAM's
+       x-span, halo included, and the grid reaches the SRAM supply pins
+       through Metal5), and the top's global route with no Metal3 or
+       Metal5 overflow
+     - Floorplan check covered, global route open (routing stage)
+   * - R8
+     - In shift mode test_clk passes every root. The top's clk_core
+       registers sit at 4.5 ns to 5.1 ns, and the pclk and clk_adc
+       registers near 1 ns, so the test_clk skew is 3 ns to 4 ns against
+       0.5 ns.
+     - Medium
+     - The test_clk branches to the pclk, clk_adc and clk_sys muxes carry
+       delay that matches the clk_core tree, and the whole test_clk tree
+       is held to 0.5 ns.
+     - Shift-mode timing at both corners, the project's skew script on
+       test_clk, and the sign-off command's clocks check in shift mode
+     - Open (clock tree stage)
+   * - R9
+     - The map read budget used 0.1 ns of setup, but a scan flop needs
+       about 0.3 ns and separate clock branches cost about 0.2 ns of
+       derate, which leaves 0.6 ns, not 1.0 ns. Macro input hold is up to
+       1.05 ns at slow, so one delay cell per input falls short.
+     - Medium
+     - Budget restated at 0.6 ns, and delay cells sized for 1.05 ns at
+       slow and 0.40 ns at fast.
+     - Slot sign-off at both corners, with the read-data capture slack and
+       the macro input hold
+     - Open (routing stage)
+   * - C1
+     - A reset of one domain alone. Reset skew clears the two flops of a
+       toggle detector at slightly different times, so the other domain
+       can see a false sample or register write.
+     - High
+     - A half is never cleared by the other domain's reset. It sees a
+       two-flop synchronized copy of it, ahead of the three-flop toggle
+       path, and no clearing crosses domains. Held data have no reset
+       (Caerleon-ROC Functional Specification, section 8.2).
+     - test=resets. A zero-delay simulation cannot show the reset-skew
+       race itself, so the structure is also held by the sign-off
+       command's crossing check
+     - Covered by test=resets, crossing check open (sign-off run)
+   * - C2
+     - 64-bit forward differences with one binary point over a full
+       one-second epoch. The rounding of the third difference grows to
+       N^3/12 = 7.2e17 LSB, 3.9% of the range, which is 40 chips of delay
+       and 80 kHz of Doppler.
+     - High
+     - A separate binary point for each difference, with 85-bit
+       accumulators (Caerleon-ROC Functional Specification, section 4.1).
+     - Model tests (tests/model), full-epoch precision
+     - Covered
+   * - C3
+     - A stop request closed the interval at once, so the drain sent map
+       words that were never written or that held different sample
+       counts.
+     - Medium
+     - A stop takes effect at a sample boundary, every accepted sample
+       finishes, and an interval with no sample sends no record.
+     - test=stopmid
+     - Covered
+   * - C4
+     - A valid and ready drain handshake between a slot and the arbiter
+       cannot work when both sides register every port, because ready
+       reaches the slot cycles late.
+     - High
+     - drn_valid is a push and drn_ready a permission, with room for every
+       word in flight (Caerleon-ROC Ports and Registers, section 5.2).
+     - test=backpressure
+     - Covered
+   * - C5
+     - The macro clocks, 0.3 ns to 0.5 ns early, use up nearly all of the
+       0.6 ns clk_core skew and all of the 0.5 ns test_clk skew in shift
+       mode.
+     - Medium
+     - The macro clock lead is capped at 0.1 ns, and the map read keeps
+       its 0.6 ns without it. Macro input hold is met with delay cells,
+       and the remaining skew is shared between the slot and top trees.
+     - Clock tree run of the slot and the top, with the skew per domain
+       in both modes
+     - Open (clock tree stage)

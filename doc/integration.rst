@@ -1,0 +1,241 @@
+.. ----------------------------------------------------------------------------
+.. integration.rst
+.. Notes for integrating the block into a chip
+.. ----------------------------------------------------------------------------
+
+====================================
+Caerleon-ROC Integration Notes
+====================================
+
+1. Block
+========
+
+``caerleon_roc`` is a hard block in IHP SG13G2 with a single 1.2 V core
+supply. It takes 4-bit I/Q samples from the RF front end, correlates them
+in four slots and sends finished intervals on a 32-bit AXI4-Stream at
+140 MHz. It is configured over APB and carries the navigation block's
+145-bit bus from its west edge to its east edge. Its function is given in
+the Caerleon-ROC Functional Specification and its ports and registers in
+Caerleon-ROC Ports and Registers. The block is planned at about 3,020 x
+1,420 um.
+
+2. Hand-off Views
+=================
+
+``make handoff`` builds the views of the final layout and writes them to
+``build/handoff/``, as listed in the following table. The slots are merged
+into the block's GDS, and the chip needs no view of ``roc_slot``.
+
+=========  ====================================  =============================
+View       File                                  Variants
+=========  ====================================  =============================
+GDS        caerleon_roc.gds                      One, slots included
+LEF        caerleon_roc.lef                      One abstract
+Liberty    caerleon_roc_slow.lib,                Slow (1.08 V, 125 C) and fast
+           caerleon_roc_fast.lib                 (1.32 V, -40 C), func mode
+Netlist    caerleon_roc.v, roc_slot.v            Final, with scan stitched
+SPEF       caerleon_roc_max.spef,                Maximum and minimum RC
+           caerleon_roc_min.spef,
+           roc_slot_max.spef, roc_slot_min.spef
+SDC        caerleon_roc_func.sdc,                One for each mode
+           caerleon_roc_shift.sdc
+=========  ====================================  =============================
+
+3. Clocks
+=========
+
+The clock pins are listed in the following table. Every clock is
+asynchronous to every other, and the block needs no phase relation between
+them.
+
+==========  =====  =========  ================================================
+Clock       Edge   Frequency  Requirement
+==========  =====  =========  ================================================
+clk_core    North  140 MHz    From the SoC clock generator, always running
+                              while the block is in use
+clk_adc     South  20.48 MHz  From the RF front end with the samples. It may
+                              stop while the front end is off
+pclk        North  50 MHz     APB clock
+clk_sys     West   100 MHz    Fabric clock of the through bus
+test_clk    North  25 MHz     Scan shift only
+==========  =====  =========  ================================================
+
+The constraints hold 3% of each period for setup and 50 ps for hold as
+uncertainty, which must cover the jitter of each source. The clk_core
+insertion inside the block is planned at up to 5.1 ns, and the Liberty
+views give the insertion at each clock pin, so the chip's tree can be
+balanced against it.
+
+When clk_adc stops, no sample reaches the core, so the slots accumulate
+nothing while their drains go on. When it starts again the sample front
+carries on from its held state. A pulse of rst_adc_n after the restart
+makes the front begin again from input sample 0.
+
+4. Resets
+=========
+
+The reset pins are listed in the following table. Each is active low,
+asserts asynchronously and is released through a synchronizer in its own
+clock.
+
+==========  ========  =========================================  ============
+Pin         Clock     Clears                                     Minimum low
+==========  ========  =========================================  ============
+rst_core_n  clk_core  Registers, coefficient store control,      250 ns
+                      drain, clock and reset control, all slots
+rst_adc_n   clk_adc   Capture and CIC                            250 ns
+presetn     pclk      APB slave                                  250 ns
+rst_sys_n   clk_sys   Valid bits of the through bus              250 ns
+==========  ========  =========================================  ============
+
+Each reset must be held low from power-up until its clock runs. The resets
+may then be released in any order, and each may be pulsed alone at any
+time. The outcome of each reset alone is given in the Caerleon-ROC
+Functional Specification, section 8.2. While rst_core_n is low, APB
+accesses to core registers complete with apb_slverr high and res_tvalid is
+low. With clk_adc stopped, rst_adc_n takes effect at once and is released
+at the third clk_adc edge after it rises.
+
+5. Power
+========
+
+The supply pins are VDD and VSS on TopMetal2. They are straps that run
+east-west across the whole die. The block's static IR drop is planned at
+3% of the supply at most, measured from these straps, so the chip's own
+drop to the straps comes on top. The chip's TopMetal2 that joins the
+straps must keep 5 um from any neighbour where a line is wider than 5 um
+and runs beside it for over 50 um (the kit's TM2.bR).
+
+The block uses every layer from Metal1 to TopMetal2, signals up to Metal5
+and its grid above. The chip must not route over it.
+
+6. Pins
+=======
+
+Pins are grouped by interface on the four edges, as listed in the following
+table. The north pins are planned along the 120 um of the north stub at
+the middle of that edge, and the west and east pins along the 180 um of
+the spine.
+
+=====  ==================================================================  =====
+Edge   Ports                                                               Pins
+=====  ==================================================================  =====
+North  pclk, presetn, apb\_\*, res\_\*, clk_core, rst_core_n, test_clk,     185
+       test_mode, scan_en, scan_in[29:0], scan_out[29:0]
+South  clk_adc, rst_adc_n, adc_i[3:0], adc_q[3:0]                          10
+West   clk_sys, rst_sys_n, nav_in_data[127:0], nav_in_be[15:0],            147
+       nav_in_valid
+East   nav_out_data[127:0], nav_out_be[15:0], nav_out_valid                145
+=====  ==================================================================  =====
+
+7. Port Timing
+==============
+
+The budgets in the following table are the delays that the chip may use
+outside the block. They apply in func mode and count from the mean clock
+arrival at the block's port registers, except the ADC budget, which counts
+from clk_adc at the pin because the front end sends the clock with the
+data. Inputs are assumed to be driven by sg13g2_buf_4 and outputs to carry
+10 fF.
+
+==================  ========  ==================  ==================
+Interface           Clock     Input (ns)          Output (ns)
+==================  ========  ==================  ==================
+ADC samples         clk_adc   2.0 min, 24.0 max   none
+APB                 pclk      9.0                 9.0
+Result stream       clk_core  3.2                 3.2
+Through bus in      clk_sys   5.0                 none
+Through bus out     clk_sys   none                5.0
+==================  ========  ==================  ==================
+
+Clock, reset and test ports carry no budget in func mode. The shift-mode
+constraints delivered with the views time the scan ports.
+
+8. Through Bus
+==============
+
+The through bus copies nav_in_data, nav_in_be and nav_in_valid to
+nav_out_data, nav_out_be and nav_out_valid exactly two clk_sys cycles
+later, and has no other function. Its two register stages sit at about one
+third and two thirds of the die width, so each path crosses about 1,000 um.
+nav_out_valid is low while rst_sys_n is low and for two clk_sys cycles
+after its synchronized release. The data and byte enables are not reset.
+
+9. Result Stream
+================
+
+res_tvalid, res_tdata, res_tid and res_tlast follow AXI4-Stream rules.
+Once res_tvalid is high it stays high, with the data unchanged, until
+res_tready is high in the same cycle. res_tvalid is low while the core is
+in reset. The stream has no byte qualifiers, and every word is whole.
+
+Each closed interval becomes one record of 1 + DIRECT_LAGS + 128 words
+(137 with the planned 8 lags), in the format of Caerleon-ROC Ports and
+Registers, section 5.1. res_tid carries the slot number on every word and
+res_tlast marks the last word of a record. Records of different slots
+interleave in bursts of up to 16 words, so the receiver sorts words by
+res_tid. Four slots at the shortest interval of 32 samples use about 25%
+of the stream's cycles, and 0.4% at the default interval of 2,048 samples.
+
+The receiver may hold res_tready low. Each slot keeps up to three closed
+intervals waiting. A stall of about 40 us at 32-sample intervals, or
+3.0 ms at the default interval, loses nothing. A longer stall discards
+intervals, which raises the slot's OVERRUNS and DROPPED counts and sets
+the overrun flag in the next header.
+
+10. Test Mode and Scan
+======================
+
+test_mode selects the test configuration and must stay static. In
+functional use test_mode and scan_en are held low. With test_mode high
+every functional root selects test_clk, every slot clock gate is open and
+every reset is held inactive. Shift runs with scan_en high at up to
+25 MHz.
+
+The block has 30 chains on scan_in[29:0] and scan_out[29:0], each of at
+most 1,000 flops. Chains 0 to 23 run through the slots (six each),
+chains 24 to 26 through the top's clk_core registers, chain 27 through
+clk_adc, chain 28 through pclk and chain 29 through clk_sys registers.
+The order of the flops in each chain follows placement and is read from
+the final netlist. Only the shift mode is timed for test, and a capture
+cycle is not a signed-off mode.
+
+11. Software Start-up
+=====================
+
+Software brings the block up in the following order. The register offsets
+and fields are given in Caerleon-ROC Ports and Registers, section 3, and
+the coefficient formats in the Caerleon-ROC Functional Specification,
+section 4.1.
+
+1. After the resets are released, read ID, which returns 0x524F4301.
+2. Write EPOCH_LEN if the epoch is not the default of 2,048,000 samples.
+   A write of a smaller value ends the current epoch at the next sample.
+3. For each slot, write COEF_ADDR with the slot number and a word index,
+   then COEF_LO and COEF_HI for each word. The index advances after each
+   COEF_HI write. Epoch e uses entry e mod 6, and each entry must be
+   written at least one epoch before it is used, starting with the epoch
+   after the current EPOCH_NUM.
+4. Write CFG_PRN, CFG_INTERVAL and CFG_BIN_STEP of each slot while its
+   run bit is clear. Writes while the slot runs are ignored.
+5. Set the slot's bit in SLOT_RUN. STATUS.READY rises within 48 core
+   cycles, and the slot starts at the next epoch boundary, which
+   START_EPOCH then records.
+6. While the slot runs, keep each coefficient entry written one epoch or
+   more ahead of its use.
+7. To stop a slot, clear its run bit. STATUS.STOPPING stays high until the
+   slot has drained its records and STATUS.OFF rises.
+
+OVERRUNS, DROPPED, PASS_MAX and RESTART_MAX are sticky. A slot reset
+leaves them, and a write of any value clears them.
+
+12. Estimates
+=============
+
+No figure in these notes has been measured on a layout yet. The cell
+counts (about 16,000 in each slot and 13,000 at the top), the outline, the
+utilizations, the clock insertion and skew, the IR drop and the stall
+times of section 9 rest on estimates and budgets. The hand-off views do
+not exist until the flow has built them. The run table and the run records
+give the measured values as the runs are recorded, and the block counts as
+signed off only when the sign-off command passes at every level.

@@ -1,0 +1,510 @@
+.. ----------------------------------------------------------------------------
+.. plan.rst
+.. Implementation plan with floorplan and clocking
+.. ----------------------------------------------------------------------------
+
+====================================
+Caerleon-ROC Implementation Plan
+====================================
+
+1. Design
+=========
+
+Caerleon-ROC is the reflected-occultation correlator of a spaceborne GNSS
+limb-sounding receiver. It captures 4-bit I/Q samples at 20.48 Msps,
+decimates them by ten in a fifth-order CIC filter and hands each 2.048 Msps
+sample to four correlator slots, one for each occultation in view. Each
+slot correlates against a C/A replica for the direct ray and for the ocean
+specular point, and finished intervals leave on a 32-bit AXI4-Stream. The
+behaviour is defined in the Caerleon-ROC Functional Specification, and the
+ports, registers and record format in Caerleon-ROC Ports and Registers.
+
+The block is implemented in IHP SG13G2 at 140 MHz as two levels. The slot
+partition is hardened once and placed four times, and the top holds the
+shared logic, the two coefficient SRAMs and the through bus. The estimate
+is about 77,000 placed cells (16,000 in each slot and 13,000 at the top)
+and ten SRAMs. The sizes and margins quoted here are derived in
+Caerleon-ROC Sizes and Margins.
+
+2. Levels and Names
+===================
+
+The names in the following table are used as written by the constraints,
+the limits and the layout scripts.
+
+==========================  ===================================================
+Item                        Name
+==========================  ===================================================
+Top level                   ``caerleon_roc``
+Slot partition              ``roc_slot``
+Slot instances              ``u_slot0`` (north-west), ``u_slot1`` (north-east),
+                            ``u_slot2`` (south-west), ``u_slot3`` (south-east)
+Modes                       ``func`` (test_mode 0, scan_en 0),
+                            ``shift`` (test_mode 1, scan_en 1)
+Clocks                      ``clk_core``, ``clk_adc``, ``pclk``, ``clk_sys``,
+                            ``test_clk``
+Slot clock and reset ports  ``clk``, ``rst_n``
+Sizing parameter            ``DIRECT_LAGS``, 4 to 12, planned 8, set as the
+                            module default of ``roc_slot``
+==========================  ===================================================
+
+3. Clocks and Modes
+===================
+
+The block has four functional clocks and a test clock, and every clock is
+asynchronous to every other. They are listed in the following table with
+their setup uncertainty, which is 3% of the period.
+
+==========  =========  ===========  ================  ===========================
+Clock       Frequency  Period (ns)  Uncertainty (ns)  Source and root
+==========  =========  ===========  ================  ===========================
+clk_core    140 MHz    7.142        0.214             North pin, root at the spine
+                                                      centre, one root gate for
+                                                      each slot
+clk_adc     20.48 MHz  48.828       1.465             South pin with the samples,
+                                                      root in the south stub,
+                                                      stops when the front end
+                                                      is off
+pclk        50 MHz     20.0         0.6               North pin, root in the
+                                                      north stub
+clk_sys     100 MHz    10.0         0.3               West pin, root in the west
+                                                      third of the spine
+test_clk    25 MHz     40.0         1.2               North pin, mux at each
+                                                      functional root, shift only
+==========  =========  ===========  ================  ===========================
+
+Hold uncertainty is 50 ps for every clock, and OCV is 5% early and late on
+cells and nets. Setup is signed off at the slow corner (1.08 V, 125 C,
+maximum RC) and hold at the slow and fast corners (fast is 1.32 V, -40 C,
+minimum RC).
+
+In shift mode each functional root selects test_clk through a clock-mux
+wrapper, every slot root gate is forced open and every asynchronous reset
+is held inactive by test_mode. Only test_clk is defined in that mode.
+
+4. Reset Domains and Sequencing
+===============================
+
+Every reset asserts asynchronously and is released by a two-flop
+synchronizer wrapper in its domain's own clock. The domains are listed in
+the following table. The effect of each reset, alone or with others, is
+given in the Caerleon-ROC Functional Specification, sections 8.1 and 8.2.
+
+============  ===========================  ==============  =====================
+Domain        Source                       Clock           Release synchronizer
+============  ===========================  ==============  =====================
+APB           presetn                      pclk            North stub
+Sample front  rst_adc_n                    clk_adc         South stub
+Shared core   rst_core_n                   clk_core        Spine centre
+Slot n        core reset or SLOT_RUN bit   gated clk_core  Inside the slot, at
+                                                           its port end
+Through bus   rst_sys_n                    clk_sys         Spine, west third
+============  ===========================  ==============  =====================
+
+Each toggle crossing (the sample crossing and the register bridge) has a
+half in each clock. A half is never cleared by the other domain's reset.
+It sees a two-flop synchronized copy of that reset, which arrives before
+any toggle change can, because the toggle passes three flops. Held data
+flops have no reset.
+
+A slot is stopped and restarted by roc_clk_rst in the order given in
+Caerleon-ROC Ports and Registers, section 4. A stopping slot finishes
+every accepted sample, drains, and then its root gate closes and its raw
+reset is asserted. A restart opens the gate, waits two clock edges and
+releases the raw reset. The slot's one synchronizer sits at its port end,
+and its output reaches every slot flop through a balanced buffer tree in
+one clk_core cycle, with no register stage after it and a release skew of
+at most 0.6 ns. The planned restart takes 16 of the permitted 48 core
+cycles.
+
+5. Units
+========
+
+5.1 Top units
+-------------
+
+The top holds the shared logic listed in the following table.
+
+=================  ==================  ========================================
+Unit               Clock               Function
+=================  ==================  ========================================
+roc_adc_capture    clk_adc             I/Q input registers at the south pins
+roc_cic            clk_adc             Five integrators, decimation by ten,
+                                       five combs, per-stage truncation to
+                                       8-bit I and Q
+roc_sample_cdc     clk_adc, clk_core   Held sample with a toggle request
+roc_sample_bcast   clk_core            Sample index and epoch marks on smp\_
+roc_coef_store     clk_core            Two 256x64 SRAMs, APB write path,
+                                       epoch fetch onto coef\_
+roc_drain_arb      clk_core            Burst round robin over the four drn\_
+                                       streams onto res\_
+roc_apb_slave      pclk                APB decode
+roc_reg_bridge     pclk, clk_core      Toggle handshake into the core registers
+roc_regs           clk_core            Global and per-slot registers, sticky
+                                       counters
+roc_clk_rst        all                 Test clock muxes, slot root gates, reset
+                                       synchronizers, slot stop and restart
+roc_thru_bus       clk_sys             Two register stages on 145 bits, at one
+                                       third and two thirds of the die width
+=================  ==================  ========================================
+
+5.2 Slot units
+--------------
+
+Each decimated sample passes two stages in the slot. The front stage (F)
+updates the model, the carriers and the code once per sample, with its
+arithmetic time-multiplexed. The map stage (M) then makes a fixed 64-cycle
+pass over the map SRAMs. The units are listed in the following table.
+
+============  =====  ==========================================================
+Unit          Stage  Function
+============  =====  ==========================================================
+slot_model    F      Four cubic polynomials by forward differencing (direct and
+                     specular code delay, direct and specular Doppler)
+slot_carrier  F      Carrier NCOs integrating Doppler to phase, sine and cosine
+                     table, mixers for the direct ray and four Doppler bins
+slot_code     F      Two C/A generators and code NCOs, delay lines of
+                     DIRECT_LAGS and 32 taps
+slot_direct   F      DIRECT_LAGS complex accumulators in flops, with a held copy
+                     for each waiting bank
+slot_map      M      Read-modify-write engine on two 256x32 two-port SRAMs,
+                     bank rotation, drain reads
+slot_drain    M      Record assembly through a 16-word FIFO onto drn\_
+slot_ctrl     none   Sample sequencing, interval count, start and stop, status
+============  =====  ==========================================================
+
+5.3 Slot pipeline and map schedule
+----------------------------------
+
+A sample reaches a slot every 68.36 core cycles on average and never sooner
+than 67. M starts a fixed number of cycles after the sample arrives, at
+least F's worst latency at an epoch boundary, so every sample sees the same
+delay. F hands its results to M through a double-buffered register set.
+
+In cycle c of a pass (0 to 63) both macros handle lag c mod 32 of local
+Doppler bin c div 32, so macro 0 covers bins 0 and 1 and macro 1 covers
+bins 2 and 3. Port A reads in cycle c and port B writes the sum in cycle
+c + 3, which keeps the read and the write of one cycle on different words.
+The next read of a word comes with the next sample. The first sample of
+each interval writes without reading, so no clearing pass is needed and no
+stale or unknown word is ever added.
+
+The drain reads waiting banks on either port in every cycle that the pass
+leaves free, and in every cycle while no pass runs. It reads macro 0 before
+macro 1, in record order. Between the slot and roc_drain_arb, drn_valid is
+a push and drn_ready a permission, as given in Caerleon-ROC Ports and
+Registers, section 5.2. A stop takes effect at a sample boundary, every
+accepted sample finishes, and an interval with no sample sends no record.
+
+6. Memories
+===========
+
+Every memory sits behind a wrapper, with A_DLY and B_DLY tied to 1, the
+BIST ports tied inactive and the bit masks tied to write every bit. The
+instances are listed in the following table.
+
+=========================  ==================================  ===============  =====
+Instance                   Macro                               Size (um)        Count
+=========================  ==================================  ===============  =====
+u_slotN/u_map0, u_map1     RM_IHPSG13_2P_256x32_c2_bm_bist     702.83 x 136.97  8
+u_coef0, u_coef1           RM_IHPSG13_1P_256x64_c2_bm_bist     784.48 x 118.78  2
+=========================  ==================================  ===============  =====
+
+Each map macro holds four banks of 64 words. Each coefficient SRAM holds
+six epoch entries of 16 words for each of its two slots (u_coef0 serves
+slots 0 and 2, u_coef1 slots 1 and 3).
+
+At the slow corner the map macro's clock-to-output is 5.25 ns to 5.55 ns,
+so every read-data bit is captured by a flop at its pin with no logic
+between. The output pin drives at most 0.064 pF. Input hold is up to
+1.05 ns at the slow corner and 0.40 ns at the fast corner, and is met with
+delay cells. All signal pins lie on Metal2 along the bottom edge, and the
+macros block Metal1 to Metal4 only.
+
+7. Floorplan
+============
+
+7.1 Outline
+-----------
+
+The die is about 3,020 x 1,420 um, about twice as wide as tall. The slots
+sit in two rows, north and south of an east-west spine about 180 um tall
+that holds the shared logic, the coefficient SRAMs, the clock and reset
+roots and the through bus. A stub of top logic about 120 um wide between
+the two slots of each row joins the spine to the pins of that edge. Each
+slot is about 1,450 x 620 um. These sizes rest on estimated cell areas.
+The outline is set from the first synthesis and becomes a locked goal at
+RTL freeze.
+
+The floorplan is shown below (north up, coordinates in um).
+
+::
+
+    0                       1,450      1,570                  3,020 um
+    +---------------------------+------+---------------------------+  1,420
+    | [   u_map0   ][  u_map1  ]|      |[  u_map1  ][   u_map0   ] |
+    |                           |north |                           |
+    |        u_slot0 (R0)       | stub |       u_slot1 (MY)        |
+    |                    ports >|      |< ports                    |
+    +---------------------------+------+---------------------------+    800
+    |[    u_coef0    ]  stage 1   roots  stage 2  [    u_coef1    ]|
+    |nav_in >                                            > nav_out |
+    +---------------------------+------+---------------------------+    620
+    |                    ports >|      |< ports                    |
+    |        u_slot2 (MX)       |south |       u_slot3 (R180)      |
+    |                           | stub |                           |
+    | [   u_map0   ][  u_map1  ]|      |[  u_map1  ][   u_map0   ] |
+    +---------------------------+------+---------------------------+      0 um
+
+7.2 Placement
+-------------
+
+The slot is placed R0 at north-west, MY at north-east, MX at south-west and
+R180 at south-east. Its two map macros lie side by side along its outer
+edge, with their pins facing the spine, and the F logic, the map lanes and
+the drain fill the rows between the macros and the spine edge. The slot's
+ports lie on its spine edge within the 600 um nearest the stub, so every
+slot faces the spine centre and none faces a coefficient SRAM. Every slot
+port except clk, rst_n and the test ports is registered within 50 um of
+its pin.
+
+The coefficient SRAMs lie at the two ends of the spine. Stage 1 of the
+through bus sits at about one third of the die width and stage 2 at about
+two thirds. The clock and reset roots, roc_regs and roc_drain_arb lie at
+the spine centre. Plain channels between slots stay under 30 um.
+
+7.3 Pins
+--------
+
+Pins are grouped by interface on the edges listed in the following table.
+
+=====  =========================================================  =====
+Edge   Interfaces                                                 Pins
+=====  =========================================================  =====
+North  APB, result stream, clk_core and rst_core_n, test          185
+South  ADC samples, clk_adc, rst_adc_n                            10
+West   Through bus in, clk_sys, rst_sys_n                         147
+East   Through bus out                                            145
+=====  =========================================================  =====
+
+8. Power Grid
+=============
+
+The grid of each level is listed in the following table. A single supply
+pair (VDD and VSS) feeds the whole block, and the SRAM pins VDD!,
+VDDARRAY! and VSS! join it.
+
+=====  ==========  ==========  =================================================
+Level  Layer       Direction   Use
+=====  ==========  ==========  =================================================
+Slot   Metal1      horizontal  Rails along the standard-cell rows
+Slot   Metal5      horizontal  Straps over the map macros, crossing their Metal4
+                               supply pins
+Slot   TopMetal1   vertical    Straps over the whole slot, which are its supply
+                               pins
+Top    Metal1      horizontal  Rails in the stubs and the spine
+Top    Metal5      horizontal  Straps over u_coef0 and u_coef1, crossing their
+                               Metal4 supply pins
+Top    TopMetal1   vertical    Straps over the stubs and the spine
+Top    TopMetal2   horizontal  Straps over the whole die that join the slots'
+                               TopMetal1 pins and are the block's supply pins
+=====  ==========  ==========  =================================================
+
+The static IR drop of 3% per rail is shared as 2.0% inside a slot and 1.0%
+at the top, because the two drops add. No DC electromigration violation is
+allowed. A TopMetal2 line wider than 5 um keeps 5 um from any neighbour
+that runs beside it for over 50 um (the kit's TM2.bR), in straps and rings
+alike.
+
+9. Routing Layers
+=================
+
+The signal layers of each level are listed in the following table.
+
+=====  ==================  ====================================================
+Level  Signal layers       Notes
+=====  ==================  ====================================================
+Slot   Metal1 to Metal4    Metal5 and TopMetal1 are kept for the grid
+Top    Metal1 to Metal5    Crosses a slot on Metal5 away from its macro straps,
+                           and a coefficient SRAM on Metal5
+=====  ==================  ====================================================
+
+10. Timing Budgets
+==================
+
+The budgets in the following table hold at the slow corner with OCV and
+uncertainty. Each is derived in Caerleon-ROC Sizes and Margins, section 10.
+
+============================  ==================================================
+Path                          Budget
+============================  ==================================================
+Map read                      0.6 ns from the macro's DOUT to its capture flop,
+                              without any macro clock lead
+Map read-modify-write         One cycle from the DOUT register through the
+                              add and saturation to the write register
+Result stream                 3.7 ns each way across about 600 um of the north
+                              stub
+Through bus                   Pin to stage 1 in 5 ns, stage 1 to stage 2 in
+                              10 ns, stage 2 to pin in 5 ns, each about 1,000 um
+Slot boundary                 Half a period on each side, all slot ports
+                              registered
+clk_core insertion            5.1 ns from the pin, 2.4 ns in the top tree to a
+                              slot port and 2.7 ns inside a slot
+clk_core skew                 0.6 ns across every sink, slots and macros
+                              included
+Other skew                    0.5 ns in each other domain and across the whole
+                              test_clk tree in shift mode
+Macro clock lead              At most 0.1 ns ahead of the slot's flops
+Macro input hold              Up to 1.05 ns at slow and 0.40 ns at fast, met
+                              with delay cells
+Slot reset release            One clk_core cycle from the synchronizer to every
+                              slot flop, release skew at most 0.6 ns
+============================  ==================================================
+
+11. Clock Tree Plan
+===================
+
+clk_core enters at the north pin, runs down the north stub to the root at
+the spine centre and passes the test mux there. Four root gates in
+roc_clk_rst drive one branch each to the clk port of a slot, at the slot's
+port end. The four branches are balanced, so the slot ports see the same
+arrival. The top's own clk_core registers are delayed to meet the slots'
+registers within the skew limit.
+
+The 0.6 ns clk_core skew is shared out as listed in the following table.
+The same allocation holds test_clk to 0.5 ns in shift mode.
+
+==============================================  ==========
+Share                                           Skew (ns)
+==============================================  ==========
+Slot tree, across the flops of one slot         0.2
+Macro clock pins ahead of the slot's flops      0.1
+Top tree, slot ports and top registers          0.2
+Total                                           0.5
+==============================================  ==========
+
+Each map macro's clock pin is tapped at most 0.1 ns ahead of its slot's
+flops. The lead adds to the map read budget but is not needed by it, and
+the delay cells at the macro inputs are sized for hold with no lead.
+
+clk_adc, pclk and clk_sys each get their own tree from their root, held to
+0.5 ns of skew. In shift mode test_clk reaches every functional root
+through its mux. The test_clk branches to the pclk, clk_adc and clk_sys
+muxes carry delay that matches the clk_core tree, so the whole test_clk
+tree stays within 0.5 ns and the scan port registers sit near its mean
+arrival.
+
+12. Scan Plan
+=============
+
+The block has 30 scan chains, listed in the following table. Each chain
+holds at most 1,000 flops and stays within one functional clock tree. A
+chain that must cross trees does so through a lockup latch, and no chain
+ends on the first stage of a synchronizer.
+
+========  =====  ===================================  ========
+Chains    Count  Registers                            Clock
+========  =====  ===================================  ========
+0 to 23   24     Slot n on chains 6n to 6n+5          clk_core
+24 to 26  3      Top clk_core registers               clk_core
+27        1      Capture, CIC, sample crossing half   clk_adc
+28        1      APB slave, pclk half of the bridge   pclk
+29        1      Through bus                          clk_sys
+========  =====  ===================================  ========
+
+The flops are swapped for scan flops after the floorplan and stitched by
+location after a first global placement, so scan_out is tied low in the
+RTL. scan_en is driven through a buffer tree. Shift runs at 25 MHz with
+every reset held off and every slot root gate open.
+
+13. Verification Plan
+=====================
+
+13.1 Testbench runs
+-------------------
+
+The self-checking top-level testbench is written from the Caerleon-ROC
+Functional Specification and compares every record with the Python
+reference model. Its runs, selected by a plusarg, are listed in the
+following table. test=workload and test=xstart also run in the four-state
+simulator.
+
+====================  ==========================================================
+Run                   Case
+====================  ==========================================================
+test=workload         Sustained run on 32-sample intervals under 100,000 core
+                      cycles, each slot stopped and restarted twice while the
+                      rest run. Outputs bit-exact with the model and no slot
+                      output unknown after restart. Prints FIGURE lines
+                      map_cycles_per_sample, dropped_samples and
+                      restart_cycles
+test=backpressure     The workload with res_tready low in 25% of cycles. An
+                      assertion checks that no slot ever holds three waiting
+                      banks
+test=allclose         All four slots close an interval on the same sample
+test=xstart           Map SRAM models start unknown. Starts at epoch length 100
+                      with interval 32, and at interval 48 with a long epoch.
+                      The first two records after each start equal the model
+test=cubic            An epoch with a non-zero cubic Doppler term, carrier
+                      phase checked at the last sample and across the boundary
+test=resets           Each reset alone at 250 ns, at each core-cycle offset of
+                      a sample transfer and in each APB phase, after odd and
+                      even transfer counts, with clk_adc running and stopped,
+                      then an access in the first cycle after release
+test=reset_all        All resets together at 250 ns from a random start state
+test=frontoff         clk_adc stops in the middle of a record, then every slot
+                      is stopped, reaches idle and restarts within 48 cycles
+test=overrun          Slot 1 overruns before its first stop (res_tready held
+                      low). The sticky counts survive its reset and the
+                      FIGURE lines report the loss
+test=stopmid          Stops at every phase of an interval, including an empty
+                      interval and a complete one
+test=regs             Reset values, access types, ignored CFG writes, counter
+                      clear against increment, unlisted addresses, accesses
+                      during core reset
+test=vectors          Word-for-word comparison with records generated by the
+                      Python reference model
+====================  ==========================================================
+
+13.2 Model tests
+----------------
+
+The model tests (tests/model) check the reference model against exact
+arithmetic. They cover the polynomial precision over a full epoch of
+2,048,000 samples and the carrier phase continuity across epoch boundaries.
+
+13.3 Own scripts
+----------------
+
+The project's own scripts cover what the sign-off command does not measure.
+They are listed in the following table.
+
+=================================================  ========================
+Script                                             Runs in
+=================================================  ========================
+Floorplan and scan targets (check_floorplan.tcl)   CI, on the placed design
+Scan shift simulation through every chain          make signoff
+Four-state reset check of the control outputs      make signoff
+Flat timing across the hierarchy                   make signoff
+Clock insertion and skew per domain and mode       make signoff
+Reset-tree report per domain, both corners         make signoff
+TM2.bR spacing and electromigration                make signoff
+=================================================  ========================
+
+The floorplan check holds the placed design and the flow's settings to the
+utilization, keep-outs, pin sides, macro orientations, scan chains and
+routing layers of this plan. It also checks that no slot pin lies within a
+coefficient SRAM's x-span, halo included, and that the grid reaches every
+SRAM supply pin through Metal5.
+
+13.4 Sign-off
+-------------
+
+The required sign-off tool is the installed ``signoff`` command, configured
+for ``roc_slot`` and for ``caerleon_roc``. ``make signoff`` rebuilds both
+levels from a clean checkout to GDS, runs the sign-off command at each
+level and then the scripts above. The design is signed off when one such
+run passes at every level and the scripts pass. CI runs the lock, design
+and testbench checks, the flow through global placement of the slot partition, the
+equivalence of that netlist with the RTL in the equivalence checker, the early sign-off check of each
+level and the floorplan check.
