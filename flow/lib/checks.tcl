@@ -1,0 +1,114 @@
+# ----------------------------------------------------------------------------
+# checks.tcl
+# Flow checks that stop a stage on a fault
+# ----------------------------------------------------------------------------
+
+# Constraints: any warning while reading, such as a name that matches nothing,
+# stops the stage.
+proc read_constraints {sdc {mode ""}} {
+    utl::teeStringBegin
+    if {$mode eq ""} {
+        read_sdc $sdc
+    } else {
+        read_sdc -mode $mode $sdc
+    }
+    set log [utl::teeStringEnd]
+    set faults [regexp -all -inline -line {^(?:\[WARNING|\[ERROR|Warning|Error).*$} $log]
+    if {[llength $faults]} {
+        utl::error FLW 1 "$sdc: [join $faults {; }]"
+    }
+}
+
+# Every endpoint timed, every register clocked, no loop
+proc check_constrained {} {
+    utl::teeStringBegin
+    check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks
+    set log [utl::teeStringEnd]
+    set faults [regexp -all -inline -line {^Warning: There (?:is|are) \d+ .*$} $log]
+    if {[llength $faults]} {
+        utl::error FLW 2 "timing setup: [join $faults {; }]"
+    }
+}
+
+# Macros: placed and fixed, inside the core, on the manufacturing grid, and
+# clear of each other
+proc check_macros {} {
+    set block [ord::get_db_block]
+    set grid  [[ord::get_db_tech] getManufacturingGrid]
+    set core  [$block getCoreArea]
+    set boxes {}
+    set faults 0
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set name [$inst getName]
+        set box  [$inst getBBox]
+        if {[$inst getPlacementStatus] ne "FIRM"} {
+            utl::warn FLW 3 "macro $name is [$inst getPlacementStatus], not fixed"
+            incr faults
+        }
+        if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
+            [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+            utl::warn FLW 4 "macro $name lies outside the core"
+            incr faults
+        }
+        lassign [$inst getLocation] x y
+        if {$x % $grid || $y % $grid} {
+            utl::warn FLW 5 "macro $name is off the manufacturing grid"
+            incr faults
+        }
+        foreach other $boxes {
+            lassign $other other_name other_box
+            if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] &&
+                [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+                utl::warn FLW 6 "macro $name overlaps $other_name"
+                incr faults
+            }
+        }
+        lappend boxes [list $name $box]
+    }
+    if {$faults} {
+        utl::error FLW 7 "$faults macro placement faults"
+    }
+}
+
+# Supplies: every supply pin on its net, and each net one connected grid. Until
+# the cells are legal, only the grid itself is checked.
+proc check_supplies {{stage ""}} {
+    global_connect
+    set faults 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} continue
+            if {[$iterm getNet] eq "NULL"} {
+                utl::warn FLW 8 "[$inst getName]/[[$iterm getMTerm] getName] has no supply net"
+                incr faults
+            }
+        }
+    }
+    if {$faults} {
+        utl::error FLW 9 "$faults supply pins are not connected"
+    }
+    foreach net {VDD VSS} {
+        if {$stage eq "unplaced"} {
+            check_power_grid -net $net -floorplanning
+        } else {
+            check_power_grid -net $net
+        }
+    }
+}
+
+# Both modes in one session: func with the corners of read_kit_timing, and
+# shift with a scene for each of them. Commands stay in func.
+proc read_modes {func_sdc shift_sdc corners} {
+    set_mode func
+    read_constraints $func_sdc
+    check_constrained
+    set_mode shift
+    foreach corner $corners {
+        define_scene shift_$corner -mode shift \
+            -liberty [lmap lib [get_libs *$corner*] {get_name $lib}]
+    }
+    read_constraints $shift_sdc
+    check_constrained
+    set_mode func
+}

@@ -1,0 +1,54 @@
+# ----------------------------------------------------------------------------
+# kit.tcl
+# Kit views, corners and wire values
+# ----------------------------------------------------------------------------
+
+set kit_ref      $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set kit_platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+
+# Technology, cell and macro views; a later step finds them in its database.
+# A hardened block is given as {name lef slow_lib fast_lib}.
+proc read_kit_views {macros {blocks {}}} {
+    global kit_ref
+    read_lef $kit_ref/sg13g2_stdcell/lef/sg13g2_tech.lef
+    read_lef $kit_ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+    foreach macro $macros {
+        read_lef $kit_ref/sg13g2_sram/lef/$macro.lef
+    }
+    foreach block $blocks {
+        read_lef [lindex $block 1]
+    }
+}
+
+# Timing views at the corners named
+proc read_kit_timing {corners macros {blocks {}}} {
+    global kit_ref
+    define_corners {*}$corners
+    set cell_views  {slow sg13g2_stdcell_slow_1p08V_125C fast sg13g2_stdcell_fast_1p32V_m40C}
+    set macro_views {slow slow_1p08V_125C fast fast_1p32V_m55C}
+    foreach corner $corners {
+        read_liberty -corner $corner $kit_ref/sg13g2_stdcell/lib/[dict get $cell_views $corner].lib
+        foreach macro $macros {
+            read_liberty -corner $corner \
+                $kit_ref/sg13g2_sram/lib/${macro}_[dict get $macro_views $corner].lib
+        }
+        foreach block $blocks {
+            read_liberty -corner $corner [lindex $block [expr {$corner eq "slow" ? 2 : 3}]]
+        }
+    }
+}
+
+# Wire values correlated for this kit by the open flow's platform
+proc set_wire_values {} {
+    global kit_platform
+    source $kit_platform/setRC.tcl
+}
+
+# Routing tracks on the site grid (0.48 um) and the row grid (0.42 um)
+proc make_kit_tracks {} {
+    foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+        make_tracks $layer -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
+    }
+    make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
+    make_tracks TopMetal2 -x_offset 2.0  -x_pitch 4.0  -y_offset 2.0  -y_pitch 4.0
+}
