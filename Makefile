@@ -14,8 +14,8 @@ RTL_TOP  := $(sort $(wildcard rtl/top/*.sv))
 
 FLOW_LIB := $(wildcard flow/lib/*.tcl)
 
-KIT_LEFS := $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef \
-	$(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+KIT_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+	$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
 MAP_LEF  := $(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
 COEF_LEF := $(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
 
@@ -64,6 +64,7 @@ $(SLOT)/abstract/roc_slot.lef: $(SLOT)/5_place.odb flow/roc_slot/abstract.tcl $(
 	mkdir -p $(SLOT)/abstract
 	$(call layout,flow/roc_slot/abstract.tcl,$(SLOT)/abstract/slow.log,FLOW_CORNERS=slow)
 	$(call layout,flow/roc_slot/abstract.tcl,$(SLOT)/abstract/fast.log,FLOW_CORNERS=fast)
+	$(call layout,flow/roc_slot/abstract.tcl,$(SLOT)/abstract/typ.log,FLOW_CORNERS=typ)
 
 $(SLOT)/eq/report.json: $(SLOT)/5_place.odb $(RTL_LIB) $(RTL_SLOT) tools/tools.mk
 	$(call equivalence,roc_slot,$(SLOT)/eq,$(SLOT)/5_place.v,$(RTL_LIB) $(RTL_SLOT),$(SLOT)/stages,clk,rst_n)
@@ -106,3 +107,46 @@ check-floorplan: $(SLOT)/4_scan.odb $(SLOT)/5_place.odb $(TOP)/4_scan.odb script
 	$(call layout,scripts/check_floorplan.tcl,$(TOP)/check_start.log,\
 		CHECK_LEVEL=caerleon_roc CHECK_DB=$(TOP)/4_scan.odb CHECK_STAGE=start)
 	grep -h "^PASS\|^FAIL" $(SLOT)/check_start.log $(SLOT)/check_placed.log $(TOP)/check_start.log
+
+# ----------------------------------------------------------------------------
+# Reference model and vectors
+# ----------------------------------------------------------------------------
+PYTHON      ?= python3
+DIRECT_LAGS := $(shell sed -n 's/.*parameter int DIRECT_LAGS *= *\([0-9]*\).*/\1/p' rtl/slot/roc_slot.sv)
+VECTORS     := tests/cases/vectors_basic_coef.hex tests/cases/vectors_basic_records.hex \
+	tests/cases/vectors_basic_samples.hex
+
+.PHONY: model-test vectors
+
+model-test:
+	$(PYTHON) -m pytest -q tests/model
+
+# The vector files are committed; this target writes them again from the model.
+vectors: model/gen_vectors.py $(wildcard model/roc/*.py)
+	$(PYTHON) model/gen_vectors.py --direct-lags $(DIRECT_LAGS) --out tests/cases
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+SIGNOFF  ?= signoff
+LEVEL    ?= roc_slot
+SO_CORES ?= 8
+
+.PHONY: bench ci-install ci-signoff-function ci-early
+
+bench:
+	$(SIGNOFF) run signoff/caerleon_roc.toml --only bench -j $(SO_CORES) --out build/signoff/bench
+
+ci-install:
+	$(PYTHON) -m pip install --quiet pytest docutils
+
+ci-signoff-function:
+	$(SIGNOFF) run signoff/$(LEVEL).toml --only lock,design,bench,mutants -j $(SO_CORES) \
+		--out build/signoff/$(LEVEL).function
+
+# The slot is judged on its placed layout, the top on its synthesized netlist.
+EARLY_roc_slot     := $(SLOT)/5_place.def
+EARLY_caerleon_roc := $(TOP)/1_synth.v
+
+ci-early: $(EARLY_$(LEVEL))
+	$(SIGNOFF) run signoff/$(LEVEL).toml --early $(EARLY_$(LEVEL)) -j $(SO_CORES)

@@ -17,7 +17,7 @@ set coef_macro RM_IHPSG13_1P_256x64_c2_bm_bist
 # The slot comes as its placed abstract, one timing view for each corner
 set slot_views build/roc_slot/abstract
 set slot_block [list roc_slot $slot_views/roc_slot.lef \
-    $slot_views/roc_slot_slow.lib $slot_views/roc_slot_fast.lib]
+    $slot_views/roc_slot_slow.lib $slot_views/roc_slot_fast.lib $slot_views/roc_slot_typ.lib]
 
 # Both corners, unless a step asks for one
 set corners [expr {[info exists ::env(FLOW_CORNERS)] ? $::env(FLOW_CORNERS) : "slow fast"}]

@@ -7,11 +7,15 @@ set kit_ref      $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set kit_platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 
 # Technology, cell and macro views; a later step finds them in its database.
-# A hardened block is given as {name lef slow_lib fast_lib}.
+# A hardened block is given as {name lef slow_lib fast_lib typ_lib}. The technology
+# and cell LEFs are the flow platform's, which the sign-off reads too: its
+# via rules differ in name from the kit's, and a DEF written with the kit's
+# names does not read back there. TopMetal2 wide-line spacing, which that
+# LEF leaves out, is measured by the project's own script.
 proc read_kit_views {macros {blocks {}}} {
-    global kit_ref
-    read_lef $kit_ref/sg13g2_stdcell/lef/sg13g2_tech.lef
-    read_lef $kit_ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+    global kit_ref kit_platform
+    read_lef $kit_platform/lef/sg13g2_tech.lef
+    read_lef $kit_platform/lef/sg13g2_stdcell.lef
     foreach macro $macros {
         read_lef $kit_ref/sg13g2_sram/lef/$macro.lef
     }
@@ -24,8 +28,8 @@ proc read_kit_views {macros {blocks {}}} {
 proc read_kit_timing {corners macros {blocks {}}} {
     global kit_ref
     define_corners {*}$corners
-    set cell_views  {slow sg13g2_stdcell_slow_1p08V_125C fast sg13g2_stdcell_fast_1p32V_m40C}
-    set macro_views {slow slow_1p08V_125C fast fast_1p32V_m55C}
+    set cell_views  {slow sg13g2_stdcell_slow_1p08V_125C typ sg13g2_stdcell_typ_1p20V_25C fast sg13g2_stdcell_fast_1p32V_m40C}
+    set macro_views {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C}
     foreach corner $corners {
         read_liberty -corner $corner $kit_ref/sg13g2_stdcell/lib/[dict get $cell_views $corner].lib
         foreach macro $macros {
@@ -33,7 +37,7 @@ proc read_kit_timing {corners macros {blocks {}}} {
                 $kit_ref/sg13g2_sram/lib/${macro}_[dict get $macro_views $corner].lib
         }
         foreach block $blocks {
-            read_liberty -corner $corner [lindex $block [expr {$corner eq "slow" ? 2 : 3}]]
+            read_liberty -corner $corner [lindex $block [dict get {slow 2 fast 3 typ 4} $corner]]
         }
     }
 }

@@ -1,0 +1,50 @@
+# ----------------------------------------------------------------------------
+# roc_slot.toml
+# Sign-off configuration of the slot partition
+# ----------------------------------------------------------------------------
+
+include = "signoff/roc_slot.limits.toml"
+design  = "designs/roc_slot.json"
+
+[files]
+synth = "build/roc_slot/1_synth.v"
+def   = "build/roc_slot/5_place.def"
+
+# Map macros
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# Slot ports
+# Each side of the slot boundary gets half of the clk_core period in func
+# mode. In shift mode the test clock's period is shared the same way.
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+input_ns  = [0.0, 3.571]
+output_ns = [0.0, 3.571]
+driver    = "sg13g2_buf_4"
+load_ff   = 10
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+driver    = "sg13g2_buf_4"
+load_ff   = 10
+
+# Modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/roc_slot.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/roc_slot.shift.sdc"]
+
+# Scan
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and chains stitched after placement"
