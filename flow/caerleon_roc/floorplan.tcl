@@ -29,12 +29,12 @@ proc macro_size {inst} {
 # ----------------------------------------------------------------------------
 # Two rows of slots with the spine between them, and a stub between the two
 # slots of each row that joins the spine to the pins at that edge. The stubs
-# are 210 um wide, for the 185 ports of the north edge. The spine is 185 um
-# tall, so that spine and stubs hold the scan-inserted netlist (325,000 um2)
-# at the starting utilization of 54%.
+# are 210 um wide, for the 185 ports of the north edge. The spine is 197 um
+# (52 rows) tall, so that spine and stubs beside slots of 673 um hold the
+# scan-inserted netlist (325,000 um2) at the starting utilization of 54%.
 lassign [macro_size [find_macro u_slot0]] slot_width slot_height
 set stub_width  210.24
-set spine_height 185.22
+set spine_height 196.56
 set core_x      1.92
 set core_y      3.78
 set die_width   [expr {2 * $slot_width + $stub_width + 2 * $core_x}]
