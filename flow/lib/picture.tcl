@@ -7,4 +7,4 @@ foreach lef $::env(PICTURE_LEFS) {
     read_lef $lef
 }
 read_def $::env(PICTURE_DEF)
-save_image -resolution 1.0 $::env(PICTURE_PNG)
+save_image -width 1200 $::env(PICTURE_PNG)

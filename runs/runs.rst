@@ -1,0 +1,94 @@
+.. ----------------------------------------------------------------------------
+.. runs.rst
+.. Table of implementation runs
+.. ----------------------------------------------------------------------------
+
+=====================
+Caerleon-ROC Run Log
+=====================
+
+1. Runs
+=======
+
+Each run below was made from the commit named in its record, with eight
+threads. Slack figures are at the slow corner (1.08 V, 125 C) with 5% OCV
+and the specification's uncertainty. Until the clock tree is built, clocks
+are ideal and hold is not repaired, so the hold column shows the unrepaired
+figure. A dash means that the stage was not reached.
+
+.. list-table:: Runs
+   :header-rows: 1
+   :widths: 8 14 14 10 9 9 9 9 8 10
+
+   * - Run
+     - Level
+     - Stage reached
+     - Commit
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - r01
+     - both
+     - synthesis
+     - 8a7b8be
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 351,223 (slot, 8 lags)
+   * - r02
+     - roc_slot
+     - placement
+     - 8a7b8be
+     - +0.909
+     - 0.000
+     - -0.588
+     - -
+     - -
+     - 413,061
+   * - r03
+     - roc_slot
+     - placement
+     - ff8b73d
+     - +0.873
+     - 0.000
+     - -0.588
+     - -
+     - -
+     - 366,567
+   * - r04
+     - caerleon_roc
+     - placement
+     - ff8b73d
+     - +0.435
+     - 0.000
+     - -0.265
+     - -
+     - -
+     - 305,823
+
+2. Records
+==========
+
+The record of each run that decided something is listed below.
+
+.. list-table:: Run records
+   :header-rows: 1
+   :widths: 10 30 60
+
+   * - Run
+     - Record
+     - Decision
+   * - r01, r02
+     - r02_direct_lags.rst
+     - DIRECT_LAGS set to 4
+   * - r03, r04
+     - r04_first_placement.rst
+     - Outlines of both levels, first placed timing
+   * - b01
+     - b01_testbench.rst
+     - Slot outputs masked while the slot is in reset; first mutant figures
