@@ -1,0 +1,128 @@
+# ----------------------------------------------------------------------------
+# check_clock_tree.tcl
+# Clock insertion and skew per domain, mode and corner
+# ----------------------------------------------------------------------------
+
+set level    $::env(CHECK_LEVEL)
+set database $::env(CHECK_DB)
+set spef     $::env(CHECK_SPEF)
+set report   $::env(CHECK_REPORT)
+
+source scripts/check_common.tcl
+
+# ----------------------------------------------------------------------------
+# Limits
+# ----------------------------------------------------------------------------
+# Insertion is counted from the level's clock pin. At the top, the slot
+# clock ports are their own sinks with their own insertion, and the skew
+# is taken over the top's registers and memories.
+set limits {
+    roc_slot {
+        func  {clk_core {insertion 2.7 skew 0.6 lead 0.1}}
+        shift {test_clk {skew 0.5}}
+    }
+    caerleon_roc {
+        func  {clk_core {insertion 5.1 block_insertion 2.4 skew 0.6}
+               clk_adc  {skew 0.5}
+               pclk     {skew 0.5}
+               clk_sys  {skew 0.5}}
+        shift {test_clk {skew 0.5}}
+    }
+}
+
+proc check::limit {mode clock name} {
+    global limits level
+    set table [dict get $limits $level $mode]
+    if {[dict exists $table $clock $name]} {
+        return [dict get $table $clock $name]
+    }
+    return ""
+}
+
+proc check::judge {clock scene name value} {
+    set bound [limit [expr {[string match shift_* $scene] ? "shift" : "func"}] $clock $name]
+    if {$bound eq ""} return
+    verdict clock [expr {$value <= $bound}] \
+        [format "%-9s %-11s %-16s %6.3f ns, limit %.1f" $clock $scene $name $value $bound]
+}
+
+# ----------------------------------------------------------------------------
+# Sinks of one clock
+# ----------------------------------------------------------------------------
+# Registers, memories and hardened blocks, each with its rising arrival
+proc check::clock_sinks {clock scene} {
+    set sinks {flops {} macros {} blocks {}}
+    foreach pin [all_registers -clock [get_clocks $clock] -edge_triggered -clock_pins] {
+        set time [edge_arrival $pin $clock $scene]
+        if {$time eq ""} continue
+        set master [get_property [get_cells -of_objects $pin] ref_name]
+        if {[string match sg13g2_* $master]} {
+            set kind flops
+        } elseif {$master eq "roc_slot"} {
+            set kind blocks
+        } else {
+            set kind macros
+        }
+        dict lappend sinks $kind $time
+    }
+    return $sinks
+}
+
+proc check::measure {clock scene} {
+    set sinks  [clock_sinks $clock $scene]
+    set flops  [dict get $sinks flops]
+    set macros [dict get $sinks macros]
+    set blocks [dict get $sinks blocks]
+    if {![llength $flops]} {
+        verdict clock 0 "$clock $scene: no register reached"
+        return
+    }
+    set all [concat $flops $macros]
+    note [format "      %-9s %-11s %5d flops %s, %d macros, skew %.3f" \
+        $clock $scene [llength $flops] [range_text $flops] [llength $macros] [spread $all]]
+    judge $clock $scene insertion [tcl::mathfunc::max {*}$all]
+    judge $clock $scene skew [spread $all]
+    if {[llength $macros]} {
+        note [format "      %-9s %-11s macros %s, lead over the flops' mean %.3f" \
+            $clock $scene [range_text $macros] [expr {[mean $flops] - [tcl::mathfunc::min {*}$macros]}]]
+        judge $clock $scene lead [expr {[mean $flops] - [tcl::mathfunc::min {*}$macros]}]
+    }
+    if {[llength $blocks]} {
+        note [format "      %-9s %-11s %d slot clock ports %s" $clock $scene [llength $blocks] [range_text $blocks]]
+        judge $clock $scene block_insertion [tcl::mathfunc::max {*}$blocks]
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Check
+# ----------------------------------------------------------------------------
+check::guarded clock $report {
+    if {![file exists $database]} {
+        check::verdict clock 0 "no clock tree: $database does not exist"
+        check::finish $report
+    }
+    source flow/$level/setup.tcl
+    read_db $database
+    set ::clock_tree_built 1
+    check::read_check_modes $func_sdc $shift_sdc $corners
+    if {![check::read_scene_parasitics clock $spef $corners]} {
+        set_wire_values
+        estimate_parasitics -placement
+    }
+
+    foreach mode {func shift} {
+        set_mode $mode
+        set_propagated_clock [all_clocks]
+        foreach clock [dict keys [dict get $limits $level $mode]] {
+            set pins [all_registers -clock [get_clocks $clock] -edge_triggered -clock_pins]
+            set loose [check::untreed_sinks $pins]
+            if {$loose} {
+                check::verdict clock 0 "no clock tree: $loose of [llength $pins] $clock sinks on nets of more than 8 loads"
+            }
+            foreach scene [check::mode_scenes $mode $corners] {
+                check::measure $clock $scene
+            }
+        }
+    }
+    set_mode func
+}
