@@ -63,10 +63,10 @@ stall that this allows.
 3. Drain Rate and Stream Share
 ==============================
 
-A record holds a header, the direct lags and the map words::
+A record holds a header, the direct lags and the map words. DIRECT_LAGS
+is 4 (run r02)::
 
-    1 + DIRECT_LAGS + 128 = 1 + 8 + 128 = 137 words
-    (133 words at 4 lags, 141 words at 12 lags)
+    1 + DIRECT_LAGS + 128 = 1 + 4 + 128 = 133 words
 
 The header and the direct lags come from flops. The 128 map words come
 from the two macros, 64 from each, read on both ports in the free cycles
@@ -84,21 +84,22 @@ therefore reads one macro at a time, on both of its ports::
     one bank, shortest spacing  128 / (2 x 3) = 21.3 sample periods
     one bank, no samples        2 x 64 / 2 = 64 core cycles
 
-Reading both macros at once would take 128 / 17.4 = 7.3 sample periods,
-but would need 64 words of buffering for macro 1. At 32-sample intervals a
-bank closes every 32 sample periods, so even the one-macro figure frees
-each bank within half an interval, and at most one bank waits while the
-stream flows.
+The header and the four direct lags need no map read, so the drain time
+does not depend on DIRECT_LAGS. Reading both macros at once would take
+128 / 17.4 = 7.3 sample periods, but would need 64 words of buffering for
+macro 1. At 32-sample intervals a bank closes every 32 sample periods, so
+even the one-macro figure frees each bank within half an interval, and at
+most one bank waits while the stream flows.
 
 Four slots at 32-sample intervals share the result stream::
 
     interval                    32 x 68.359 = 2,187.5 core cycles
-    stream share                4 x 137 / 2,187.5 = 25.1%
-                                (24.3% at 4 lags, 25.8% at 12 lags)
+    words per interval          4 x 133 = 532 words
+    stream share                532 / 2,187.5 = 24.3%
 
 With res_tready low in 25% of cycles the stream still takes a word in 75%
-of cycles, three times the need. The arbiter grants bursts of at most 16
-words, so no slot waits for a whole record of another.
+of cycles, 75 / 24.3 = 3.1 times the need. The arbiter grants bursts of
+at most 16 words, so no slot waits for a whole record of another.
 
 A slot discards an interval when a fourth interval closes before the
 oldest waiting bank has drained. If the stream stops just as bank A
@@ -255,65 +256,102 @@ Status back to roc_regs                         2
 Total                                           16
 ==============================================  ======
 
-The limit is 48 core cycles, which leaves 32 cycles of margin.
+The limit is 48 core cycles, which leaves 32 cycles of margin. The
+workload run of the testbench measures 22 cycles at the block's ports
+(run b01), which is an upper bound on the count above and still leaves
+26 cycles of margin.
 
 8. Outline
 ==========
 
-The cell areas in this section are estimates. The synthesized areas
-replace them when the first synthesis is recorded, and the outline
-becomes a locked goal at RTL freeze. Utilization counts the standard-cell
-area over the core less the macros and their halos. A halo of 10 um round
-each macro is assumed here.
+The outline of each level follows from its macros and from the cell area
+of its scan-inserted netlist at the starting utilization. Utilization
+counts the standard-cell area over the free row area, which is the core
+less the macros, their halos and the keep-outs. Rows are 3.78 um tall and
+sites 0.48 um wide, and the core keeps one row (3.78 um) and four sites
+(1.92 um) from each edge of the die. The outlines below were set in run
+r04 (commit ff8b73d) from the netlists with four direct lags.
 
 8.1 Slot
 --------
 
-The two map macros lie side by side along the slot's outer edge::
+The two map macros lie side by side along the slot's outer edge with a
+40 um channel between them::
 
-    width     2 x 702.83 + 4 x 10 = 1,445.7 um, so 1,450 um
-    macro row 136.97 + 2 x 10 = 157.0 um
+    width     2 x 702.83 + 40 + 2 x 1.92 = 1,449.50 um
+              rounded up to 3,021 sites, 3,021 x 0.48 = 1,450.08 um
+    core      1,450.08 - 2 x 1.92 = 1,446.24 um wide
 
-The estimated cell area is 350,000 um2 for about 16,000 cells, about
-22 um2 a cell. At the starting utilization of 52%::
+The macros keep a 40 um halo below their pin edge, so the macro row takes
+136.97 + 40 = 176.97 um, which fits in 47 rows. The scan-inserted netlist
+holds 366,567 um2 in 20,518 placed cells (run r04), about 17.9 um2 a
+cell. At the starting utilization of 52%::
 
-    free area needed   350,000 / 0.52 = 673,000 um2
-    row height         673,000 / 1,450 = 464 um
-    slot height        464 + 157 = 621 um, so 620 um
+    free area needed   366,567 / 0.52 = 704,900 um2
+    row height         704,900 / 1,446.24 = 487.4 um, so 129 rows (487.62 um)
+    slot height        (1 + 129 + 47 + 1) x 3.78 = 178 x 3.78 = 672.84 um
 
-Checked at the rounded outline::
+Checked at this outline::
 
-    slot area          1,450 x 620 = 899,000 um2
-    macros with halo   2 x 722.83 x 156.97 = 226,900 um2
-    free area          899,000 - 226,900 = 672,100 um2
-    utilization        350,000 / 672,100 = 52%
-
-The halo sets the height. With the macros flush with the outer edge and a
-40 um halo below them, the macro row takes 136.97 + 40 = 177 um, and the
-same cell area needs a slot 464 + 177 = 641 um tall.
+    free row area      129 x 3.78 x 1,446.24 = 705,216 um2
+    utilization        366,567 / 705,216 = 52.0%
 
 8.2 Top
 -------
 
-The die is two slots wide plus a stub, and two slots tall plus the spine::
+The die is two slots and the north stub wide, and two slots and the spine
+tall. The stub is 210.24 um wide to hold the 185 north pins (section 9),
+and the spine is 52 rows tall::
 
-    width     2 x 1,450 + 120 = 3,020 um
-    height    2 x 620 + 180 = 1,420 um
-    aspect    3,020 / 1,420 = 2.1
+    width     2 x 1,450.08 + 210.24 + 2 x 1.92 = 3,114.24 um
+    height    2 x 672.84 + 196.56 + 2 x 3.78 = 1,549.80 um
+    aspect    3,114.24 / 1,549.80 = 2.0
 
-The top owns the stubs and the spine::
+The top owns the stubs and the spine. Each coefficient SRAM lies against
+the north side of the spine, 40 um from the die edge, with a 40 um
+keep-out along its pin edge and at its inner end::
 
-    stubs              2 x 120 x 620 = 148,800 um2
-    spine              3,020 x 180 = 543,600 um2
-    coefficient SRAMs  2 x 804.48 x 138.78 = 223,300 um2 with halo
-    free area          148,800 + 543,600 - 223,300 = 469,100 um2
-    cells at 54%       0.54 x 469,100 = 253,300 um2
+    stubs               2 x 210.24 x 672.84 = 282,916 um2
+    spine               3,110.40 x 196.56 = 611,380 um2
+    SRAMs and keep-outs 2 x (784.48 x 118.78 + 824.48 x 40 + 40 x 118.78)
+                        = 261,822 um2
+    free area           282,916 + 611,380 - 261,822 = 632,474 um2
 
-That is about 19.5 um2 a cell for the estimated 13,000 cells. A
-coefficient SRAM with its halo takes 138.8 um of the spine's 180 um, which
-leaves 41 um beside it. In this outline the slots abut the stubs and the
-spine, so there is no plain channel, and any gap that the floorplan
-leaves stays under 30 um.
+The rows cut at the edges of the slots and SRAMs take about 21,000 um2 of
+this, and the floorplan check measures 611,098 um2 of free rows with a
+starting utilization of 53.2% (run r04). The scan-inserted top netlist
+therefore holds about 325,000 um2 in 17,465 placed cells, about 18.6 um2 a
+cell. A spine of 49 rows gave 56.4%, outside the floorplan check's window
+of 54% +- 2, so the spine was raised to 52 rows.
+
+A coefficient SRAM with its keep-out takes 118.78 + 40 = 158.78 um of the
+spine's 196.56 um, which leaves 37.78 um (10 rows) beside it. The slots
+abut the stubs and the spine, so there is no plain channel, and any gap
+that the floorplan leaves stays under 30 um.
+
+8.3 Cell count
+--------------
+
+The plan estimated about 77,000 placed cells, from cell areas assumed
+before synthesis. The block as built is larger, as listed in the
+following table. Placed cells count every instance in the placed DEF,
+buffers and macros included.
+
+============  ===========  ============  ========  ===============
+Level         Planned      Placed        Excess    Run
+============  ===========  ============  ========  ===============
+roc_slot      16,000       20,518        28%       r02, r04
+caerleon_roc  13,000       17,465        34%       r04
+Block         77,000       99,537        29%       r02, r04
+============  ===========  ============  ========  ===============
+
+The block total is 4 x 20,518 + 17,465 = 99,537 placed cells.
+
+The excess in the slot lies in the front stage (85-bit polynomial
+accumulators, four carrier NCOs and the C/A engines) and in the scan flops
+that replace every register (run r02). No function was cut to reach a
+size. Four direct lags, the smallest count allowed, came nearest the plan
+at about 590 placed cells a lag.
 
 9. Pin Edges
 ============
@@ -330,11 +368,13 @@ West   clk_sys, rst_sys_n, nav_in_data, nav_in_be, nav_in_valid     147
 East   nav_out_data, nav_out_be, nav_out_valid                      145
 =====  ===========================================================  =====
 
-The north pins share the 120 um of the north stub. Metal2 and Metal4 run
-north-south at a pitch of 0.48 um, which gives 2 x 250 = 500 tracks, so
-the pins take 37% of them. The west pins share the 180 um of the spine.
-Metal3 and Metal5 run east-west at 0.42 um, which gives 2 x 428 = 856
-tracks, so the pins take 17%.
+The north pins share the 210.24 um of the north stub. Metal2 and Metal4
+run north-south at a pitch of 0.48 um, which gives 2 x 438 = 876 tracks,
+so the pins take 21% of them. The west pins share the 196.56 um of the
+spine. Metal3 and Metal5 run east-west at 0.42 um, which gives
+2 x 468 = 936 tracks, so the pins take 16%. In the layout the north pins
+are placed at a pitch of 0.96 um over 178 um, on Metal2 and Metal4 in
+turn, and the west and east pins on Metal3 at 1.08 um over 159 um.
 
 10. Timing Budgets
 ==================
@@ -353,7 +393,10 @@ capture flop sits at the pin::
     left for the DOUT wire and skew      0.6 ns
 
 A macro clock lead of up to 0.1 ns adds to this figure, but the budget
-does not depend on it.
+does not depend on it. In the slot's sign-off run s01 the worst setup path
+of the slot at the slow corner is a read-data capture, from A_DOUT[11] of
+u_map1 to its flop, with a slack of +1.009 ns. The worst capture from
+u_map0 (B_DOUT[9]) has +1.010 ns.
 
 10.2 Read-modify-write
 ----------------------
@@ -371,14 +414,15 @@ The stream ports carry a budget of 3.2 ns outside the block::
 
     7.142 - 3.2 - 0.214 = 3.7 ns each way
 
-This covers about 600 um through the north stub, whose length is 620 um,
-between roc_drain_arb at the spine centre and the north pins.
+This covers the path between roc_drain_arb at the spine centre and the
+north pins, about 98 + 673 = 775 um through half the spine and the north
+stub.
 
 10.4 Through bus
 ----------------
 
 The stages sit at one third and two thirds of the die width, so each of
-the three paths covers about 3,020 / 3 = 1,007 um::
+the three paths covers about 3,114 / 3 = 1,038 um::
 
     west pin to stage 1   10.0 - 5.0 - 0.3 = 4.7 ns
     stage 1 to stage 2    10.0 - 0.3 = 9.7 ns
@@ -420,6 +464,41 @@ test_clk in shift mode. With the macro clocks 0.3 ns to 0.5 ns ahead,
 only 0.1 ns to 0.3 ns would have been left for both trees in clk_core, and
 at most 0.2 ns in shift mode.
 
+The slot's trees have been measured on its routed layout, as listed in the
+following table. The clock-tree and reset-tree checks are the project's
+own scripts, and their reports are build/roc_slot/reports/clock_tree.rpt
+and reset_tree.rpt. They ran on an earlier routing of the slot than the
+one of s01, and are to be repeated on that layout.
+
+===============================  ======  ======  ======  ==================
+Figure                           Budget  Slow    Fast    Source
+===============================  ======  ======  ======  ==================
+clk_core insertion from the      2.7     1.051   0.423   Clock-tree check
+slot's clock port (ns)
+clk_core skew across the slot's  0.2     0.118   0.045   Clock-tree check
+3,727 flops (ns)
+Map SRAM clock lead over the     0.1     0.056   0.027   Clock-tree check
+mean of the slot's flops (ns)
+test_clk skew across the slot,   0.5     0.118   0.045   Clock-tree check
+shift mode (ns)
+Reset release skew over 188      0.6     0.111   0.048   Reset-tree check
+reset pins (ns)
+Worst recovery slack (ns)        >= 0    4.919   6.129   Reset-tree check
+Worst removal slack (ns)         >= 0    1.375   0.496   Reset-tree check
+===============================  ======  ======  ======  ==================
+
+In the slot's sign-off run s01 the mean clk_core arrival at the slot's
+215 port registers, from its clock port, is 0.996 ns at slow, 0.635 ns at
+typical and 0.429 ns at fast. The run gives a clock skew of 0.086 ns and a
+worst clock slew of 57 ps at typical. The slot's tree therefore uses about
+1.05 ns of its 2.7 ns and 0.12 ns of its 0.2 ns of skew, and the macro lead
+stays within its 0.1 ns.
+
+The top's tree has not yet been measured by the clock-tree check. In the
+top's run s02 the mean clk_core arrival at the top's port registers is
+1.896 ns at the slow corner and 0.789 ns at the fast corner, with a skew
+of 0.050 ns across those 78 registers at the slow corner.
+
 10.7 Macro input hold
 ---------------------
 
@@ -439,7 +518,9 @@ enables of each port::
     coefficient SRAMs   2 x (8 + 64 + 3) = 150
     total               838 at most
 
-A port whose write inputs are tied needs fewer.
+A port whose write inputs are tied needs fewer. In s01 the worst hold
+slack of the slot at the fast corner is +0.098 ns, at a map macro input
+(B_DIN[22] of u_map1).
 
 10.8 Slot reset release
 -----------------------
@@ -449,8 +530,11 @@ every slot flop within one cycle::
 
     7.142 - 0.214 - recovery time = 6.93 ns less recovery
 
-The farthest flop lies about 1,450 + 620 = 2,070 um away along the routes.
-The release tree is balanced, with a skew of at most 0.6 ns.
+The farthest flop lies about 1,450 + 673 = 2,123 um away along the
+routes. The release tree is balanced, with a skew of at most 0.6 ns. The
+reset-tree check of the routed slot finds the release at its 188 reset
+pins 1.172 ns to 1.283 ns after the synchronizer at the slow corner, well
+inside the cycle. Its skew and slacks are given in section 10.6.
 
 11. IR Drop
 ===========
@@ -463,13 +547,29 @@ cells. The two add on the path to a slot cell, so the 3% limit is shared::
     top    1.0%   (12 mV)
     total  3.0%   (36 mV)
 
+The static drops measured so far are listed in the following table. Each
+run takes ideal supplies at the level's own pins, and the top counts each
+slot with the power of the slot's own run. Run s02 fails on checks other
+than the drop (Caerleon-ROC Implementation Plan, section 13.4).
+
+=====  =====  ========================  ==========  =====
+Level  Limit  Static drop               Power (mW)  Run
+=====  =====  ========================  ==========  =====
+Slot   2.0%   0.039%                    28.65       s01
+Top    1.0%   0.074% VDD (0.89 mV),     136.6       s02
+              0.047% VSS (0.56 mV)
+=====  =====  ========================  ==========  =====
+
+The sum on the path to a slot cell is 0.039 + 0.074 = 0.113% of the
+supply, against 3.0%.
+
 12. TopMetal2 Spacing
 =====================
 
 The kit's TM2.bR asks for 5.0 um between TopMetal2 lines where one is
 wider than 5.0 um and they run side by side for over 50 um. Otherwise
 the spacing is 2.0 um. The block's TopMetal2 straps run the whole width of
-the die, 3,020 um, so every pair of neighbouring straps exceeds the 50 um
+the die, 3,114 um, so every pair of neighbouring straps exceeds the 50 um
 run. For straps of widths w1 and w2 with centres d apart::
 
     gap = d - (w1 + w2) / 2

@@ -25,12 +25,13 @@ pin counts, the uncertainties and the IR drop split.
 ===========
 
 Each finding is listed in the following table with its failing case, its
-severity, the fix and the test or run that covers it. A status of open
-names the stage at which the covering run takes place.
+severity, the fix and the test or run that covers it. A covered status
+names the run that covers the finding, as listed in the Caerleon-ROC Run
+Log, and an open status names what is still to run.
 
 .. list-table:: Findings
    :header-rows: 1
-   :widths: 5 30 8 27 20 10
+   :widths: 5 26 8 23 18 20
 
    * - ID
      - Failing case
@@ -50,7 +51,7 @@ names the stage at which the covering run takes place.
      - test=workload, test=backpressure (res_tready low in 25% of cycles,
        with a check that no slot ever holds three waiting banks),
        test=allclose
-     - Covered
+     - Covered (b02)
    * - R2
      - A slot started at an epoch boundary that is not an interval
        boundary (interval 48 with the default epoch, or epoch length 100
@@ -60,7 +61,7 @@ names the stage at which the covering run takes place.
      - Each slot counts its own intervals from its start. The first sample
        after a start and after each interval end writes without reading.
      - test=xstart, run in the four-state simulator too
-     - Covered
+     - Covered (b02)
    * - R3
      - The plan evaluated carrier phase cubics, but the requirement names
        Doppler polynomials. A cubic Doppler gives a quartic phase, so the
@@ -70,7 +71,7 @@ names the stage at which the covering run takes place.
        integrate Doppler to phase, continuous across epochs.
      - test=cubic, and the model tests (tests/model) for full-epoch
        polynomial precision and carrier continuity
-     - Covered
+     - Covered (test=cubic in b02, model tests)
    * - R4
      - Toggle crossings were reset in halves. After an odd transfer count
        rst_adc_n alone makes the core see a phantom sample, rst_core_n
@@ -80,7 +81,7 @@ names the stage at which the covering run takes place.
      - Each half of a crossing reacts to a reset of either domain. The
        form of this fix was replaced by that of C1.
      - test=resets, test=reset_all
-     - Covered
+     - Covered (b02)
    * - R5
      - The front end turns off in the middle of a record. With no samples
        the drain had no free cycles, so the record never ended, the
@@ -89,7 +90,7 @@ names the stage at which the covering run takes place.
      - The drain reads in every cycle without a map pass. A stop closes
        the accumulating interval (at a sample boundary, see C3).
      - test=frontoff
-     - Covered
+     - Covered (b02)
    * - R6
      - Slot 1 overruns, then is stopped and reset. Its overrun count and
        high-water mark clear, so the workload figures report 0.
@@ -97,7 +98,7 @@ names the stage at which the covering run takes place.
      - Sticky per-slot counts in roc_regs, cleared only by core reset or a
        register write.
      - test=overrun
-     - Covered
+     - Covered (b02)
    * - R7
      - The coefficient SRAMs fill both ends of the spine, and with fixed
        slot ports and one orientation one slot of each row faces an SRAM,
@@ -110,7 +111,9 @@ names the stage at which the covering run takes place.
        x-span, halo included, and the grid reaches the SRAM supply pins
        through Metal5), and the top's global route with no Metal3 or
        Metal5 overflow
-     - Floorplan check covered, global route open (routing stage)
+     - Floorplan check covered (r04). Routing open: s02 routes the top
+       with no violation but reports no overflow by layer, and three
+       coefficient nets to u_slot3 fail the antenna check
    * - R8
      - In shift mode test_clk passes every root. The top's clk_core
        registers sit at 4.5 ns to 5.1 ns, and the pclk and clk_adc
@@ -122,7 +125,9 @@ names the stage at which the covering run takes place.
        is held to 0.5 ns.
      - Shift-mode timing at both corners, the project's skew script on
        test_clk, and the sign-off command's clocks check in shift mode
-     - Open (clock tree stage)
+     - Shift timing and clocks check pass in s02 (hold +0.106 ns at
+       fast, test_clk skew 0.070 ns over the port registers). Skew script
+       on the routed top open
    * - R9
      - The map read budget used 0.1 ns of setup, but a scan flop needs
        about 0.3 ns and separate clock branches cost about 0.2 ns of
@@ -133,7 +138,9 @@ names the stage at which the covering run takes place.
        slow and 0.40 ns at fast.
      - Slot sign-off at both corners, with the read-data capture slack and
        the macro input hold
-     - Open (routing stage)
+     - Covered (s01): setup +1.009 ns at slow on the read-data capture
+       from u_map1 A_DOUT[11], hold +0.098 ns at fast on a map macro
+       input
    * - C1
      - A reset of one domain alone. Reset skew clears the two flops of a
        toggle detector at slightly different times, so the other domain
@@ -146,7 +153,7 @@ names the stage at which the covering run takes place.
      - test=resets. A zero-delay simulation cannot show the reset-skew
        race itself, so the structure is also held by the sign-off
        command's crossing check
-     - Covered by test=resets, crossing check open (sign-off run)
+     - Covered (test=resets in b02, crossing check of s01 and s02)
    * - C2
      - 64-bit forward differences with one binary point over a full
        one-second epoch. The rounding of the third difference grows to
@@ -165,7 +172,7 @@ names the stage at which the covering run takes place.
      - A stop takes effect at a sample boundary, every accepted sample
        finishes, and an interval with no sample sends no record.
      - test=stopmid
-     - Covered
+     - Covered (b02)
    * - C4
      - A valid and ready drain handshake between a slot and the arbiter
        cannot work when both sides register every port, because ready
@@ -174,7 +181,7 @@ names the stage at which the covering run takes place.
      - drn_valid is a push and drn_ready a permission, with room for every
        word in flight (Caerleon-ROC Ports and Registers, section 5.2).
      - test=backpressure
-     - Covered
+     - Covered (b02)
    * - C5
      - The macro clocks, 0.3 ns to 0.5 ns early, use up nearly all of the
        0.6 ns clk_core skew and all of the 0.5 ns test_clk skew in shift
@@ -185,4 +192,6 @@ names the stage at which the covering run takes place.
        and the remaining skew is shared between the slot and top trees.
      - Clock tree run of the slot and the top, with the skew per domain
        in both modes
-     - Open (clock tree stage)
+     - Slot covered: macro clock lead 0.056 ns at slow and 0.027 ns at
+       fast, slot skew 0.118 ns (clock-tree check), 0.086 ns in s01. Top
+       tree open (clock-tree check of the routed top)

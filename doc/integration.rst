@@ -16,8 +16,8 @@ in four slots and sends finished intervals on a 32-bit AXI4-Stream at
 140 MHz. It is configured over APB and carries the navigation block's
 145-bit bus from its west edge to its east edge. Its function is given in
 the Caerleon-ROC Functional Specification and its ports and registers in
-Caerleon-ROC Ports and Registers. The block is planned at about 3,020 x
-1,420 um.
+Caerleon-ROC Ports and Registers. The block measures 3,114.24 x
+1,549.80 um (run r04).
 
 2. Hand-off Views
 =================
@@ -62,9 +62,21 @@ test_clk    North  25 MHz     Scan shift only
 
 The constraints hold 3% of each period for setup and 50 ps for hold as
 uncertainty, which must cover the jitter of each source. The clk_core
-insertion inside the block is planned at up to 5.1 ns, and the Liberty
+insertion inside the block is budgeted at up to 5.1 ns, and the Liberty
 views give the insertion at each clock pin, so the chip's tree can be
-balanced against it.
+balanced against it. In the top's sign-off run s02 the mean clock arrival
+at the port registers is listed in the following table. The block is not
+yet signed off, so the final views may differ.
+
+==========  ==========  ==========
+Clock       Slow (ns)   Fast (ns)
+==========  ==========  ==========
+clk_core    1.896       0.789
+clk_adc     0.992       0.430
+pclk        0.919       0.382
+clk_sys     1.299       0.552
+test_clk    2.122       0.891
+==========  ==========  ==========
 
 When clk_adc stops, no sample reaches the core, so the slots accumulate
 nothing while their drains go on. When it starts again the sample front
@@ -100,11 +112,14 @@ at the third clk_adc edge after it rises.
 ========
 
 The supply pins are VDD and VSS on TopMetal2. They are straps that run
-east-west across the whole die. The block's static IR drop is planned at
-3% of the supply at most, measured from these straps, so the chip's own
-drop to the straps comes on top. The chip's TopMetal2 that joins the
-straps must keep 5 um from any neighbour where a line is wider than 5 um
-and runs beside it for over 50 um (the kit's TM2.bR).
+east-west across the whole die. The block's static IR drop is limited to
+3% of the supply, measured from these straps, so the chip's own drop to
+the straps comes on top. The drops measured so far are 0.039% in a slot
+(run s01) and 0.074% at the top (run s02), as given in Caerleon-ROC Sizes
+and Margins, section 11. In the workload run the block draws 136.6 mW at
+the typical corner, glitch power excluded (run s02). The chip's TopMetal2
+that joins the straps must keep 5 um from any neighbour where a line is
+wider than 5 um and runs beside it for over 50 um (the kit's TM2.bR).
 
 The block uses every layer from Metal1 to TopMetal2, signals up to Metal5
 and its grid above. The chip must not route over it.
@@ -113,8 +128,8 @@ and its grid above. The chip must not route over it.
 =======
 
 Pins are grouped by interface on the four edges, as listed in the following
-table. The north pins are planned along the 120 um of the north stub at
-the middle of that edge, and the west and east pins along the 180 um of
+table. The north pins lie along the 210.24 um of the north stub at the
+middle of that edge, and the west and east pins along the 196.56 um of
 the spine.
 
 =====  ==================================================================  =====
@@ -169,13 +184,14 @@ Once res_tvalid is high it stays high, with the data unchanged, until
 res_tready is high in the same cycle. res_tvalid is low while the core is
 in reset. The stream has no byte qualifiers, and every word is whole.
 
-Each closed interval becomes one record of 1 + DIRECT_LAGS + 128 words
-(137 with the planned 8 lags), in the format of Caerleon-ROC Ports and
-Registers, section 5.1. res_tid carries the slot number on every word and
-res_tlast marks the last word of a record. Records of different slots
-interleave in bursts of up to 16 words, so the receiver sorts words by
-res_tid. Four slots at the shortest interval of 32 samples use about 25%
-of the stream's cycles, and 0.4% at the default interval of 2,048 samples.
+Each closed interval becomes one record of 1 + DIRECT_LAGS + 128 words,
+which is 133 words with DIRECT_LAGS of 4, in the format of Caerleon-ROC
+Ports and Registers, section 5.1. res_tid carries the slot number on
+every word and res_tlast marks the last word of a record. Records of
+different slots interleave in bursts of up to 16 words, so the receiver
+sorts words by res_tid. Four slots at the shortest interval of 32 samples
+use about 24% of the stream's cycles, and 0.4% at the default interval of
+2,048 samples.
 
 The receiver may hold res_tready low. Each slot keeps up to three closed
 intervals waiting. A stall of about 40 us at 32-sample intervals, or
@@ -229,13 +245,31 @@ section 4.1.
 OVERRUNS, DROPPED, PASS_MAX and RESTART_MAX are sticky. A slot reset
 leaves them, and a write of any value clears them.
 
-12. Estimates
-=============
+12. Status of the Figures
+=========================
 
-No figure in these notes has been measured on a layout yet. The cell
-counts (about 16,000 in each slot and 13,000 at the top), the outline, the
-utilizations, the clock insertion and skew, the IR drop and the stall
-times of section 9 rest on estimates and budgets. The hand-off views do
-not exist until the flow has built them. The run table and the run records
-give the measured values as the runs are recorded, and the block counts as
-signed off only when the sign-off command passes at every level.
+The block is not yet signed off. The slot's run s01 passed every check
+except the record of the run, and the top's run s02 fails on the checks
+listed in the Caerleon-ROC Implementation Plan, section 13.4. The hand-off views do not exist until
+the flow has built them from a signed-off layout.
+
+The figures of these notes that have been measured are listed in the
+following table with their runs. The run table and the run records give
+the details.
+
+===============================  ===============================  =========
+Figure                           Measured                         Run
+===============================  ===============================  =========
+Outline                          3,114.24 x 1,549.80 um           r04
+Placed cells                     99,537 (4 x 20,518 + 17,465),    r02, r04
+                                 against about 77,000 planned
+clk_core setup and hold, slot    +1.009 ns slow, +0.098 ns fast   s01
+Setup and hold, top              +0.876 ns slow, +0.106 ns fast   s02
+Mean clock arrival at the port   Section 3                        s02
+registers
+Static IR drop and power         Section 5                        s01, s02
+Restart, APB write to READY      22 core cycles at most           b01
+===============================  ===============================  =========
+
+The stall times of section 9 are derived from the drain schedule in
+Caerleon-ROC Sizes and Margins, section 3, and have not been measured.

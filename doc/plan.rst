@@ -21,10 +21,12 @@ ports, registers and record format in Caerleon-ROC Ports and Registers.
 
 The block is implemented in IHP SG13G2 at 140 MHz as two levels. The slot
 partition is hardened once and placed four times, and the top holds the
-shared logic, the two coefficient SRAMs and the through bus. The estimate
-is about 77,000 placed cells (16,000 in each slot and 13,000 at the top)
-and ten SRAMs. The sizes and margins quoted here are derived in
-Caerleon-ROC Sizes and Margins.
+shared logic, the two coefficient SRAMs and the through bus. The block
+contains ten SRAMs and 99,537 placed cells, 20,518 in each slot and
+17,465 at the top (runs r02 and r04). That is about 29% more than the
+first-cut estimate of 77,000 cells (16,000 in each slot and 13,000 at the
+top). The sizes and margins quoted here are derived in Caerleon-ROC Sizes
+and Margins.
 
 2. Levels and Names
 ===================
@@ -44,8 +46,8 @@ Modes                       ``func`` (test_mode 0, scan_en 0),
 Clocks                      ``clk_core``, ``clk_adc``, ``pclk``, ``clk_sys``,
                             ``test_clk``
 Slot clock and reset ports  ``clk``, ``rst_n``
-Sizing parameter            ``DIRECT_LAGS``, 4 to 12, planned 8, set as the
-                            module default of ``roc_slot``
+Sizing parameter            ``DIRECT_LAGS`` = 4, chosen from 4 to 12 in run
+                            r02, set as the module default of ``roc_slot``
 ==========================  ===================================================
 
 3. Clocks and Modes
@@ -115,7 +117,7 @@ releases the raw reset. The slot's one synchronizer sits at its port end,
 and its output reaches every slot flop through a balanced buffer tree in
 one clk_core cycle, with no register stage after it and a release skew of
 at most 0.6 ns. The planned restart takes 16 of the permitted 48 core
-cycles.
+cycles, and the testbench measures 22 (run b01).
 
 5. Units
 ========
@@ -227,29 +229,36 @@ macros block Metal1 to Metal4 only.
 7.1 Outline
 -----------
 
-The die is about 3,020 x 1,420 um, about twice as wide as tall. The slots
-sit in two rows, north and south of an east-west spine about 180 um tall
+The die is 3,114.24 x 1,549.80 um, twice as wide as tall. The slots sit in
+two rows, north and south of an east-west spine 196.56 um (52 rows) tall
 that holds the shared logic, the coefficient SRAMs, the clock and reset
-roots and the through bus. A stub of top logic about 120 um wide between
-the two slots of each row joins the spine to the pins of that edge. Each
-slot is about 1,450 x 620 um. These sizes rest on estimated cell areas.
-The outline is set from the first synthesis and becomes a locked goal at
-RTL freeze.
+roots and the through bus. A stub of top logic 210.24 um wide between the
+two slots of each row joins the spine to the pins of that edge, and gives
+room for the 185 north pins. Each slot is 1,450.08 x 672.84 um. Its width
+is two map macros and a 40 um channel, and its height is a macro, its
+40 um halo and 129 rows of 3.78 um.
+
+The outlines were set in run r04 (commit ff8b73d) from the synthesized
+netlists with four direct lags. The slot starts at 52.0% utilization and
+the top at 53.2%. The first-cut estimate of this plan, made from assumed
+cell areas before synthesis, was a slot of about 1,450 x 620 um and a die
+of about 3,020 x 1,420 um. The outline becomes a locked goal at RTL
+freeze.
 
 The floorplan is shown below (north up, coordinates in um).
 
 ::
 
-    0                       1,450      1,570                  3,020 um
-    +---------------------------+------+---------------------------+  1,420
+    0                       1,452      1,662                  3,114 um
+    +---------------------------+------+---------------------------+  1,550
     | [   u_map0   ][  u_map1  ]|      |[  u_map1  ][   u_map0   ] |
     |                           |north |                           |
     |        u_slot0 (R0)       | stub |       u_slot1 (MY)        |
     |                    ports >|      |< ports                    |
-    +---------------------------+------+---------------------------+    800
+    +---------------------------+------+---------------------------+    873
     |[    u_coef0    ]  stage 1   roots  stage 2  [    u_coef1    ]|
     |nav_in >                                            > nav_out |
-    +---------------------------+------+---------------------------+    620
+    +---------------------------+------+---------------------------+    677
     |                    ports >|      |< ports                    |
     |        u_slot2 (MX)       |south |       u_slot3 (R180)      |
     |                           | stub |                           |
@@ -261,17 +270,19 @@ The floorplan is shown below (north up, coordinates in um).
 
 The slot is placed R0 at north-west, MY at north-east, MX at south-west and
 R180 at south-east. Its two map macros lie side by side along its outer
-edge, with their pins facing the spine, and the F logic, the map lanes and
-the drain fill the rows between the macros and the spine edge. The slot's
-ports lie on its spine edge within the 600 um nearest the stub, so every
-slot faces the spine centre and none faces a coefficient SRAM. Every slot
-port except clk, rst_n and the test ports is registered within 50 um of
-its pin.
+edge, with their pins facing the spine, a 40 um channel between them and a
+40 um halo below them. The F logic, the map lanes and the drain fill the
+rows between the macros and the spine edge. The slot's ports lie on its
+spine edge within the 600 um nearest the stub, so every slot faces the
+spine centre and none faces a coefficient SRAM. Every slot port except
+clk, rst_n and the test ports is registered within 50 um of its pin.
 
-The coefficient SRAMs lie at the two ends of the spine. Stage 1 of the
-through bus sits at about one third of the die width and stage 2 at about
-two thirds. The clock and reset roots, roc_regs and roc_drain_arb lie at
-the spine centre. Plain channels between slots stay under 30 um.
+The coefficient SRAMs lie at the two ends of the spine, against its north
+side and 40 um from the die edge, with a 40 um keep-out along their pin
+edge and at their inner end. Stage 1 of the through bus sits at about one
+third of the die width and stage 2 at about two thirds. The clock and
+reset roots, roc_regs and roc_drain_arb lie at the spine centre. Plain
+channels between slots stay under 30 um.
 
 7.3 Pins
 --------
@@ -342,10 +353,10 @@ Map read                      0.6 ns from the macro's DOUT to its capture flop,
                               without any macro clock lead
 Map read-modify-write         One cycle from the DOUT register through the
                               add and saturation to the write register
-Result stream                 3.7 ns each way across about 600 um of the north
-                              stub
+Result stream                 3.7 ns each way across about 775 um from the
+                              spine centre to the north pins
 Through bus                   Pin to stage 1 in 5 ns, stage 1 to stage 2 in
-                              10 ns, stage 2 to pin in 5 ns, each about 1,000 um
+                              10 ns, stage 2 to pin in 5 ns, each about 1,040 um
 Slot boundary                 Half a period on each side, all slot ports
                               registered
 clk_core insertion            5.1 ns from the pin, 2.4 ns in the top tree to a
@@ -361,6 +372,12 @@ Slot reset release            One clk_core cycle from the synchronizer to every
                               slot flop, release skew at most 0.6 ns
 ============================  ==================================================
 
+The slot meets these budgets in its sign-off run s01 and in the
+clock-tree and reset-tree checks of the routed slot. The results are
+given in section 13.4 and in Caerleon-ROC Sizes and Margins, section 10.
+The top's run s02 meets setup and hold at every corner, but fails on other
+checks (section 13.4).
+
 11. Clock Tree Plan
 ===================
 
@@ -371,21 +388,24 @@ port end. The four branches are balanced, so the slot ports see the same
 arrival. The top's own clk_core registers are delayed to meet the slots'
 registers within the skew limit.
 
-The 0.6 ns clk_core skew is shared out as listed in the following table.
-The same allocation holds test_clk to 0.5 ns in shift mode.
+The 0.6 ns clk_core skew is shared out as listed in the following table,
+with the values measured at the slow corner. The same allocation holds
+test_clk to 0.5 ns in shift mode.
 
-==============================================  ==========
-Share                                           Skew (ns)
-==============================================  ==========
-Slot tree, across the flops of one slot         0.2
-Macro clock pins ahead of the slot's flops      0.1
-Top tree, slot ports and top registers          0.2
+==============================================  ==========  ==================
+Share                                           Skew (ns)   Measured (ns)
+==============================================  ==========  ==================
+Slot tree, across the flops of one slot         0.2         0.118
+Macro clock pins ahead of the slot's flops      0.1         0.056
+Top tree, slot ports and top registers          0.2         not yet measured
 Total                                           0.5
-==============================================  ==========
+==============================================  ==========  ==================
 
-Each map macro's clock pin is tapped at most 0.1 ns ahead of its slot's
-flops. The lead adds to the map read budget but is not needed by it, and
-the delay cells at the macro inputs are sized for hold with no lead.
+The slot figures come from the clock-tree check of the routed slot
+(Caerleon-ROC Sizes and Margins, section 10.6). Each map macro's clock pin
+is tapped at most 0.1 ns ahead of its slot's flops. The lead adds to the
+map read budget but is not needed by it, and the delay cells at the macro
+inputs are sized for hold with no lead.
 
 clk_adc, pclk and clk_sys each get their own tree from their root, held to
 0.5 ns of skew. In shift mode test_clk reaches every functional root
@@ -466,6 +486,19 @@ test=vectors          Word-for-word comparison with records generated by the
                       Python reference model
 ====================  ==========================================================
 
+All twelve runs pass, from zero, all-ones and random start states, and
+take 6.8 s of simulation together (run b02). The mutant and coverage
+results of run b02 are listed in the following table against the
+sign-off command's bars.
+
+==============  ==============  ==============  ===========  ===========
+Level           Mutants caught  Control logic   Lines        Branches
+==============  ==============  ==============  ===========  ===========
+Bar             85%             70%             90%          90%
+caerleon_roc    26 of 30        18 of 20        99.1%        99.1%
+roc_slot        28 of 30        18 of 20        100%         100%
+==============  ==============  ==============  ===========  ===========
+
 13.2 Model tests
 ----------------
 
@@ -491,6 +524,10 @@ Reset-tree report per domain, both corners         make signoff
 TM2.bR spacing and electromigration                make signoff
 =================================================  ========================
 
+On the routed slot the clock-tree and reset-tree scripts pass, with the
+figures given in Caerleon-ROC Sizes and Margins, section 10.6. They have
+not yet run on the routed top.
+
 The floorplan check holds the placed design and the flow's settings to the
 utilization, keep-outs, pin sides, macro orientations, scan chains and
 routing layers of this plan. It also checks that no slot pin lies within a
@@ -505,6 +542,48 @@ for ``roc_slot`` and for ``caerleon_roc``. ``make signoff`` rebuilds both
 levels from a clean checkout to GDS, runs the sign-off command at each
 level and then the scripts above. The design is signed off when one such
 run passes at every level and the scripts pass. CI runs the lock, design
-and testbench checks, the flow through global placement of the slot partition, the
-equivalence of that netlist with the RTL in the equivalence checker, the early sign-off check of each
-level and the floorplan check.
+and testbench checks, the flow through global placement of the slot
+partition, the equivalence of that netlist with the RTL in the
+equivalence checker, the early sign-off check of each level and the
+floorplan check.
+
+The block is not yet signed off. The slot's sign-off run s01 passed every
+check except the record check, because the run had not been entered in
+runs/signoff.csv. Its main results are listed in the following table.
+
+==============================  ===========================================
+Result                          s01, roc_slot
+==============================  ===========================================
+Setup slack, func, slow         +1.009 ns (map read-data capture)
+Hold slack, fast                +0.098 ns (map macro input)
+Router violations, DRC          0, 0
+Static IR drop                  0.039% at 28.65 mW
+clk_core                        Mean arrival 0.996 ns at slow from the
+                                clock port, skew 0.086 ns, clock slew
+                                57 ps at typical
+==============================  ===========================================
+
+The top's sign-off run s02 was made on the routed top with the slot
+layout of s01. It meets setup and hold in both modes at every corner
+(setup +0.876 ns at slow, hold +0.106 ns at fast), routes with no
+violation, open or short, and passes DRC, LVS, the clock check and the IR
+drop check. It fails on the checks listed in the following table.
+
+===========  ==============================================================
+Check        Failure in s02
+===========  ==============================================================
+structure    Three inputs are never read: apb_addr[0], apb_addr[1] and
+             apb_enable
+antenna      Three coefficient nets to u_slot3 break the Metal4 antenna
+             rule, with ratios of 331 to 350 against 200
+electrical   A_BM[58] of u_coef0 has a slew of 0.610 ns at slow, against
+             0.595 ns
+sdc          scan_in and scan_out have input and output delays of 0 ns in
+             func mode
+levels       The slot's report read FAIL, because s01 had not been
+             recorded
+record       s02 is not recorded
+===========  ==============================================================
+
+Both levels have been routed again since s01 and s02, so both runs are to
+be repeated on the new layouts.
