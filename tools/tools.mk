@@ -11,6 +11,7 @@ LAYOUT   := laypnr
 EQUIV    := eqcheck
 SIM      := poppy
 OPENROAD := openroad
+KLAYOUT  := klayout
 
 FLOW_HOME ?= /opt/orfs/flow
 KIT_REF   := $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -37,6 +38,12 @@ layout = $(3) $(LAYOUT) -no_init -no_splash -exit -threads $(THREADS) $(1) > $(2
 picture = PICTURE_DEF=$(1) PICTURE_PNG=$(2) PICTURE_LEFS="$(3)" QT_QPA_PLATFORM=offscreen \
 	$(OPENROAD) -no_init -no_splash -exit flow/lib/picture.tcl > $(2:.png=_picture.log) 2>&1 \
 	|| { tail -20 $(2:.png=_picture.log); exit 1; }
+
+# $(call stream,DEF,GDS,LEF_FILES,GDS_FILES)
+STREAM_TECH := $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt
+stream = $(KLAYOUT) -b -rd tech=$(STREAM_TECH) -rd design=$(1) -rd output=$(2) \
+	-rd lefs="$(3)" -rd cells="$(4)" -r flow/lib/stream.py > $(2:.gds=_stream.log) 2>&1 \
+	|| { tail -20 $(2:.gds=_stream.log); exit 1; }
 
 # ----------------------------------------------------------------------------
 # Equivalence
@@ -83,3 +90,24 @@ define equivalence
 endef
 comma := ,
 space := $(subst x, ,x)
+
+# ----------------------------------------------------------------------------
+# Own checks
+# ----------------------------------------------------------------------------
+# A run that hangs counts as a failed check.
+CHECK_TIMEOUT := 1800
+
+# The kit's cell models run without timing, in the netlists and in the RTL,
+# which instantiates its clock gates and muxes.
+SIM_GATE_OPTIONS := -nospecify --timescale 1ns/10ps
+SIM_RTL_OPTIONS  := -nospecify --timescale 1ns/1ps
+
+# $(call simulate,FILE_LIST,TOP,LOG,OPTIONS); ends with the simulator's status
+simulate = timeout $(CHECK_TIMEOUT) $(SIM) sim -f $(1) --top $(2) --seed 1 --threads $(THREADS) $(4) > $(3) 2>&1
+
+# $(call layout_check,SCRIPT,LOG,VARIABLES); prints the verdict lines and
+# fails unless the script ends cleanly with a PASS and no FAIL
+layout_check = $(3) timeout $(CHECK_TIMEOUT) $(LAYOUT) -no_init -no_splash -exit -threads $(THREADS) \
+	$(1) > $(2) 2>&1; status=$$?; grep -h "^PASS\|^FAIL\|^      " $(2); \
+	if [ $$status -ne 0 ] || grep -q "^FAIL" $(2) || ! grep -q "^PASS" $(2); then \
+		echo "FAIL  $(notdir $(1)) ended with status $$status, log $(2)"; exit 1; fi
