@@ -18,18 +18,27 @@ KIT_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
 	$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
 MAP_LEF  := $(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
 COEF_LEF := $(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
+KIT_GDS  := $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+MAP_GDS  := $(KIT_REF)/sg13g2_sram/gds/RM_IHPSG13_2P_256x32_c2_bm_bist.gds
+COEF_GDS := $(KIT_REF)/sg13g2_sram/gds/RM_IHPSG13_1P_256x64_c2_bm_bist.gds
 
-.PHONY: synth-slot floorplan-slot place-slot abstract-slot eq-slot \
-	synth-top floorplan-top place-top check-floorplan ci-flow
+.PHONY: synth-slot floorplan-slot place-slot cts-slot route-slot gds-slot abstract-slot eq-slot \
+	synth-top floorplan-top place-top cts-top route-top gds-top check-floorplan ci-flow
 
 synth-slot:     $(SLOT)/1_synth.v
 floorplan-slot: $(SLOT)/3_pdn.odb
 place-slot:     $(SLOT)/5_place.odb $(SLOT)/5_place.png
+cts-slot:       $(SLOT)/6_cts.odb
+route-slot:     $(SLOT)/7_route.odb
+gds-slot:       $(SLOT)/8_final.gds $(SLOT)/8_final.png
 abstract-slot:  $(SLOT)/abstract/roc_slot.lef
 eq-slot:        $(SLOT)/eq/report.json
 synth-top:      $(TOP)/1_synth.v
 floorplan-top:  $(TOP)/3_pdn.odb
 place-top:      $(TOP)/5_place.odb $(TOP)/5_place.png
+cts-top:        $(TOP)/6_cts.odb
+route-top:      $(TOP)/7_route.odb
+gds-top:        $(TOP)/8_final.gds $(TOP)/8_final.png
 
 ci-flow: $(SLOT)/5_place.odb eq-slot check-floorplan
 
@@ -59,8 +68,24 @@ $(SLOT)/5_place.odb: $(SLOT)/4_scan.odb flow/roc_slot/place.tcl \
 $(SLOT)/5_place.png: $(SLOT)/5_place.odb flow/lib/picture.tcl
 	$(call picture,$(SLOT)/5_place.def,$@,$(KIT_LEFS) $(MAP_LEF))
 
-# One session for each corner, from constraints without the input drivers
-$(SLOT)/abstract/roc_slot.lef: $(SLOT)/5_place.odb flow/roc_slot/abstract.tcl $(SLOT_FLOW)
+$(SLOT)/6_cts.odb: $(SLOT)/5_place.odb flow/roc_slot/cts.tcl flow/lib/trees.tcl $(SLOT_FLOW)
+	$(call layout,flow/roc_slot/cts.tcl,$(SLOT)/6_cts.log)
+
+$(SLOT)/7_route.odb: $(SLOT)/6_cts.odb flow/roc_slot/route.tcl $(SLOT_FLOW)
+	$(call layout,flow/roc_slot/route.tcl,$(SLOT)/7_route.log)
+
+$(SLOT)/8_final.odb: $(SLOT)/7_route.odb flow/roc_slot/finish.tcl $(SLOT_FLOW)
+	$(call layout,flow/roc_slot/finish.tcl,$(SLOT)/8_final.log)
+
+$(SLOT)/8_final.gds: $(SLOT)/8_final.odb flow/lib/stream.py
+	$(call stream,$(SLOT)/8_final.def,$@,$(KIT_LEFS) $(MAP_LEF),$(KIT_GDS) $(MAP_GDS))
+
+$(SLOT)/8_final.png: $(SLOT)/8_final.odb flow/lib/picture.tcl
+	$(call picture,$(SLOT)/8_final.def,$@,$(KIT_LEFS) $(MAP_LEF))
+
+# The top is built against the routed slot. One session for each corner,
+# from constraints without the input drivers.
+$(SLOT)/abstract/roc_slot.lef: $(SLOT)/8_final.odb flow/roc_slot/abstract.tcl $(SLOT_FLOW)
 	mkdir -p $(SLOT)/abstract
 	$(call layout,flow/roc_slot/abstract.tcl,$(SLOT)/abstract/slow.log,FLOW_CORNERS=slow)
 	$(call layout,flow/roc_slot/abstract.tcl,$(SLOT)/abstract/fast.log,FLOW_CORNERS=fast)
@@ -95,6 +120,61 @@ $(TOP)/5_place.odb: $(TOP)/4_scan.odb flow/caerleon_roc/place.tcl \
 
 $(TOP)/5_place.png: $(TOP)/5_place.odb flow/lib/picture.tcl
 	$(call picture,$(TOP)/5_place.def,$@,$(KIT_LEFS) $(MAP_LEF) $(COEF_LEF) $(SLOT)/abstract/roc_slot.lef)
+
+$(TOP)/6_cts.odb: $(TOP)/5_place.odb flow/caerleon_roc/cts.tcl flow/lib/trees.tcl $(TOP_FLOW)
+	$(call layout,flow/caerleon_roc/cts.tcl,$(TOP)/6_cts.log)
+
+$(TOP)/7_route.odb: $(TOP)/6_cts.odb flow/caerleon_roc/route.tcl $(TOP_FLOW)
+	$(call layout,flow/caerleon_roc/route.tcl,$(TOP)/7_route.log)
+
+$(TOP)/8_final.odb: $(TOP)/7_route.odb flow/caerleon_roc/finish.tcl $(TOP_FLOW)
+	$(call layout,flow/caerleon_roc/finish.tcl,$(TOP)/8_final.log)
+
+# The slot's own layout, with its map macros, goes in whole.
+$(TOP)/8_final.gds: $(TOP)/8_final.odb $(SLOT)/8_final.gds flow/lib/stream.py
+	$(call stream,$(TOP)/8_final.def,$@,$(KIT_LEFS) $(COEF_LEF) $(SLOT)/abstract/roc_slot.lef,\
+		$(KIT_GDS) $(COEF_GDS) $(SLOT)/8_final.gds)
+
+$(TOP)/8_final.png: $(TOP)/8_final.odb flow/lib/picture.tcl
+	$(call picture,$(TOP)/8_final.def,$@,$(KIT_LEFS) $(MAP_LEF) $(COEF_LEF) $(SLOT)/abstract/roc_slot.lef)
+
+# One session for each corner, from constraints without the input drivers
+$(TOP)/abstract/caerleon_roc.lef: $(TOP)/8_final.odb flow/caerleon_roc/abstract.tcl $(TOP_FLOW)
+	mkdir -p $(TOP)/abstract
+	$(call layout,flow/caerleon_roc/abstract.tcl,$(TOP)/abstract/slow.log,FLOW_CORNERS=slow)
+	$(call layout,flow/caerleon_roc/abstract.tcl,$(TOP)/abstract/fast.log,FLOW_CORNERS=fast)
+	$(call layout,flow/caerleon_roc/abstract.tcl,$(TOP)/abstract/typ.log,FLOW_CORNERS=typ)
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# For each level: layout, abstract, timing views and parasitics for each
+# corner, the synthesized and final netlists, and the constraints of each
+# mode as the final layout resolves them.
+HANDOFF := build/handoff
+
+.PHONY: handoff
+
+# $(call hand_off,LEVEL,BUILD_DIR)
+define hand_off
+	rm -rf $(HANDOFF)/$(1) && mkdir -p $(HANDOFF)/$(1)
+	cp $(2)/8_final.gds $(HANDOFF)/$(1)/$(1).gds
+	cp $(2)/abstract/$(1).lef $(HANDOFF)/$(1)/$(1).lef
+	for corner in slow typ fast; do \
+		cp $(2)/abstract/$(1)_$$corner.lib $(HANDOFF)/$(1)/$(1)_$$corner.lib && \
+		cp $(2)/8_final_$$corner.spef $(HANDOFF)/$(1)/$(1)_$$corner.spef || exit 1; \
+	done
+	cp $(2)/1_synth.v $(HANDOFF)/$(1)/$(1).synth.v
+	cp $(2)/8_final.v $(HANDOFF)/$(1)/$(1).v
+	cp $(2)/8_final.func.sdc $(HANDOFF)/$(1)/$(1).func.sdc
+	cp $(2)/8_final.shift.sdc $(HANDOFF)/$(1)/$(1).shift.sdc
+endef
+
+handoff: $(SLOT)/8_final.gds $(SLOT)/abstract/roc_slot.lef \
+		$(TOP)/8_final.gds $(TOP)/abstract/caerleon_roc.lef
+	$(call hand_off,roc_slot,$(SLOT))
+	$(call hand_off,caerleon_roc,$(TOP))
+	ls -l $(HANDOFF)/roc_slot $(HANDOFF)/caerleon_roc
 
 # ----------------------------------------------------------------------------
 # Floorplan and scan targets
@@ -132,7 +212,14 @@ SIGNOFF  ?= signoff
 LEVEL    ?= roc_slot
 SO_CORES ?= 8
 
-.PHONY: bench ci-install ci-signoff-function ci-early
+.PHONY: bench ci-install ci-signoff-function ci-early signoff-slot signoff-top
+
+# Whole sign-off of each level on its final layout, one level at a time
+signoff-slot: $(SLOT)/8_final.gds
+	$(SIGNOFF) run signoff/roc_slot.toml -j $(SO_CORES)
+
+signoff-top: $(TOP)/8_final.gds $(SLOT)/abstract/roc_slot.lef
+	$(SIGNOFF) run signoff/caerleon_roc.toml -j $(SO_CORES)
 
 bench:
 	$(SIGNOFF) run signoff/caerleon_roc.toml --only bench -j $(SO_CORES) --out build/signoff/bench
@@ -150,3 +237,5 @@ EARLY_caerleon_roc := $(TOP)/1_synth.v
 
 ci-early: $(EARLY_$(LEVEL))
 	$(SIGNOFF) run signoff/$(LEVEL).toml --early $(EARLY_$(LEVEL)) -j $(SO_CORES)
+
+include scripts/checks.mk

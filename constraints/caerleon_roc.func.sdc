@@ -19,8 +19,8 @@ source constraints/roc_common.sdc
 source /opt/signoff/sdc.tcl
 
 # Scan chains by the clock of their flops: 0 to 26 clk_core, 27 clk_adc,
-# 28 pclk, 29 clk_sys. They have no function in this mode and are timed
-# with no outside delay.
+# 28 pclk, 29 clk_sys. They have no function in this mode and get half of
+# the clk_core period outside the block, as a slot port does.
 proc scan_ports {direction first last} {
     set names {}
     for {set k $first} {$k <= $last} {incr k} {
@@ -43,8 +43,10 @@ set_output_delay {*}$core_edge -max 3.2 [get_ports {res_tdata* res_tid* res_tlas
 set_output_delay {*}$core_edge -min 0.0 [get_ports {res_tdata* res_tid* res_tlast res_tvalid}]
 
 # Scan chains
-set_input_delay  {*}$core_edge 0.0 [scan_ports in 0 26]
-set_output_delay {*}$core_edge 0.0 [scan_ports out 0 26]
+set_input_delay  {*}$core_edge -max 3.571 [scan_ports in 0 26]
+set_input_delay  {*}$core_edge -min 0.0   [scan_ports in 0 26]
+set_output_delay {*}$core_edge -max 3.571 [scan_ports out 0 26]
+set_output_delay {*}$core_edge -min 0.0   [scan_ports out 0 26]
 
 # Shared core reset
 # rst_core_n is asserted asynchronously and reaches only its synchronizer.
@@ -66,8 +68,10 @@ set_input_delay -clock clk_adc -max 24.0 [get_ports {adc_i* adc_q*}]
 set_input_delay -clock clk_adc -min 2.0  [get_ports {adc_i* adc_q*}]
 
 # Scan chain
-set_input_delay  {*}$adc_edge 0.0 [scan_ports in 27 27]
-set_output_delay {*}$adc_edge 0.0 [scan_ports out 27 27]
+set_input_delay  {*}$adc_edge -max 3.571 [scan_ports in 27 27]
+set_input_delay  {*}$adc_edge -min 0.0   [scan_ports in 27 27]
+set_output_delay {*}$adc_edge -max 3.571 [scan_ports out 27 27]
+set_output_delay {*}$adc_edge -min 0.0   [scan_ports out 27 27]
 
 # Sample front reset
 # rst_adc_n reaches only its synchronizer and is bound as rst_core_n.
@@ -91,8 +95,10 @@ set_output_delay {*}$apb_edge -max 9.0 $apb_outputs
 set_output_delay {*}$apb_edge -min 0.0 $apb_outputs
 
 # Scan chain
-set_input_delay  {*}$apb_edge 0.0 [scan_ports in 28 28]
-set_output_delay {*}$apb_edge 0.0 [scan_ports out 28 28]
+set_input_delay  {*}$apb_edge -max 3.571 [scan_ports in 28 28]
+set_input_delay  {*}$apb_edge -min 0.0   [scan_ports in 28 28]
+set_output_delay {*}$apb_edge -max 3.571 [scan_ports out 28 28]
+set_output_delay {*}$apb_edge -min 0.0   [scan_ports out 28 28]
 
 # APB reset
 # presetn reaches only its synchronizer and is bound as rst_core_n.
@@ -114,8 +120,10 @@ set_output_delay {*}$sys_edge -max 5.0 [get_ports nav_out_*]
 set_output_delay {*}$sys_edge -min 0.0 [get_ports nav_out_*]
 
 # Scan chain
-set_input_delay  {*}$sys_edge 0.0 [scan_ports in 29 29]
-set_output_delay {*}$sys_edge 0.0 [scan_ports out 29 29]
+set_input_delay  {*}$sys_edge -max 3.571 [scan_ports in 29 29]
+set_input_delay  {*}$sys_edge -min 0.0   [scan_ports in 29 29]
+set_output_delay {*}$sys_edge -max 3.571 [scan_ports out 29 29]
+set_output_delay {*}$sys_edge -min 0.0   [scan_ports out 29 29]
 
 # Through-bus reset
 # rst_sys_n reaches only its synchronizer and is bound as rst_core_n.

@@ -67,7 +67,7 @@ its interface. Clock, reset and test ports belong to no interface budget.
      - in
      - 1 each
      - pclk
-     - APB3 select, enable and direction
+     - APB3 select, enable and direction. The slave starts an access in its setup phase and does not read apb_enable
    * - apb_wdata
      - in
      - 32

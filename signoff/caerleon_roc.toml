@@ -8,7 +8,8 @@ design  = "designs/caerleon_roc.json"
 
 [files]
 synth = "build/caerleon_roc/1_synth.v"
-def   = "build/caerleon_roc/5_place.def"
+def   = "build/caerleon_roc/8_final.def"
+gds   = "build/caerleon_roc/8_final.gds"
 
 # Coefficient SRAMs and the hardened slot
 [[macro]]
@@ -20,7 +21,59 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 [[macro]]
 name = "roc_slot"
 lef  = "build/roc_slot/abstract/roc_slot.lef"
+gds  = "build/roc_slot/8_final.gds"
 lib  = { slow = "build/roc_slot/abstract/roc_slot_slow.lib", typical = "build/roc_slot/abstract/roc_slot_typ.lib", fast = "build/roc_slot/abstract/roc_slot_fast.lib" }
+
+# Reset inputs
+# Each reset port is asserted asynchronously and released through its
+# domain's own two-flop synchronizer, which is all that it reaches.
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n", "rst_adc_n", "presetn", "rst_sys_n"]
+modes  = ["func"]
+reason = "reset ports, each released by the synchronizer of its own domain"
+
+# Toggle handshakes
+# The sample crossing's request and the register bridge's request and
+# acknowledge change once per transfer and pass a three-flop synchronizer.
+# The synchronized reset of one half enters the other half through a
+# two-flop synchronizer.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_sample_cdc.request_toggle", "u_reg_bridge.request_toggle", "u_reg_bridge.ack_toggle",
+          "u_clk_rst.u_rst_core_sync.stage2", "u_clk_rst.u_rst_adc_sync.stage2",
+          "u_clk_rst.u_rst_apb_sync.stage2"]
+modes  = ["func"]
+reason = "toggle requests and acknowledges, and the reset copy of each crossing half"
+
+# Held data
+# Sample, command and response words are held steady from before their
+# toggle changes until the far side has taken them, and the far side loads
+# them only on the synchronized toggle.
+[[crossing]]
+scheme = "qualified"
+from   = ["u_sample_cdc.held_i", "u_sample_cdc.held_q", "u_reg_bridge.held_addr",
+          "u_reg_bridge.held_wdata", "u_reg_bridge.held_write", "u_regs.rsp_rdata",
+          "u_regs.rsp_slverr"]
+modes  = ["func"]
+reason = "words held until the synchronized toggle loads them"
+
+# Unread inputs
+# The registers are word aligned, so the two low address bits are ignored,
+# as Caerleon-ROC Ports and Registers states for apb_addr.
+[[allow]]
+what   = "unread_input"
+names  = ["apb_addr[0]", "apb_addr[1]"]
+reason = "byte address bits below the word, ignored by the register map"
+
+# The slave starts each access in its setup phase and raises apb_ready no
+# sooner than the next cycle, which the APB protocol makes the access phase.
+# The cycle after apb_ready is again idle or a setup phase, so the slave
+# keeps the phase itself and needs no enable.
+[[allow]]
+what   = "unread_input"
+names  = ["apb_enable"]
+reason = "the access phase follows from the protocol, so the enable carries no information"
 
 # Modes
 [[mode]]
@@ -30,6 +83,34 @@ sdc  = ["constraints/caerleon_roc.func.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/caerleon_roc.shift.sdc"]
+
+# Ports without a budget of the specification
+# Scan ports have no function in func mode and get half of the clk_core
+# period outside the block, as a slot port does. Clock, reset and test ports
+# carry the drive and load of every port.
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 3.571]
+output_ns = [0.0, 3.571]
+driver    = "sg13g2_buf_4"
+load_ff   = 10
+
+[[timing.port]]
+name    = "*"
+modes   = ["func"]
+driver  = "sg13g2_buf_4"
+load_ff = 10
+
+# In shift mode every data port has a quarter of the test clock's period
+# outside the block, as the scan chains do.
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver    = "sg13g2_buf_4"
+load_ff   = 10
 
 # Scan
 [[inserted]]

@@ -8,11 +8,17 @@ design  = "designs/roc_slot.json"
 
 [files]
 synth = "build/roc_slot/1_synth.v"
-def   = "build/roc_slot/5_place.def"
+def   = "build/roc_slot/8_final.def"
+gds   = "build/roc_slot/8_final.gds"
 
 # Map macros
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# The slot is tested inside the whole top by its testbench, which needs the
+# coefficient SRAMs' model too.
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
 # Slot ports
 # Each side of the slot boundary gets half of the clk_core period in func
@@ -32,6 +38,16 @@ input_ns  = [0.0, 20.0]
 output_ns = [0.0, 20.0]
 driver    = "sg13g2_buf_4"
 load_ff   = 10
+
+# Raw slot reset
+# rst_n is asserted asynchronously and released through the slot's own
+# two-flop synchronizer, which is all that it reaches.
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_reset_sync.stage1", "u_reset_sync.stage2"]
+modes  = ["func"]
+reason = "raw slot reset from the top, released by the slot's synchronizer"
 
 # Modes
 [[mode]]

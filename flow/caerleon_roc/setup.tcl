@@ -7,6 +7,7 @@ source flow/lib/kit.tcl
 source flow/lib/checks.tcl
 source flow/lib/scan.tcl
 source flow/lib/report.tcl
+source flow/lib/trees.tcl
 
 set block_name caerleon_roc
 set build_dir  build/caerleon_roc
@@ -18,6 +19,13 @@ set coef_macro RM_IHPSG13_1P_256x64_c2_bm_bist
 set slot_views build/roc_slot/abstract
 set slot_block [list roc_slot $slot_views/roc_slot.lef \
     $slot_views/roc_slot_slow.lib $slot_views/roc_slot_fast.lib $slot_views/roc_slot_typ.lib]
+
+# The slot's own clk_core insertion, measured on its extracted layout
+set slot_insertion {}
+if {[file exists build/roc_slot/8_final.insertion]} {
+    set slot_insertion [string trim [read [set source [open build/roc_slot/8_final.insertion]]]]
+    close $source
+}
 
 # Both corners, unless a step asks for one
 set corners [expr {[info exists ::env(FLOW_CORNERS)] ? $::env(FLOW_CORNERS) : "slow fast"}]

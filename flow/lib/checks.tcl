@@ -4,7 +4,9 @@
 # ----------------------------------------------------------------------------
 
 # Constraints: any warning while reading, such as a name that matches nothing,
-# stops the stage.
+# stops the stage. The note on pins of a block's timing view that are tied
+# (each slot's number) comes with the first timing update, which a reference
+# pin brings into the read, and is no fault of the constraints.
 proc read_constraints {sdc {mode ""}} {
     utl::teeStringBegin
     if {$mode eq ""} {
@@ -14,16 +16,34 @@ proc read_constraints {sdc {mode ""}} {
     }
     set log [utl::teeStringEnd]
     set faults [regexp -all -inline -line {^(?:\[WARNING|\[ERROR|Warning|Error).*$} $log]
+    set faults [lsearch -all -inline -not $faults {\[WARNING STA-3793\]*}]
     if {[llength $faults]} {
         utl::error FLW 1 "$sdc: [join $faults {; }]"
     }
 }
 
-# Every endpoint timed, every register clocked, no loop
+# Every endpoint timed, every register clocked, no loop. An input port that
+# drives nothing is listed as an unconstrained endpoint once its delay has a
+# reference pin, and is left out here.
 proc check_constrained {} {
     utl::teeStringBegin
     check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks
     set log [utl::teeStringEnd]
+    set unused {}
+    foreach port [all_inputs] {
+        set net [[[ord::get_db_block] findBTerm [get_full_name $port]] getNet]
+        if {$net eq "NULL" || [llength [$net getITerms]] == 0} {
+            lappend unused [get_full_name $port]
+        }
+    }
+    set listed [regexp -all -inline -line {^  \S+$} $log]
+    set open [lmap name $listed {
+        expr {[string trim $name] in $unused ? [continue] : [string trim $name]}
+    }]
+    if {[llength $listed] && ![llength $open]} {
+        regsub -all -line {^Warning: There (?:is|are) \d+ unconstrained endpoints?\.$} $log {} log
+        utl::info FLW 10 "inputs that drive nothing: [join $unused {, }]"
+    }
     set faults [regexp -all -inline -line {^Warning: There (?:is|are) \d+ .*$} $log]
     if {[llength $faults]} {
         utl::error FLW 2 "timing setup: [join $faults {; }]"
@@ -98,13 +118,16 @@ proc check_supplies {{stage ""}} {
 }
 
 # Both modes in one session: func with the corners of read_kit_timing, and
-# shift with a scene for each of them. Commands stay in func.
+# shift with a scene for each of them. Commands stay in func. A second call
+# reads the constraints again, as after the clock tree.
 proc read_modes {func_sdc shift_sdc corners} {
     set_mode func
     read_constraints $func_sdc
     check_constrained
     set_mode shift
+    set scenes [lmap scene [sta::scenes] {$scene name}]
     foreach corner $corners {
+        if {"shift_$corner" in $scenes} continue
         define_scene shift_$corner -mode shift \
             -liberty [lmap lib [get_libs *$corner*] {get_name $lib}]
     }

@@ -42,10 +42,26 @@ proc read_kit_timing {corners macros {blocks {}}} {
     }
 }
 
-# Wire values correlated for this kit by the open flow's platform
+# Wire values correlated for this kit by the open flow's platform, with the
+# capacitance of each corner scaled as the extraction of section Extraction
+# below: the slow corner takes maximum and the fast corner minimum RC.
 proc set_wire_values {} {
-    global kit_platform
+    global kit_platform kit_rc_scale
     source $kit_platform/setRC.tcl
+    set source [open $kit_platform/setRC.tcl]
+    set lines [split [read $source] \n]
+    close $source
+    foreach scene [sta::scenes] {
+        set corner [regsub {^shift_} [$scene name] {}]
+        if {![dict exists $kit_rc_scale $corner]} continue
+        set scale [dict get $kit_rc_scale $corner]
+        foreach line $lines {
+            if {![regexp {^(set_layer_rc -layer \S+|set_wire_rc -(?:signal|clock)) -resistance (\S+) -capacitance (\S+)} \
+                    $line -> head resistance capacitance]} continue
+            {*}$head -resistance $resistance -capacitance [expr {$capacitance * $scale}] \
+                -corner [$scene name]
+        }
+    }
 }
 
 # Routing tracks on the site grid (0.48 um) and the row grid (0.42 um)
@@ -55,4 +71,40 @@ proc make_kit_tracks {} {
     }
     make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
     make_tracks TopMetal2 -x_offset 2.0  -x_pitch 4.0  -y_offset 2.0  -y_pitch 4.0
+}
+
+# ----------------------------------------------------------------------------
+# Extraction
+# ----------------------------------------------------------------------------
+# The kit's extraction rules are nominal. The slow corner takes 12% more
+# capacitance and the fast corner 12% less, the spread of the kit's other
+# rule sets, so the corner files differ from the nominal one in their unit.
+set kit_rc_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+set kit_rc_scale {typ 1.0 slow 1.12 fast 0.88}
+
+proc write_corner_spefs {prefix} {
+    global kit_rc_rules kit_rc_scale
+    extract_parasitics -ext_model_file $kit_rc_rules
+    write_spef $prefix.nominal.spef
+    set source [open $prefix.nominal.spef]
+    set text [read $source]
+    close $source
+    dict for {corner scale} $kit_rc_scale {
+        set target [open ${prefix}_$corner.spef w]
+        puts -nonewline $target [regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF"]
+        close $target
+    }
+    file delete $prefix.nominal.spef
+}
+
+# Parasitics of each corner for every scene that times it
+proc read_corner_spefs {prefix corners} {
+    foreach scene [sta::scenes] {
+        set name [$scene name]
+        foreach corner $corners {
+            if {$name eq $corner || $name eq "shift_$corner"} {
+                read_spef -corner $name ${prefix}_$corner.spef
+            }
+        }
+    }
 }

@@ -7,6 +7,7 @@ source flow/lib/kit.tcl
 source flow/lib/checks.tcl
 source flow/lib/scan.tcl
 source flow/lib/report.tcl
+source flow/lib/trees.tcl
 
 set block_name roc_slot
 set build_dir  build/roc_slot

@@ -1,0 +1,52 @@
+# ----------------------------------------------------------------------------
+# finish.tcl
+# Top fill, final database and extracted timing
+# ----------------------------------------------------------------------------
+
+source flow/caerleon_roc/setup.tcl
+
+read_db $build_dir/7_route.odb
+set ::clock_tree_built 1
+read_modes $func_sdc $shift_sdc $corners
+
+# ----------------------------------------------------------------------------
+# Wiring and fill
+# ----------------------------------------------------------------------------
+# Loops of wire left by the router are opened. Fill uses the plain filler
+# cells alone, because the kit's decap cells break the Metal1 spacing rule.
+finish_route
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement
+check_supplies
+check_antennas
+check_wiring
+detailed_route -check_only -output_drc $build_dir/8_final_drc.rpt
+
+# The router's patches are lost in extraction, so the database is written
+# first.
+write_db      $build_dir/8_final.odb
+write_def     $build_dir/8_final.def
+write_verilog $build_dir/8_final.v
+write_sdc -mode func  $build_dir/8_final.func.sdc
+write_sdc -mode shift $build_dir/8_final.shift.sdc
+
+# ----------------------------------------------------------------------------
+# Extracted timing
+# ----------------------------------------------------------------------------
+write_corner_spefs $build_dir/8_final
+read_corner_spefs $build_dir/8_final $corners
+set_propagated_clock [all_clocks]
+
+foreach clock {clk_core clk_adc pclk clk_sys} {
+    report_clock_arrivals $clock {slow fast} $slot_insertion
+}
+set_mode shift
+report_clock_arrivals test_clk {shift_slow shift_fast} $slot_insertion
+set_mode func
+report_slack_table "caerleon_roc func, extracted" func {slow fast}
+report_worst_paths 10 func {slow fast}
+report_slack_table "caerleon_roc shift, extracted" shift {shift_slow shift_fast}
+report_worst_paths 3 shift {shift_slow shift_fast}
+report_check_types -max_slew -max_capacitance -max_fanout
+report_design_area

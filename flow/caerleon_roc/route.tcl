@@ -1,0 +1,80 @@
+# ----------------------------------------------------------------------------
+# route.tcl
+# Top global and detailed routing on Metal1 to Metal5
+# ----------------------------------------------------------------------------
+
+source flow/caerleon_roc/setup.tcl
+
+read_db $build_dir/6_cts.odb
+set ::clock_tree_built 1
+read_modes $func_sdc $shift_sdc $corners
+set_wire_values
+set_propagated_clock [all_clocks]
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+# Metal1 carries the rails and the cells' pins, and Metal2 reaches every pin,
+# so both keep spare tracks for the detailed router. Metal3 to Metal5 carry
+# the spine's long buses and the crossings over the slots.
+set_routing_layers -signal Metal1-Metal5 -clock Metal1-Metal5
+set_global_routing_layer_adjustment Metal1 0.65
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+global_route -congestion_report_file $build_dir/7_congestion.rpt
+
+estimate_parasitics -global_routing
+report_slack_table "caerleon_roc func, global route" func {slow fast}
+
+# Repairs at global route, with the routes of the changed nets updated
+# The slow corner's extraction reads 12% more capacitance than the nominal
+# one that later repairs see, and up to 3% more slew than the estimates at
+# the SRAMs' tied bit-mask pins. Slew and load therefore keep a tenth and a
+# sixth of each limit in hand, also on the buffers that timing repair adds.
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 15
+repair_timing -setup -hold -hold_margin 0.1
+repair_design -slew_margin 10 -cap_margin 15
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/7_congestion_repaired.rpt
+
+# Antenna diodes on the global routes
+repair_antennas sg13g2_antennanp -ratio_margin 20
+check_placement
+check_supplies
+
+estimate_parasitics -global_routing
+foreach clock {clk_core clk_adc pclk clk_sys} {
+    report_clock_arrivals $clock {slow fast} $slot_insertion
+}
+set_mode shift
+report_clock_arrivals test_clk {shift_slow shift_fast} $slot_insertion
+set_mode func
+report_slack_table "caerleon_roc func, repaired at global route" func {slow fast}
+report_worst_paths 5 func {slow fast}
+report_slack_table "caerleon_roc shift, repaired at global route" shift {shift_slow shift_fast}
+
+write_db  $build_dir/7_groute.odb
+write_def $build_dir/7_groute.def
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+detailed_route -output_drc $build_dir/7_route_drc.rpt -droute_end_iter 64 -verbose 1
+
+# Antennas that the global routes did not foretell get diodes on the
+# detailed routes, and the nets they touch are routed again.
+if {[llength [repair_antennas sg13g2_antennanp -ratio_margin 10]]} {
+    detailed_route -output_drc $build_dir/7_route_drc.rpt -droute_end_iter 64 -verbose 1
+}
+# Repair on extracted wires. The estimates left hold at the coefficient
+# SRAMs' data inputs, which need up to 1.05 ns at slow, a few tens of ps
+# short once the routes were extracted.
+repair_routed_timing -hold_margin 0.05 -extract_args [list -ext_model_file $kit_rc_rules]
+check_antennas
+check_wiring
+
+write_db  $build_dir/7_route.odb
+write_def $build_dir/7_route.def

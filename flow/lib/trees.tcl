@@ -1,0 +1,183 @@
+# ----------------------------------------------------------------------------
+# trees.tcl
+# Reset tree roots and clock tree measurements
+# ----------------------------------------------------------------------------
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+proc is_repeater {inst} {
+    string match {sg13g2_buf_*} [[$inst getMaster] getName]
+}
+
+# Root of a reset tree: the net driven by the first cell ahead of the given
+# reset pin that is not a buffer
+proc reset_root_net {inst_name pin_name} {
+    set inst [[ord::get_db_block] findInst $inst_name]
+    if {$inst eq "NULL"} {
+        utl::error FLW 50 "no instance $inst_name"
+    }
+    set net [[$inst findITerm $pin_name] getNet]
+    while {[set driver [net_driver $net]] ne "" && [is_repeater [$driver getInst]]} {
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return $net
+}
+
+# Buffers that repair placed behind a net, at every depth
+proc repeaters_behind {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[is_repeater $inst]} {
+            lappend found [$inst getName]
+            lappend found {*}[repeaters_behind [[$inst findITerm X] getNet]]
+        }
+    }
+    return $found
+}
+
+# Nets and repeaters of a tree, held as built so that timing repair, which
+# takes a reset for data, does not buffer it again
+proc hold_tree {net} {
+    set nets [list $net]
+    set cells {}
+    for {set k 0} {$k < [llength $nets]} {incr k} {
+        foreach iterm [[lindex $nets $k] getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            if {[is_repeater $inst] || [string match {sg13g2_inv_*} [[$inst getMaster] getName]]} {
+                lappend cells $inst
+                lappend nets [[lindex [lmap out [$inst getITerms] {
+                    expr {[$out isOutputSignal] ? $out : [continue]}
+                }] 0] getNet]
+            }
+        }
+    }
+    foreach item [concat $nets $cells] {
+        $item setDoNotTouch 1
+    }
+    utl::info FLW 52 "[$net getName]: [llength $cells] tree cells and [llength $nets] nets held"
+}
+
+# Input pins behind a net through its repeaters
+proc tree_sinks {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[is_repeater $inst]} {
+            lappend found {*}[tree_sinks [[$inst findITerm X] getNet]]
+        } else {
+            lappend found $iterm
+        }
+    }
+    return $found
+}
+
+# Latest arrival of a rising edge at a pin in one scene, midway between the
+# early and late timing
+proc rise_arrival {pin scene} {
+    with_output_to_variable text [list report_arrival -scene $scene -digits 4 $pin]
+    if {[regexp {\^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
+        return [expr {($early + $late) / 2.0}]
+    }
+    return ""
+}
+
+# Clock pins of the memories and hardened blocks
+proc macro_clock_pins {} {
+    set pins {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [string match *CLK [[$iterm getMTerm] getName]]} {
+                lappend pins [sta::db_to_sta_pin $iterm]
+            }
+        }
+    }
+    return $pins
+}
+
+proc spread {values} {
+    list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]
+}
+
+# Arrival of a clock at its register clock pins, at the memories' clock pins
+# and at the clock pins of hardened blocks. A block's registers are placed
+# by adding its own insertion, given as {master {scene {min max}}}, to the
+# arrival at its pin. The skew over all sinks counts every group.
+proc report_clock_arrivals {clock scenes {block_insertion {}}} {
+    set result {}
+    foreach scene $scenes {
+        set flops {}
+        set memories {}
+        set blocks {}
+        set sinks {}
+        foreach pin [concat [all_registers -clock [get_clocks $clock] -clock_pins] [macro_clock_pins]] {
+            if {[dict exists $sinks [get_full_name $pin]]} continue
+            set time [rise_arrival $pin $scene]
+            if {$time eq "" || $clock ni [lmap c [get_property $pin clocks] {get_name $c}]} continue
+            dict set sinks [get_full_name $pin] 1
+            set master [get_property [get_cells -of_objects $pin] ref_name]
+            # A block's shift-mode tree is its functional one
+            set corner [regsub {^shift_} $scene {}]
+            if {[dict exists $block_insertion $master $corner]} {
+                lassign [dict get $block_insertion $master $corner] inside_min inside_max
+                lappend blocks [expr {$time + $inside_min}] [expr {$time + $inside_max}]
+            } elseif {[get_property [get_cells -of_objects $pin] is_macro]} {
+                lappend memories $time
+            } else {
+                lappend flops $time
+            }
+        }
+        set all [concat $flops $memories $blocks]
+        if {![llength $all]} continue
+        foreach {label times} [list flops $flops memories $memories "block flops" $blocks] {
+            if {![llength $times]} continue
+            lassign [spread $times] low high
+            puts [format "clock %-9s %-11s %-12s %5d  insertion %6.3f to %6.3f  skew %5.3f" \
+                $clock $scene $label [llength $times] $low $high [expr {$high - $low}]]
+        }
+        lassign [spread $all] low high
+        dict set result $scene [list $low $high]
+        set line [format "clock %-9s %-11s %-12s %5d  insertion %6.3f to %6.3f  skew %5.3f" \
+            $clock $scene "all sinks" [llength $all] $low $high [expr {$high - $low}]]
+        if {[llength $memories] && [llength $flops]} {
+            set mean [expr {[tcl::mathop::+ {*}$flops] / [llength $flops]}]
+            lassign [spread $memories] low high
+            append line [format "  memory lead %6.3f to %6.3f" [expr {$mean - $high}] [expr {$mean - $low}]]
+        }
+        puts $line
+    }
+    return $result
+}
+
+# Release of a reset tree: arrival of the rising edge at every sink, its
+# spread, and the worst recovery and removal slack
+proc report_reset_release {name net scenes} {
+    set pins [lmap iterm [tree_sinks $net] {
+        sta::db_to_sta_pin $iterm
+    }]
+    foreach scene $scenes {
+        set times [lmap pin $pins {
+            set time [rise_arrival $pin $scene]
+            expr {$time eq "" ? [continue] : $time}
+        }]
+        if {![llength $times]} continue
+        set late  [find_timing_paths -to $pins -path_delay max -scenes $scene -group_path_count 1 -sort_by_slack]
+        set early [find_timing_paths -to $pins -path_delay min -scenes $scene -group_path_count 1 -sort_by_slack]
+        puts [format "reset %-9s %-11s sinks %5d  release %6.3f to %6.3f  skew %5.3f  recovery %7s  removal %7s" \
+            $name $scene [llength $times] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] \
+            [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}] \
+            [expr {[llength $late] ? [format %.3f [get_property [lindex $late 0] slack]] : "-"}] \
+            [expr {[llength $early] ? [format %.3f [get_property [lindex $early 0] slack]] : "-"}]]
+    }
+}

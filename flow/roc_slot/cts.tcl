@@ -1,0 +1,76 @@
+# ----------------------------------------------------------------------------
+# cts.tcl
+# Slot clock and reset trees, timing repair
+# ----------------------------------------------------------------------------
+
+source flow/roc_slot/setup.tcl
+
+read_db $build_dir/5_place.odb
+read_modes $func_sdc $shift_sdc $corners
+set_wire_values
+
+# ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+# Every switching port gets a buffer of its own, so the outside driver and
+# load never meet the slot's logic. Constant and clock ports are left out.
+buffer_ports -inputs -outputs
+detailed_placement
+
+# ----------------------------------------------------------------------------
+# Reset tree
+# ----------------------------------------------------------------------------
+# The synchronizer's output, joined with test_mode, must reach every slot
+# flop in one cycle with little spread. Placement buffered it for timing
+# alone, in chains up to 14 deep, so those buffers are removed and the net
+# is rebuilt below as a balanced tree beside the clock's.
+set reset_net [reset_root_net {u_map.first$_DFFE_PP0P_} RESET_B]
+set reset_buffers [repeaters_behind $reset_net]
+if {[llength $reset_buffers]} {
+    remove_buffers {*}$reset_buffers
+}
+utl::info FLW 51 "reset root [$reset_net getName]: [llength $reset_buffers] buffers removed"
+
+# ----------------------------------------------------------------------------
+# Clock and reset trees
+# ----------------------------------------------------------------------------
+# The kit's fanout limit of 8 binds the leaves too. The slot's share of the
+# clk_core skew is 0.2 ns; the map macros are sinks of the same tree, so
+# their clock stays within that of the flops.
+set clock_net [[[ord::get_db_block] findBTerm clk] getNet]
+clock_tree_synthesis \
+    -clk_nets [list [$clock_net getName] [$reset_net getName]] \
+    -sink_clustering_size 8 \
+    -max_skew 0.2
+hold_tree $reset_net
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+# Port budgets count from the mean arrival of the built tree, so the
+# constraints are read again.
+set ::clock_tree_built 1
+read_modes $func_sdc $shift_sdc $corners
+estimate_parasitics -placement
+
+# The map macros' inputs need up to 1.05 ns of hold at slow and 0.40 ns at
+# fast; the 0.1 ns margin covers what routing and extraction add there.
+repair_timing -setup -hold -hold_margin 0.1
+detailed_placement
+check_placement
+check_supplies
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+estimate_parasitics -placement
+report_clock_arrivals clk_core {slow fast}
+report_reset_release slot $reset_net {slow fast}
+report_slack_table "roc_slot func, clock tree" func {slow fast}
+report_worst_paths 10 func {slow fast}
+report_slack_table "roc_slot shift, clock tree" shift {shift_slow shift_fast}
+report_worst_paths 3 shift {shift_slow shift_fast}
+report_check_types -max_slew -max_capacitance -max_fanout
+
+write_db  $build_dir/6_cts.odb
+write_def $build_dir/6_cts.def
