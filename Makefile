@@ -212,7 +212,14 @@ SIGNOFF  ?= signoff
 LEVEL    ?= roc_slot
 SO_CORES ?= 8
 
-.PHONY: bench ci-install ci-signoff-function ci-early signoff-slot signoff-top
+.PHONY: bench ci-install ci-signoff-function ci-early signoff-slot signoff-top signoff
+
+# Every level to GDS and its hand-off views, the sign-off of the slot and
+# then of the top, which reads the slot's verdict, and the own checks.
+signoff: handoff
+	$(MAKE) signoff-slot
+	$(MAKE) signoff-top
+	$(MAKE) checks
 
 # Whole sign-off of each level on its final layout, one level at a time
 signoff-slot: $(SLOT)/8_final.gds

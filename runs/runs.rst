@@ -14,7 +14,9 @@ Each run below was made from the commit named in its record, with eight
 threads. Slack figures are at the slow corner (1.08 V, 125 C) with 5% OCV
 and the specification's uncertainty. Until the clock tree is built, clocks
 are ideal and hold is not repaired, so the hold column shows the unrepaired
-figure. A dash means that the stage was not reached.
+figure. A dash means that the stage was not reached. In the sign-off rows,
+overflow is the global router's raw overflow and DRC the kit deck's
+markers, and the slack is the worst of every mode and corner.
 
 .. list-table:: Runs
    :header-rows: 1
@@ -70,6 +72,26 @@ figure. A dash means that the stage was not reached.
      - -
      - -
      - 305,823
+   * - s01
+     - roc_slot
+     - sign-off
+     - 59396bd
+     - +1.012
+     - 0.000
+     - +0.100
+     - 0
+     - 0
+     - 393,770
+   * - s01
+     - caerleon_roc
+     - sign-off
+     - 59396bd
+     - +0.314
+     - 0.000
+     - +0.115
+     - 0
+     - 0
+     - 368,263
 
 2. Records
 ==========
@@ -92,3 +114,12 @@ The record of each run that decided something is listed below.
    * - b01
      - b01_testbench.rst
      - Slot outputs masked while the slot is in reset; first mutant figures
+   * - b02
+     - b02_testbench.rst
+     - Tests added for mutant survivors; both levels pass the bars
+   * - r05
+     - r05_trees_and_routing.rst
+     - Reset tree held fixed, slot port strip, input diodes
+   * - s01
+     - s01_signoff.rst
+     - Both levels signed off

@@ -11,9 +11,10 @@
 .PHONY: checks check-scan check-scan-slot check-scan-top check-scan-bad \
 	check-xreset check-xreset-bad check-tm2 check-tm2-bad \
 	check-clock-tree check-clock-tree-slot check-clock-tree-top \
-	check-reset-tree check-reset-tree-slot check-reset-tree-top check-flat-timing
+	check-reset-tree check-reset-tree-slot check-reset-tree-top check-flat-timing \
+	check-em check-em-bad
 
-checks: check-scan check-xreset check-tm2 check-clock-tree check-reset-tree check-flat-timing
+checks: check-scan check-xreset check-tm2 check-clock-tree check-reset-tree check-flat-timing check-em
 
 CELL_MODELS := $(KIT_REF)/sg13g2_stdcell/verilog
 SRAM_MODELS := $(KIT_REF)/sg13g2_sram/verilog
@@ -142,3 +143,18 @@ check-flat-timing: scripts/check_flat_timing.tcl $(TIMING_TCL)
 		CHECK_TOP_NETLIST=$(TOP)/$(TIMING_STAGE).v CHECK_SLOT_NETLIST=$(SLOT)/$(TIMING_STAGE).v \
 		CHECK_TOP_SPEF=$(TOP)/$(TIMING_STAGE) CHECK_SLOT_SPEF=$(SLOT)/$(TIMING_STAGE) \
 		CHECK_REPORT=$(TOP)/reports/flat_timing.rpt)
+
+# ----------------------------------------------------------------------------
+# Electromigration
+# ----------------------------------------------------------------------------
+# The sign-off's static IR run leaves the current of every supply segment.
+# Each wire is held at its layer's minimum width and each via at one cut,
+# so a pass is an upper bound on the current density.
+EM_LEF      := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+EM_CURRENTS := $(foreach level,roc_slot caerleon_roc,$(foreach net,VDD VSS,build/signoff/$(level)/ir/$(net).current.csv))
+
+check-em: scripts/check_em.py
+	$(PYTHON) scripts/check_em.py --lef $(EM_LEF) $(EM_CURRENTS)
+
+check-em-bad: scripts/check_em.py tests/cases/em_current_bad.csv
+	$(PYTHON) scripts/check_em.py --lef $(EM_LEF) tests/cases/em_current_bad.csv
