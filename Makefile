@@ -235,7 +235,7 @@ ci-install:
 	$(PYTHON) -m pip install --quiet pytest docutils
 
 ci-signoff-function:
-	$(SIGNOFF) run signoff/$(LEVEL).toml --only lock,design,bench,mutants -j $(SO_CORES) \
+	$(SIGNOFF) run signoff/$(LEVEL).toml --only lock,design,bench,mutants,coverage -j $(SO_CORES) \
 		--out build/signoff/$(LEVEL).function
 
 # The slot is judged on its placed layout, the top on its synthesized netlist.

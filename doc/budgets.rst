@@ -334,18 +334,19 @@ that the floorplan leaves stays under 30 um.
 
 The plan estimated about 77,000 placed cells, from cell areas assumed
 before synthesis. The block as built is larger, as listed in the
-following table. Placed cells count every instance in the placed DEF,
-buffers and macros included.
+following table. Placed cells are the standard cells of the final layout
+as the sign-off counts them, with buffers included and fillers and
+macros left out.
 
 ============  ===========  ============  ========  ===============
 Level         Planned      Placed        Excess    Run
 ============  ===========  ============  ========  ===============
-roc_slot      16,000       20,518        28%       r02, r04
-caerleon_roc  13,000       17,465        34%       r04
-Block         77,000       99,537        29%       r02, r04
+roc_slot      16,000       21,595        35%       s01
+caerleon_roc  13,000       19,417        49%       s01
+Block         77,000       105,797       37%       s01
 ============  ===========  ============  ========  ===============
 
-The block total is 4 x 20,518 + 17,465 = 99,537 placed cells.
+The block total is 4 x 21,595 + 19,417 = 105,797 placed cells.
 
 The excess in the slot lies in the front stage (85-bit polynomial
 accumulators, four carrier NCOs and the C/A engines) and in the scan flops
@@ -393,10 +394,9 @@ capture flop sits at the pin::
     left for the DOUT wire and skew      0.6 ns
 
 A macro clock lead of up to 0.1 ns adds to this figure, but the budget
-does not depend on it. In the slot's sign-off run s01 the worst setup path
-of the slot at the slow corner is a read-data capture, from A_DOUT[11] of
-u_map1 to its flop, with a slack of +1.009 ns. The worst capture from
-u_map0 (B_DOUT[9]) has +1.010 ns.
+does not depend on it. In the sign-off run s01 the worst setup path of
+the slot at the slow corner is a read-data capture, from B_DOUT[9] of
+u_map0 to its flop, with a slack of +1.012 ns.
 
 10.2 Read-modify-write
 ----------------------
@@ -464,40 +464,66 @@ test_clk in shift mode. With the macro clocks 0.3 ns to 0.5 ns ahead,
 only 0.1 ns to 0.3 ns would have been left for both trees in clk_core, and
 at most 0.2 ns in shift mode.
 
-The slot's trees have been measured on its routed layout, as listed in the
-following table. The clock-tree and reset-tree checks are the project's
-own scripts, and their reports are build/roc_slot/reports/clock_tree.rpt
-and reset_tree.rpt. They ran on an earlier routing of the slot than the
-one of s01, and are to be repeated on that layout.
+The slot's trees were measured on its final layout in run s01, as listed
+in the following table. The clock-tree and reset-tree checks are the
+project's own scripts, run on the extracted layout.
 
 ===============================  ======  ======  ======  ==================
 Figure                           Budget  Slow    Fast    Source
 ===============================  ======  ======  ======  ==================
-clk_core insertion from the      2.7     1.051   0.423   Clock-tree check
+clk_core insertion from the      2.7     1.013   0.413   Clock-tree check
 slot's clock port (ns)
-clk_core skew across the slot's  0.2     0.118   0.045   Clock-tree check
+clk_core skew across the slot's  0.2     0.120   0.043   Clock-tree check
 3,727 flops (ns)
-Map SRAM clock lead over the     0.1     0.056   0.027   Clock-tree check
+Map SRAM clock lead over the     0.1     0.058   0.021   Clock-tree check
 mean of the slot's flops (ns)
-test_clk skew across the slot,   0.5     0.118   0.045   Clock-tree check
+test_clk skew across the slot,   0.5     0.120   0.043   Clock-tree check
 shift mode (ns)
-Reset release skew over 188      0.6     0.111   0.048   Reset-tree check
+Reset release skew over 188      0.6     0.049   0.013   Reset-tree check
 reset pins (ns)
-Worst recovery slack (ns)        >= 0    4.919   6.129   Reset-tree check
-Worst removal slack (ns)         >= 0    1.375   0.496   Reset-tree check
+Worst recovery slack (ns)        >= 0    4.988   6.165   Reset-tree check
+Worst removal slack (ns)         >= 0    1.394   0.495   Reset-tree check
 ===============================  ======  ======  ======  ==================
 
-In the slot's sign-off run s01 the mean clk_core arrival at the slot's
-215 port registers, from its clock port, is 0.996 ns at slow, 0.635 ns at
-typical and 0.429 ns at fast. The run gives a clock skew of 0.086 ns and a
-worst clock slew of 57 ps at typical. The slot's tree therefore uses about
-1.05 ns of its 2.7 ns and 0.12 ns of its 0.2 ns of skew, and the macro lead
-stays within its 0.1 ns.
+In the sign-off run s01 the mean clk_core arrival at the slot's 215 port
+registers, from its clock port, is 0.991 ns at slow, 0.632 ns at typical
+and 0.429 ns at fast. The run gives a clock skew of 0.089 ns and a worst
+clock slew of 55 ps at typical. The slot's tree therefore uses about
+1.01 ns of its 2.7 ns and 0.12 ns of its 0.2 ns of skew, and the macro
+lead stays within its 0.1 ns.
 
-The top's tree has not yet been measured by the clock-tree check. In the
-top's run s02 the mean clk_core arrival at the top's port registers is
-1.896 ns at the slow corner and 0.789 ns at the fast corner, with a skew
-of 0.050 ns across those 78 registers at the slow corner.
+The top's trees were measured on its final layout in the same run, as
+listed in the following table. The flat figures come from the flat timing
+check, which times every sink of the top and the four slots together.
+
+===============================  ======  ======  ======  ==================
+Figure                           Budget  Slow    Fast    Source
+===============================  ======  ======  ======  ==================
+clk_core insertion from the      5.1     2.051   0.811   Clock-tree check
+pin (ns)
+clk_core from the pin to a       2.4     0.994   0.392   Clock-tree check
+slot clock port (ns)
+clk_core skew across the top's   0.2     0.126   0.052   Clock-tree check
+2,831 flops (ns)
+clk_core skew across all         0.6     0.281   0.089   Flat timing check
+17,757 sinks (ns)
+clk_adc, pclk, clk_sys skew      0.5     0.031,  0.011,  Clock-tree check
+(ns)                                     0.022,  0.010,
+                                         0.038   0.027
+test_clk skew across all 18,481  0.5     0.281   0.089   Flat timing check
+sinks, shift mode (ns)
+Worst recovery slack, every      >= 0    1.406   4.742   Reset-tree check
+top reset domain (ns)
+Worst removal slack, every top   >= 0    0.915   0.322   Reset-tree check
+reset domain (ns)
+===============================  ======  ======  ======  ==================
+
+In the sign-off run s01 the mean clock latency at the top's port
+registers is 2.214 ns, the report's clock_latency_ns, which is the
+test_clk arrival in shift mode at slow. The mean clk_core arrival at the
+top's 78 clk_core port registers is 2.042 ns at slow and 0.848 ns at
+fast. The run gives a clock skew of 0.293 ns at the top's own registers
+and a worst clock slew of 58 ps at typical.
 
 10.7 Macro input hold
 ---------------------
@@ -519,8 +545,8 @@ enables of each port::
     total               838 at most
 
 A port whose write inputs are tied needs fewer. In s01 the worst hold
-slack of the slot at the fast corner is +0.098 ns, at a map macro input
-(B_DIN[22] of u_map1).
+slack of the slot at the fast corner is +0.100 ns, at a map macro input
+(B_DIN[2] of u_map0).
 
 10.8 Slot reset release
 -----------------------
@@ -533,8 +559,8 @@ every slot flop within one cycle::
 The farthest flop lies about 1,450 + 673 = 2,123 um away along the
 routes. The release tree is balanced, with a skew of at most 0.6 ns. The
 reset-tree check of the routed slot finds the release at its 188 reset
-pins 1.172 ns to 1.283 ns after the synchronizer at the slow corner, well
-inside the cycle. Its skew and slacks are given in section 10.6.
+pins 1.143 ns to 1.192 ns after the synchronizer at the slow corner, well
+inside the cycle (run s01). Its skew and slacks are given in section 10.6.
 
 11. IR Drop
 ===========
@@ -547,21 +573,21 @@ cells. The two add on the path to a slot cell, so the 3% limit is shared::
     top    1.0%   (12 mV)
     total  3.0%   (36 mV)
 
-The static drops measured so far are listed in the following table. Each
-run takes ideal supplies at the level's own pins, and the top counts each
-slot with the power of the slot's own run. Run s02 fails on checks other
-than the drop (Caerleon-ROC Implementation Plan, section 13.4).
+The static drops of the sign-off run s01 are listed in the following
+table. Each level takes ideal supplies at its own pins, and the top counts
+each slot with the power of the slot's own run.
 
 =====  =====  ========================  ==========  =====
 Level  Limit  Static drop               Power (mW)  Run
 =====  =====  ========================  ==========  =====
-Slot   2.0%   0.039%                    28.65       s01
-Top    1.0%   0.074% VDD (0.89 mV),     136.6       s02
-              0.047% VSS (0.56 mV)
+Slot   2.0%   0.033% VDD (0.394 mV),     28.65       s01
+              0.039% VSS (0.47 mV)
+Top    1.0%   0.071% VDD (0.848 mV),     136.94      s01
+              0.049% VSS (0.593 mV)
 =====  =====  ========================  ==========  =====
 
-The sum on the path to a slot cell is 0.039 + 0.074 = 0.113% of the
-supply, against 3.0%.
+The sum on the path to a slot cell is at most 0.039 + 0.071 = 0.110% of
+the supply, against 3.0%.
 
 12. TopMetal2 Spacing
 =====================

@@ -111,9 +111,10 @@ Log, and an open status names what is still to run.
        x-span, halo included, and the grid reaches the SRAM supply pins
        through Metal5), and the top's global route with no Metal3 or
        Metal5 overflow
-     - Floorplan check covered (r04). Routing open: s02 routes the top
-       with no violation but reports no overflow by layer, and three
-       coefficient nets to u_slot3 fail the antenna check
+     - Covered (r04, r05, s01). The top routes with no raw global-route
+       overflow on any layer and no router, DRC or antenna violation. The
+       global router does not split overflow by layer, so the Metal3 and
+       Metal5 figure rests on the absence of raw overflow on every layer
    * - R8
      - In shift mode test_clk passes every root. The top's clk_core
        registers sit at 4.5 ns to 5.1 ns, and the pclk and clk_adc
@@ -125,9 +126,9 @@ Log, and an open status names what is still to run.
        is held to 0.5 ns.
      - Shift-mode timing at both corners, the project's skew script on
        test_clk, and the sign-off command's clocks check in shift mode
-     - Shift timing and clocks check pass in s02 (hold +0.106 ns at
-       fast, test_clk skew 0.070 ns over the port registers). Skew script
-       on the routed top open
+     - Covered (s01): shift-mode timing and the clocks check pass at
+       both corners, and the flat skew of the whole test_clk tree is
+       0.281 ns at slow (flat timing check)
    * - R9
      - The map read budget used 0.1 ns of setup, but a scan flop needs
        about 0.3 ns and separate clock branches cost about 0.2 ns of
@@ -138,9 +139,8 @@ Log, and an open status names what is still to run.
        slow and 0.40 ns at fast.
      - Slot sign-off at both corners, with the read-data capture slack and
        the macro input hold
-     - Covered (s01): setup +1.009 ns at slow on the read-data capture
-       from u_map1 A_DOUT[11], hold +0.098 ns at fast on a map macro
-       input
+     - Covered (s01): setup +1.012 ns at slow on the read-data capture,
+       hold +0.100 ns at fast on a map macro input
    * - C1
      - A reset of one domain alone. Reset skew clears the two flops of a
        toggle detector at slightly different times, so the other domain
@@ -153,7 +153,7 @@ Log, and an open status names what is still to run.
      - test=resets. A zero-delay simulation cannot show the reset-skew
        race itself, so the structure is also held by the sign-off
        command's crossing check
-     - Covered (test=resets in b02, crossing check of s01 and s02)
+     - Covered (test=resets in b02, crossing check of s01)
    * - C2
      - 64-bit forward differences with one binary point over a full
        one-second epoch. The rounding of the third difference grows to
@@ -192,6 +192,6 @@ Log, and an open status names what is still to run.
        and the remaining skew is shared between the slot and top trees.
      - Clock tree run of the slot and the top, with the skew per domain
        in both modes
-     - Slot covered: macro clock lead 0.056 ns at slow and 0.027 ns at
-       fast, slot skew 0.118 ns (clock-tree check), 0.086 ns in s01. Top
-       tree open (clock-tree check of the routed top)
+     - Covered (r05, s01): macro clock lead 0.058 ns at slow and 0.021 ns
+       at fast, slot skew 0.120 ns, flat clk_core skew over every sink
+       0.281 ns at slow and test_clk 0.281 ns in shift mode

@@ -22,24 +22,34 @@ Caerleon-ROC Ports and Registers. The block measures 3,114.24 x
 2. Hand-off Views
 =================
 
-``make handoff`` builds the views of the final layout and writes them to
-``build/handoff/``, as listed in the following table. The slots are merged
-into the block's GDS, and the chip needs no view of ``roc_slot``.
+``make handoff`` copies the views of the final layout of each level into
+its own folder, ``build/handoff/caerleon_roc/`` and
+``build/handoff/roc_slot/``. The files of each level are listed in the
+following table, where LEVEL stands for ``caerleon_roc`` or
+``roc_slot``.
 
 =========  ====================================  =============================
 View       File                                  Variants
 =========  ====================================  =============================
-GDS        caerleon_roc.gds                      One, slots included
-LEF        caerleon_roc.lef                      One abstract
-Liberty    caerleon_roc_slow.lib,                Slow (1.08 V, 125 C) and fast
-           caerleon_roc_fast.lib                 (1.32 V, -40 C), func mode
-Netlist    caerleon_roc.v, roc_slot.v            Final, with scan stitched
-SPEF       caerleon_roc_max.spef,                Maximum and minimum RC
-           caerleon_roc_min.spef,
-           roc_slot_max.spef, roc_slot_min.spef
-SDC        caerleon_roc_func.sdc,                One for each mode
-           caerleon_roc_shift.sdc
+GDS        LEVEL.gds                             One. The top's GDS has the
+                                                 slots merged in
+LEF        LEVEL.lef                             One abstract
+Liberty    LEVEL_slow.lib, LEVEL_typ.lib,        Slow (1.08 V, 125 C), typical
+           LEVEL_fast.lib                        (1.20 V, 25 C) and fast
+                                                 (1.32 V, -40 C), func mode
+Netlist    LEVEL.synth.v, LEVEL.v                Synthesized, and final with
+                                                 scan stitched
+SPEF       LEVEL_slow.spef, LEVEL_typ.spef,      Maximum, nominal and minimum
+           LEVEL_fast.spef                       RC
+SDC        LEVEL.func.sdc, LEVEL.shift.sdc       One for each mode, as the
+                                                 final layout resolves it
 =========  ====================================  =============================
+
+The chip is built with the views of ``caerleon_roc``. Its final netlist
+and parasitics hold each slot as an instance of ``roc_slot``, so a flat
+timing run or gate-level simulation of the block also reads the slot's
+netlist and parasitics. The Liberty views are written from the func-mode
+constraints without the input drivers, which the chip's own cells replace.
 
 3. Clocks
 =========
@@ -62,21 +72,22 @@ test_clk    North  25 MHz     Scan shift only
 
 The constraints hold 3% of each period for setup and 50 ps for hold as
 uncertainty, which must cover the jitter of each source. The clk_core
-insertion inside the block is budgeted at up to 5.1 ns, and the Liberty
-views give the insertion at each clock pin, so the chip's tree can be
-balanced against it. In the top's sign-off run s02 the mean clock arrival
-at the port registers is listed in the following table. The block is not
-yet signed off, so the final views may differ.
+insertion inside the block is budgeted at up to 5.1 ns and is at most
+2.051 ns at slow and 0.811 ns at fast (run s01). The Liberty views give
+the insertion at each clock pin, so the chip's tree can be balanced
+against it. The mean clock arrival at the port registers in the top's
+sign-off run s01 is listed in the following table. test_clk is timed in
+shift mode and the other clocks in func mode.
 
-==========  ==========  ==========
-Clock       Slow (ns)   Fast (ns)
-==========  ==========  ==========
-clk_core    1.896       0.789
-clk_adc     0.992       0.430
-pclk        0.919       0.382
-clk_sys     1.299       0.552
-test_clk    2.122       0.891
-==========  ==========  ==========
+==========  ==============  ==========  ==========  ==========
+Clock       Port registers  Slow (ns)   Typ (ns)    Fast (ns)
+==========  ==============  ==========  ==========  ==========
+clk_core    78              2.042       1.279       0.848
+clk_adc     9               0.901       0.572       0.385
+pclk        81              0.949       0.590       0.389
+clk_sys     290             1.192       0.777       0.540
+test_clk    458             2.214       1.381       0.919
+==========  ==============  ==========  ==========  ==========
 
 When clk_adc stops, no sample reaches the core, so the slots accumulate
 nothing while their drains go on. When it starts again the sample front
@@ -114,10 +125,10 @@ at the third clk_adc edge after it rises.
 The supply pins are VDD and VSS on TopMetal2. They are straps that run
 east-west across the whole die. The block's static IR drop is limited to
 3% of the supply, measured from these straps, so the chip's own drop to
-the straps comes on top. The drops measured so far are 0.039% in a slot
-(run s01) and 0.074% at the top (run s02), as given in Caerleon-ROC Sizes
-and Margins, section 11. In the workload run the block draws 136.6 mW at
-the typical corner, glitch power excluded (run s02). The chip's TopMetal2
+the straps comes on top. The sign-off run s01 measures 0.039% in a slot
+and 0.071% (0.848 mV) at the top, as given in Caerleon-ROC Sizes and
+Margins, section 11. In the workload run the block draws 136.94 mW at the
+typical corner, glitch power excluded (run s01). The chip's TopMetal2
 that joins the straps must keep 5 um from any neighbour where a line is
 wider than 5 um and runs beside it for over 50 um (the kit's TM2.bR).
 
@@ -248,10 +259,10 @@ leaves them, and a write of any value clears them.
 12. Status of the Figures
 =========================
 
-The block is not yet signed off. The slot's run s01 passed every check
-except the record of the run, and the top's run s02 fails on the checks
-listed in the Caerleon-ROC Implementation Plan, section 13.4. The hand-off views do not exist until
-the flow has built them from a signed-off layout.
+The block is signed off. In run s01 the sign-off command gave SIGNOFF
+PASS on ``roc_slot`` and on ``caerleon_roc``, from the layouts of commit
+59396bd, and the project's own checks passed on the same layouts. The
+hand-off views are built from those layouts.
 
 The figures of these notes that have been measured are listed in the
 following table with their runs. The run table and the run records give
@@ -260,15 +271,16 @@ the details.
 ===============================  ===============================  =========
 Figure                           Measured                         Run
 ===============================  ===============================  =========
-Outline                          3,114.24 x 1,549.80 um           r04
-Placed cells                     99,537 (4 x 20,518 + 17,465),    r02, r04
+Outline                          3,114.24 x 1,549.80 um           r04, s01
+Placed cells                     105,797 (4 x 21,595 + 19,417),   s01
                                  against about 77,000 planned
-clk_core setup and hold, slot    +1.009 ns slow, +0.098 ns fast   s01
-Setup and hold, top              +0.876 ns slow, +0.106 ns fast   s02
-Mean clock arrival at the port   Section 3                        s02
+Setup and hold, slot             +1.012 ns slow, +0.100 ns fast   s01
+Setup and hold, top              +0.314 ns slow, +0.115 ns fast   s01
+Setup and hold, flat             +0.209 ns slow, +0.045 ns fast   s01
+Mean clock arrival at the port   Section 3                        s01
 registers
-Static IR drop and power         Section 5                        s01, s02
-Restart, APB write to READY      22 core cycles at most           b01
+Static IR drop and power         Section 5                        s01
+Restart, APB write to READY      22 core cycles at most           b01, s01
 ===============================  ===============================  =========
 
 The stall times of section 9 are derived from the drain schedule in

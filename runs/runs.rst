@@ -93,6 +93,9 @@ markers, and the slack is the worst of every mode and corner.
      - 0
      - 368,263
 
+The RTL is frozen at commit 8478783, the last RTL change before the
+first whole sign-off runs, and every run from r03 on uses that RTL.
+
 2. Records
 ==========
 
