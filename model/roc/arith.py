@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
 # arith.py
-# Two's complement helpers shared by the model
+# Two's complement arithmetic of the model
 # ----------------------------------------------------------------------------
 
 
