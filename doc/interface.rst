@@ -237,7 +237,9 @@ pulses last one clk cycle.
    * - ctl_stop
      - in
      - 1
-     - Pulse, stop at the next sample boundary
+     - Pulse, stop at the next sample boundary. A stop that finds the
+       slot not active (a second stop, or one before any start) closes
+       no interval and sends nothing
    * - drn_valid
      - out
      - 1
@@ -516,9 +518,11 @@ is high in the same cycle. res_tvalid is low while the core is in reset.
 6. Test Ports
 =============
 
-In shift mode (test_mode high, scan_en high) every functional root selects
-test_clk, every slot root gate is open and every asynchronous reset is held
-inactive. scan_in and scan_out carry 30 chains. Chains 0 to 23 run through
+While test_mode is high, in shift (scan_en high) and in capture (scan_en
+low), every functional root selects test_clk, every slot root gate is open
+whatever the slot's run state, and every asynchronous reset is held
+inactive. A slot that is off therefore runs on test_clk, and its status
+outputs reach STATUS as those of a slot out of reset. scan_in and scan_out carry 30 chains. Chains 0 to 23 run through
 the slots, six each (slot n uses chains 6n to 6n+5). Chains 24 to 26 run
 through the top's clk_core registers, chain 27 through clk_adc, chain 28
 through pclk and chain 29 through clk_sys registers. No chain is longer

@@ -131,7 +131,8 @@ gain is 10^5 / 2^13, so a full-scale input gives at most 98 at the output.
 -------------------
 
 Each decimated sample is held in the clk_adc domain, and a request toggle
-changes with it. The core half passes the toggle through three flops and
+changes with it. The front sends a sample only while it sees the core out
+of reset (section 8.1). The core half passes the toggle through three flops and
 compares it with its previous value. A detected change takes the held
 sample into the core, where it is broadcast. Samples reach the core every
 68.36 core cycles on average and never sooner than 67.
@@ -481,7 +482,19 @@ following table.
 
 The slot reset has one synchronizer, inside the slot at its spine edge. Its
 output reaches every slot flop in one clk_core cycle, with no register
-stage after it.
+stage after it. Every slot flop, datapath registers included, takes its
+reset from that output, so a restarted slot starts from the same state
+whatever it held before. The contents of the map SRAMs are not cleared.
+
+The release of rst_core_n is exact in clk_core edges. When rst_core_n
+rises between two rising edges of clk_core, call the first edge after it
+edge 1. The core's synchronized reset is released at edge 2: core
+registers hold their reset values through edge 2 and change first at
+edge 3. The sample front learns of the release through two clk_adc flops,
+and sends only samples formed at a clk_adc edge after both have seen it:
+the first decimated sample formed at the third rising clk_adc edge after
+edge 2, or later, is the core's sample 0 of epoch 0. Decimated samples
+formed earlier are not sent.
 
 Every reset port must be held low for at least 250 ns. That covers five
 clk_adc cycles, twelve pclk cycles and 35 clk_core cycles, which is more
