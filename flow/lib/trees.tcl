@@ -30,6 +30,57 @@ proc reset_root_net {inst_name pin_name} {
     return $net
 }
 
+# Cells of the slot's reset synchronizer: its two stages and the gate that
+# joins test_mode, whose output is the root of the slot reset tree
+proc slot_reset_cells {} {
+    set block  [ord::get_db_block]
+    set stage1 [$block findInst {u_reset_sync.stage1$_DFF_PN0_}]
+    set stage2 [$block findInst {u_reset_sync.stage2$_DFF_PN0_}]
+    if {$stage1 eq "NULL" || $stage2 eq "NULL"} {
+        utl::error FLW 53 "no slot reset synchronizer"
+    }
+    set gates {}
+    foreach iterm [[[$stage2 findITerm Q] getNet] getITerms] {
+        set inst [$iterm getInst]
+        if {[string match {sg13g2_or2_*} [[$inst getMaster] getName]]} {
+            lappend gates $inst
+        }
+    }
+    if {[llength $gates] != 1} {
+        utl::error FLW 54 "[llength $gates] gates join test_mode to the slot reset, one expected"
+    }
+    return [list $stage1 $stage2 [lindex $gates 0]]
+}
+
+proc slot_reset_net {} {
+    [[lindex [slot_reset_cells] 2] findITerm X] getNet
+}
+
+# The synchronizer stands in the second row, beside the given port on the
+# spine edge, so the reset tree grows from there. Its cells are firm, and
+# placement and repair leave them where they are.
+proc place_slot_reset_cells {port} {
+    set block [ord::get_db_block]
+    set bterm [$block findBTerm $port]
+    set pin_x [[$bterm getBBox] xMin]
+    set rows  [lsort -command {apply {{a b} {
+        expr {[lindex [$a getOrigin] 1] - [lindex [$b getOrigin] 1]}
+    }}} [$block getRows]]
+    set row   [lindex $rows 1]
+    lassign [$row getOrigin] row_x row_y
+    set site  [[$row getSite] getWidth]
+    # west of the port by 20 um, on the site grid
+    set x [expr {$row_x + (($pin_x - [ord::microns_to_dbu 20.0] - $row_x) / $site) * $site}]
+    foreach inst [slot_reset_cells] {
+        set x [expr {$x - [[$inst getMaster] getWidth]}]
+        $inst setOrient    [$row getOrient]
+        $inst setLocation  $x $row_y
+        $inst setPlacementStatus FIRM
+        set x [expr {$x - $site}]
+    }
+    utl::info FLW 55 "reset synchronizer at [ord::dbu_to_microns $x] um, row at [ord::dbu_to_microns $row_y] um"
+}
+
 # Buffers that repair placed behind a net, at every depth
 proc repeaters_behind {net} {
     set found {}
@@ -67,7 +118,8 @@ proc hold_tree {net} {
     utl::info FLW 52 "[$net getName]: [llength $cells] tree cells and [llength $nets] nets held"
 }
 
-# Input pins behind a net through its repeaters
+# Input pins behind a net through its buffers and the tree builder's
+# inverter pairs
 proc tree_sinks {net} {
     set found {}
     foreach iterm [$net getITerms] {
@@ -75,6 +127,8 @@ proc tree_sinks {net} {
         set inst [$iterm getInst]
         if {[is_repeater $inst]} {
             lappend found {*}[tree_sinks [[$inst findITerm X] getNet]]
+        } elseif {[string match {sg13g2_inv_*} [[$inst getMaster] getName]]} {
+            lappend found {*}[tree_sinks [[$inst findITerm Y] getNet]]
         } else {
             lappend found $iterm
         }

@@ -20,23 +20,27 @@ detailed_placement
 # ----------------------------------------------------------------------------
 # Reset tree
 # ----------------------------------------------------------------------------
-# The synchronizer's output, joined with test_mode, must reach every slot
-# flop in one cycle with little spread. Placement buffered it for timing
-# alone, in chains up to 14 deep, so those buffers are removed and the net
-# is rebuilt below as a balanced tree beside the clock's.
-set reset_net [reset_root_net {u_map.first$_DFFE_PP0P_} RESET_B]
+# Every slot flop takes the synchronized slot reset, which must reach all of
+# them in one clk_core cycle with at most 0.6 ns of release spread. The
+# tree grows from the synchronizer, which the scan step placed at the spine
+# edge beside rst_n. Placement buffered the net for timing alone, so those
+# buffers are removed first; the tree is then built below as a balanced
+# tree beside the clock's.
+set reset_net [slot_reset_net]
 set reset_buffers [repeaters_behind $reset_net]
 if {[llength $reset_buffers]} {
     remove_buffers {*}$reset_buffers
 }
-utl::info FLW 51 "reset root [$reset_net getName]: [llength $reset_buffers] buffers removed"
+utl::info FLW 51 "reset root [$reset_net getName]: [llength $reset_buffers] buffers removed, [llength [tree_sinks $reset_net]] pins"
 
 # ----------------------------------------------------------------------------
 # Clock and reset trees
 # ----------------------------------------------------------------------------
-# The kit's fanout limit of 8 binds the leaves too. The slot's share of the
+# The kit's fanout limit of 8 binds the leaves of both trees, so the reset
+# pins are clustered by eight like the clock pins. The slot's share of the
 # clk_core skew is 0.2 ns; the map macros are sinks of the same tree, so
-# their clock stays within that of the flops.
+# their clock stays within that of the flops. The same bound holds the
+# reset tree's branches well inside the 0.6 ns release spread.
 set clock_net [[[ord::get_db_block] findBTerm clk] getNet]
 clock_tree_synthesis \
     -clk_nets [list [$clock_net getName] [$reset_net getName]] \

@@ -43,7 +43,7 @@ set insertion [report_clock_arrivals clk_core {slow fast}]
 set target [open $build_dir/8_final.insertion w]
 puts $target [list roc_slot $insertion]
 close $target
-report_reset_release slot [reset_root_net {u_map.first$_DFFE_PP0P_} RESET_B] {slow fast}
+report_reset_release slot [slot_reset_net] {slow fast}
 report_slack_table "roc_slot func, extracted" func {slow fast}
 report_worst_paths 10 func {slow fast}
 report_slack_table "roc_slot shift, extracted" shift {shift_slow shift_fast}

@@ -101,7 +101,7 @@ check_supplies
 
 estimate_parasitics -global_routing
 report_clock_arrivals clk_core {slow fast}
-report_reset_release slot [reset_root_net {u_map.first$_DFFE_PP0P_} RESET_B] {slow fast}
+report_reset_release slot [slot_reset_net] {slow fast}
 report_slack_table "roc_slot func, repaired at global route" func {slow fast}
 report_worst_paths 5 func {slow fast}
 report_slack_table "roc_slot shift, repaired at global route" shift {shift_slow shift_fast}

@@ -11,6 +11,9 @@ set_wire_values
 
 swap_scan_flops scan_en
 
+# The reset synchronizer stands at the spine edge beside rst_n
+place_slot_reset_cells rst_n
+
 # A first placement gives the flops the places that order the chains
 global_placement -density 0.60
 set chains [order_chains [scan_flops_of clk_core] 6]
