@@ -106,8 +106,8 @@ Through bus   rst_sys_n                    clk_sys         Spine, west third
 Each toggle crossing (the sample crossing and the register bridge) has a
 half in each clock. A half is never cleared by the other domain's reset.
 It sees a two-flop synchronized copy of that reset, which arrives before
-any toggle change can, because the toggle passes three flops. Held data
-flops have no reset.
+any toggle change can, because the toggle passes three flops. The
+crossings' held-sample and held-command flops have no reset.
 
 A slot is stopped and restarted by roc_clk_rst in the order given in
 Caerleon-ROC Ports and Registers, section 4. A stopping slot finishes

@@ -132,7 +132,10 @@ gain is 10^5 / 2^13, so a full-scale input gives at most 98 at the output.
 
 Each decimated sample is held in the clk_adc domain, and a request toggle
 changes with it. The front sends a sample only while it sees the core out
-of reset (section 8.1). The core half passes the toggle through three flops and
+of reset (section 8.1). After its own release the core half lets its
+previous-toggle flop follow the synchronized toggle for four clk_core
+edges before it compares them, so a toggle level left from before a core
+reset is never taken as a new sample. The core half passes the toggle through three flops and
 compares it with its previous value. A detected change takes the held
 sample into the core, where it is broadcast. Samples reach the core every
 68.36 core cycles on average and never sooner than 67.
@@ -383,7 +386,9 @@ each kept interval, whatever the drain timing. If three banks are already
 waiting, the closed interval is discarded, its bank accumulates the next
 interval, sts_overrun pulses, and its samples are reported on
 sts_drop_count. The overrun flag goes on the record of the next interval
-that closes and is kept, never on one that was already waiting. A partial
+that closes and is kept, never on one that was already waiting. A flag
+still pending when the slot stops is dropped with the slot reset, and
+the OVERRUNS count keeps the event. A partial
 interval closed by a stop while three banks wait is discarded in the same
 way. At the close of an interval the direct lags are copied to the held
 set of its bank.
@@ -482,19 +487,25 @@ following table.
 
 The slot reset has one synchronizer, inside the slot at its spine edge. Its
 output reaches every slot flop in one clk_core cycle, with no register
-stage after it. Every slot flop, datapath registers included, takes its
-reset from that output, so a restarted slot starts from the same state
-whatever it held before. The contents of the map SRAMs are not cleared.
+stage after it. Every slot flop but the synchronizer's own two,
+datapath registers included, takes its reset from that output, so a
+restarted slot starts from the same state whatever it held before. Each
+datapath register is loaded before its first use in a run, so its reset
+value is zero. The contents of the map SRAMs are not cleared.
 
 The release of rst_core_n is exact in clk_core edges. When rst_core_n
-rises between two rising edges of clk_core, call the first edge after it
-edge 1. The core's synchronized reset is released at edge 2: core
-registers hold their reset values through edge 2 and change first at
-edge 3. The sample front learns of the release through two clk_adc flops,
-and sends only samples formed at a clk_adc edge after both have seen it:
-the first decimated sample formed at the third rising clk_adc edge after
-edge 2, or later, is the core's sample 0 of epoch 0. Decimated samples
-formed earlier are not sent.
+rises between two rising edges of clk_core, at least the synchronizer's
+recovery time before the next one, call that edge edge 1. The core's
+synchronized reset is released at edge 2: core registers hold their reset
+values through edge 2 and change first at edge 3. A rise inside the
+recovery window of edge 1 may be taken one edge later. The sample front
+learns of the release through two clk_adc flops, and sends only samples
+formed at a clk_adc edge after both have seen it: the first decimated
+sample formed at the third rising clk_adc edge after edge 2, or later, is
+the core's sample 0 of epoch 0. Decimated samples formed earlier are not
+sent. The same recovery caveat applies at the clk_adc flops, so in a
+device the first sample sent may be one decimated sample later where a
+clk_adc edge falls close behind edge 2.
 
 Every reset port must be held low for at least 250 ns. That covers five
 clk_adc cycles, twelve pclk cycles and 35 clk_core cycles, which is more
@@ -511,8 +522,8 @@ half in each clock. A half is never cleared by the other domain's reset.
 Instead it sees a synchronized copy of that reset, which reaches it before
 any change of the toggle can, because the toggle passes three flops and the
 reset copy two. While the copy is asserted the half accepts no transfer,
-and its previous-toggle flop follows the synchronized toggle. Held data
-flops have no reset. So a reset of one side never makes the other side see
+and its previous-toggle flop follows the synchronized toggle. The
+crossings' held-sample and held-command flops have no reset. So a reset of one side never makes the other side see
 a transfer that was not sent, or repeat the last one.
 
 The effect of each reset alone is listed in the following table.
