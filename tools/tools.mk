@@ -56,7 +56,28 @@ stream = $(KLAYOUT) -b -rd tech=$(STREAM_TECH) -rd design=$(1) -rd output=$(2) \
 EQUIV_LIBS := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
 
-# $(call equivalence,TOP,DIR,NETLIST,RTL_FILES,STAGES,CLOCKS,RESET)
+# The report's verdict and the checker's exit status of a proof that holds
+# and of one that must find a difference at a named output. Anything else
+# fails, a run that ends on its wall budget (exit 2) or overstays it under
+# the timeout included. A report that fails is renamed, so that make does
+# not take it for a finished target on the next call.
+EQUIV_HOLDS   := EQUIVALENT 0
+EQUIV_DIFFERS := NOT-EQUIVALENT 1
+EQUIV_BUDGET  := 3600
+
+equiv_judge = import json, os, sys; \
+	report, status, verdict, code, *points = sys.argv[1:]; \
+	data = json.load(open(report)) if os.path.isfile(report) else {}; \
+	found = data.get("verdict", "no report"); \
+	differ = [item.get("golden") for item in data.get("comparison", {}).get("differences", [])]; \
+	ok = found == verdict and status == code == str(data.get("exit_code")) and all(p in differ for p in points); \
+	state = {"EQUIVALENT": "holds", "NOT-EQUIVALENT": "differs"}; \
+	got = state.get(found, "undecided" if data else "without a report") + (" at " + ", ".join(differ) if differ else ""); \
+	wanted = state[verdict] + (" at " + ", ".join(points) if points else ""); \
+	print(("PASS" if ok else "FAIL") + f"  equivalence  proof {got}, exit {status}; wanted {wanted}, exit {code}"); \
+	sys.exit(not ok)
+
+# $(call equivalence,TOP,DIR,NETLIST,RTL_FILES,STAGES,CLOCKS,RESET[,DIFFERING_OUTPUT])
 define equivalence
 	rm -rf $(2) && mkdir -p $(2)/in
 	$(SYNTH) ref --top $(1) $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
@@ -82,11 +103,12 @@ define equivalence
 		"control_rule: off" \
 		"hints: ['in/stages']" \
 		"threads: $(THREADS)" \
-		"budget_wall_s: 3600" \
+		"budget_wall_s: $(EQUIV_BUDGET)" \
 		"report_json: 'report.json'" > $(2)/job.yaml
-	cd "$$(realpath $(2))" && $(EQUIV) --config job.yaml > eqcheck.log 2>&1 \
-		|| { tail -30 eqcheck.log; exit 1; }
-	tail -5 $(2)/eqcheck.log
+	cd "$$(realpath $(2))" && { timeout $$(($(EQUIV_BUDGET) + 600)) $(EQUIV) --config job.yaml > eqcheck.log 2>&1; \
+		status=$$?; tail -$$([ $$status -eq 0 ] && echo 5 || echo 30) eqcheck.log; \
+		$(PYTHON) -c '$(equiv_judge)' report.json $$status $(if $(8),$(EQUIV_DIFFERS) '$(8)',$(EQUIV_HOLDS)) \
+		|| { mv -f report.json report.rejected.json 2>/dev/null; exit 1; }; }
 endef
 comma := ,
 space := $(subst x, ,x)
