@@ -23,7 +23,8 @@ MAP_GDS  := $(KIT_REF)/sg13g2_sram/gds/RM_IHPSG13_2P_256x32_c2_bm_bist.gds
 COEF_GDS := $(KIT_REF)/sg13g2_sram/gds/RM_IHPSG13_1P_256x64_c2_bm_bist.gds
 
 .PHONY: synth-slot floorplan-slot place-slot cts-slot route-slot gds-slot abstract-slot eq-slot \
-	synth-top floorplan-top place-top cts-top route-top gds-top check-floorplan ci-flow
+	eq-slot-bad synth-top floorplan-top place-top cts-top route-top gds-top check-floorplan \
+	check-floorplan-bad ci-flow
 
 synth-slot:     $(SLOT)/1_synth.v
 floorplan-slot: $(SLOT)/3_pdn.odb
@@ -93,6 +94,16 @@ $(SLOT)/abstract/roc_slot.lef: $(SLOT)/8_final.odb flow/roc_slot/abstract.tcl $(
 
 $(SLOT)/eq/report.json: $(SLOT)/5_place.odb $(RTL_LIB) $(RTL_SLOT) tools/tools.mk
 	$(call equivalence,roc_slot,$(SLOT)/eq,$(SLOT)/5_place.v,$(RTL_LIB) $(RTL_SLOT),$(SLOT)/stages,clk,rst_n)
+
+# Once the placed netlist is proven, the same proof on a copy with
+# drn_data[10] inverted must find a difference at that output.
+EQ_BAD := $(SLOT)/checks/eq_bad
+
+eq-slot-bad: $(SLOT)/eq/report.json tests/cases/invert_port.py
+	rm -rf $(EQ_BAD) && mkdir -p $(EQ_BAD)
+	$(PYTHON) tests/cases/invert_port.py $(SLOT)/5_place.v $(EQ_BAD)/roc_slot.v --port 'drn_data[10]'
+	$(call equivalence,roc_slot,$(EQ_BAD)/proof,$(EQ_BAD)/roc_slot.v,$(RTL_LIB) $(RTL_SLOT),\
+		$(SLOT)/stages,clk,rst_n,drn_data[10])
 
 # ----------------------------------------------------------------------------
 # Top level
@@ -187,6 +198,18 @@ check-floorplan: $(SLOT)/4_scan.odb $(SLOT)/5_place.odb $(TOP)/4_scan.odb script
 	$(call layout,scripts/check_floorplan.tcl,$(TOP)/check_start.log,\
 		CHECK_LEVEL=caerleon_roc CHECK_DB=$(TOP)/4_scan.odb CHECK_STAGE=start)
 	grep -h "^PASS\|^FAIL" $(SLOT)/check_start.log $(SLOT)/check_placed.log $(TOP)/check_start.log
+
+# The placed slot with its first map macro mirrored, so that its pins face
+# north, away from the slot's logic
+FLOORPLAN_BAD := $(SLOT)/checks/floorplan_bad
+
+check-floorplan-bad: scripts/check_floorplan.tcl tests/cases/turn_map_macro.tcl
+	rm -rf $(FLOORPLAN_BAD) && mkdir -p $(FLOORPLAN_BAD)
+	$(call layout,tests/cases/turn_map_macro.tcl,$(FLOORPLAN_BAD)/plant.log,\
+		BAD_IN=$(SLOT)/5_place.odb BAD_OUT=$(FLOORPLAN_BAD)/planted.odb)
+	! ( $(call layout_check,scripts/check_floorplan.tcl,$(FLOORPLAN_BAD)/check.log,\
+		CHECK_LEVEL=roc_slot CHECK_DB=$(FLOORPLAN_BAD)/planted.odb CHECK_STAGE=placed) )
+	$(call caught,$(FLOORPLAN_BAD)/check.log,^FAIL  orientation  *u_map[0-9].u_macro [A-Z0-9]*$(comma) pins face north$(comma) want south)
 
 # ----------------------------------------------------------------------------
 # Reference model and vectors

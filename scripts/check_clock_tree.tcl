@@ -49,12 +49,17 @@ proc check::judge {clock scene name value} {
 # ----------------------------------------------------------------------------
 # Sinks of one clock
 # ----------------------------------------------------------------------------
-# Registers, memories and hardened blocks, each with its rising arrival
+# Registers, memories and hardened blocks, each with its rising arrival.
+# A clock pin that the rising edge does not reach (an odd count of
+# inverters on its branch) is listed as missed, not left out.
 proc check::clock_sinks {clock scene} {
-    set sinks {flops {} macros {} blocks {}}
+    set sinks {flops {} macros {} blocks {} missed {}}
     foreach pin [all_registers -clock [get_clocks $clock] -edge_triggered -clock_pins] {
         set time [edge_arrival $pin $clock $scene]
-        if {$time eq ""} continue
+        if {$time eq ""} {
+            dict lappend sinks missed [get_full_name $pin]
+            continue
+        }
         set master [get_property [get_cells -of_objects $pin] ref_name]
         if {[string match sg13g2_* $master]} {
             set kind flops
@@ -73,6 +78,10 @@ proc check::measure {clock scene} {
     set flops  [dict get $sinks flops]
     set macros [dict get $sinks macros]
     set blocks [dict get $sinks blocks]
+    set missed [dict get $sinks missed]
+    if {[llength $missed]} {
+        verdict clock 0 "$clock $scene: [llength $missed] clock pins without a rising $clock edge, [join [lrange $missed 0 2] {, }]"
+    }
     if {![llength $flops]} {
         verdict clock 0 "$clock $scene: no register reached"
         return

@@ -28,11 +28,17 @@ set limits {
 
 proc check::measure_clock {clock scene bounds} {
     set times {}
+    set missed {}
     foreach pin [all_registers -clock [get_clocks $clock] -edge_triggered -clock_pins] {
         set time [edge_arrival $pin $clock $scene]
-        if {$time ne ""} {
+        if {$time eq ""} {
+            lappend missed [get_full_name $pin]
+        } else {
             lappend times $time
         }
+    }
+    if {[llength $missed]} {
+        verdict flat 0 "$clock $scene: [llength $missed] clock pins without a rising $clock edge, [join [lrange $missed 0 2] {, }]"
     }
     if {![llength $times]} {
         verdict flat 0 "$clock $scene: no register reached"

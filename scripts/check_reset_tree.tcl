@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
 # check_reset_tree.tcl
-# Reset release insertion, skew and recovery per domain
+# Reset reach, release skew and recovery per domain
 # ----------------------------------------------------------------------------
 
 set level    $::env(CHECK_LEVEL)
@@ -13,20 +13,152 @@ source scripts/check_common.tcl
 # ----------------------------------------------------------------------------
 # Domains
 # ----------------------------------------------------------------------------
-# Release synchronizer of each domain, its clock, and the release skew limit
-# where the plan sets one
+# Release synchronizer of each domain, its clock, the release skew limit
+# where the plan sets one, and whether every flop of the level must take
+# its reset from that synchronizer
 set domains {
     roc_slot {
-        slot {sync u_reset_sync clock clk_core skew 0.6}
+        slot {sync u_reset_sync clock clk_core skew 0.6 every 1}
     }
     caerleon_roc {
-        core {sync u_clk_rst.u_rst_core_sync clock clk_core skew ""}
-        adc  {sync u_clk_rst.u_rst_adc_sync  clock clk_adc  skew ""}
-        apb  {sync u_clk_rst.u_rst_apb_sync  clock pclk     skew ""}
-        sys  {sync u_clk_rst.u_rst_sys_sync  clock clk_sys  skew ""}
+        core {sync u_clk_rst.u_rst_core_sync clock clk_core skew "" every 0}
+        adc  {sync u_clk_rst.u_rst_adc_sync  clock clk_adc  skew "" every 0}
+        apb  {sync u_clk_rst.u_rst_apb_sync  clock pclk     skew "" every 0}
+        sys  {sync u_clk_rst.u_rst_sys_sync  clock clk_sys  skew "" every 0}
     }
 }
 
+# ----------------------------------------------------------------------------
+# Flops reached by the release
+# ----------------------------------------------------------------------------
+namespace eval check {
+    variable lib_cells {}
+}
+
+proc check::lib_cell {master} {
+    variable lib_cells
+    set name [$master getName]
+    if {![dict exists $lib_cells $name]} {
+        dict set lib_cells $name [lindex [get_lib_cells -quiet */$name] 0]
+    }
+    dict get $lib_cells $name
+}
+
+proc check::cell_is {master property} {
+    set cell [lib_cell $master]
+    expr {$cell ne "" && [get_property $cell $property]}
+}
+
+proc check::repeater {master} {
+    expr {[cell_is $master is_buffer] || [cell_is $master is_inverter]}
+}
+
+proc check::output_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            return [$iterm getNet]
+        }
+    }
+    return ""
+}
+
+proc check::signal_inputs {inst} {
+    lmap iterm [$inst getITerms] {
+        expr {[$iterm isInputSignal] ? $iterm : [continue]}
+    }
+}
+
+# A net and every net behind buffers and inverters from it
+proc check::repeated_nets {net} {
+    set nets [list $net]
+    for {set i 0} {$i < [llength $nets]} {incr i} {
+        foreach iterm [[lindex $nets $i] getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] isBlock] || ![repeater [$inst getMaster]]} continue
+            set out [output_net $inst]
+            if {$out ne "" && $out ni $nets} {
+                lappend nets $out
+            }
+        }
+    }
+    return $nets
+}
+
+# Flops whose RESET_B the synchronizer's last stage reaches through buffers,
+# inverters and the gate that joins test_mode. Returns {names gates others}.
+proc check::reached_flops {stage} {
+    set test_nets [repeated_nets [[[ord::get_db_block] findBTerm test_mode] getNet]]
+    set nets [list [output_net $stage]]
+    set names {}
+    set gates 0
+    set others 0
+    for {set i 0} {$i < [llength $nets]} {incr i} {
+        foreach iterm [[lindex $nets $i] getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst   [$iterm getInst]
+            set master [$inst getMaster]
+            if {[$master isBlock]} {
+                incr others
+                continue
+            }
+            if {[cell_is $master is_sequential]} {
+                if {[[$iterm getMTerm] getName] eq "RESET_B"} {
+                    lappend names [$inst getName]
+                } else {
+                    incr others
+                }
+                continue
+            }
+            set inputs [signal_inputs $inst]
+            set join 0
+            if {[llength $inputs] == 2} {
+                set other [lindex $inputs [expr {[lindex $inputs 0] eq $iterm}]]
+                set join [expr {[$other getNet] ne "NULL" && [$other getNet] in $test_nets}]
+            }
+            if {![repeater $master] && !$join} {
+                incr others
+                continue
+            }
+            incr gates $join
+            set out [output_net $inst]
+            if {$out ne "" && $out ni $nets} {
+                lappend nets $out
+            }
+        }
+    }
+    list [lsort -unique $names] $gates $others
+}
+
+# Every edge-triggered standard cell of the level, less the synchronizer's
+# own two stages, which take the level's reset port.
+proc check::coverage {domain sync} {
+    set cells [get_cells -quiet ${sync}.stage2*]
+    if {[llength $cells] != 1} {
+        verdict reset 0 "$domain: [llength $cells] cells match ${sync}.stage2"
+        return
+    }
+    lassign [reached_flops [sta::sta_to_db_inst $cells]] reached gates others
+    set flops {}
+    foreach cell [all_registers -edge_triggered -cells] {
+        set inst [sta::sta_to_db_inst $cell]
+        if {[[$inst getMaster] isBlock] || [string match ${sync}.* [$inst getName]]} continue
+        lappend flops [$inst getName]
+    }
+    set known [dict create {*}[concat {*}[lmap name $reached {list $name 1}]]]
+    set missed [lmap name [lsort $flops] {expr {[dict exists $known $name] ? [continue] : $name}}]
+    foreach name $missed {
+        puts "unreached $name"
+    }
+    note [format "      %-5s test_mode gates on the release path %d, other loads %d" $domain $gates $others]
+    verdict reset [expr {[llength $flops] > 0 && ![llength $missed]}] \
+        [format "%-5s %d of %d flops reached from %s" \
+            $domain [expr {[llength $flops] - [llength $missed]}] [llength $flops] $sync]
+}
+
+# ----------------------------------------------------------------------------
+# Release timing
+# ----------------------------------------------------------------------------
 # Reset pins that the synchronizer's last stage releases
 proc check::reset_sinks {output} {
     set sinks {}
@@ -124,6 +256,9 @@ check::guarded reset $report {
     set_mode func
     set_propagated_clock [all_clocks]
     dict for {domain facts} [dict get $domains $level] {
+        if {[dict get $facts every]} {
+            check::coverage $domain [dict get $facts sync]
+        }
         check::measure $domain [dict get $facts sync] [dict get $facts clock] [dict get $facts skew] $corners
     }
 }

@@ -4,17 +4,25 @@
 # ----------------------------------------------------------------------------
 
 # Each check prints PASS and FAIL lines and stops make on any failure. A
-# target ending in -bad runs its check on a broken input and must fail.
-# The timing checks read the routed databases that the flow has left and
-# fail while these are missing.
+# target ending in -bad derives a broken input from a good one, runs the
+# check on it and succeeds only when the check fails and prints the FAIL
+# line of the planted fault, so a check that crashes is not taken for one
+# that caught the fault. The timing checks read the routed databases that
+# the flow has left and fail while these are missing.
 
-.PHONY: checks check-scan check-scan-slot check-scan-top check-scan-bad \
+.PHONY: checks checks-bad check-scan check-scan-slot check-scan-top check-scan-bad \
 	check-xreset check-xreset-bad check-tm2 check-tm2-bad \
-	check-clock-tree check-clock-tree-slot check-clock-tree-top \
-	check-reset-tree check-reset-tree-slot check-reset-tree-top check-flat-timing \
-	check-em check-em-bad
+	check-clock-tree check-clock-tree-slot check-clock-tree-top check-clock-tree-bad \
+	check-clock-edge-bad check-reset-tree check-reset-tree-slot check-reset-tree-top \
+	check-reset-tree-bad check-flat-timing check-flat-timing-bad check-em check-em-bad
 
 checks: check-scan check-xreset check-tm2 check-clock-tree check-reset-tree check-flat-timing check-em
+
+checks-bad: check-floorplan-bad check-scan-bad check-xreset-bad check-tm2-bad check-clock-tree-bad \
+	check-clock-edge-bad check-reset-tree-bad check-flat-timing-bad check-em-bad eq-slot-bad
+
+# $(call caught,LOG,PATTERN); the planted fault's FAIL line, shown
+caught = grep -e '$(2)' $(1) || { echo "FAIL  the log $(1) has no line $(2)"; exit 1; }
 
 CELL_MODELS := $(KIT_REF)/sg13g2_stdcell/verilog
 SRAM_MODELS := $(KIT_REF)/sg13g2_sram/verilog
@@ -42,13 +50,19 @@ SCAN_TOP_BENCH = --top caerleon_roc --netlist $(SCAN_TOP_NETLIST) --extra $(SCAN
 	--clock test_clk --hold 1:rst_core_n,rst_adc_n,presetn,rst_sys_n,test_mode,scan_en \
 	0:clk_core,clk_adc,pclk,clk_sys --macro-models $(MAP_MODELS) $(COEF_MODELS)
 
+# $(call scan_bench,WORK_DIR,REPORT,BENCH_OPTIONS)
+scan_bench = rm -rf $(1) $(2) && mkdir -p $(1) $(dir $(2)) && \
+	$(PYTHON) scripts/check_scan.py bench --out $(1) $(3) \
+		--kit-verilog $(CELL_MODELS)/sg13g2_stdcell.v --kit-udp $(CELL_MODELS)/sg13g2_udp.v
+
+# $(call scan_run,LEVEL,WORK_DIR,REPORT); ends with the judge's status
+scan_run = $(call simulate,$(2)/files.f,scan_tb,$(2)/sim.log,$(SIM_GATE_OPTIONS)); \
+	$(PYTHON) scripts/check_scan.py judge --level $(1) --out $(2) --status $$? --report $(3)
+
 # $(call scan_check,LEVEL,WORK_DIR,REPORT,BENCH_OPTIONS)
 define scan_check
-	rm -rf $(2) $(3) && mkdir -p $(2) $(dir $(3))
-	$(PYTHON) scripts/check_scan.py bench --out $(2) $(4) \
-		--kit-verilog $(CELL_MODELS)/sg13g2_stdcell.v --kit-udp $(CELL_MODELS)/sg13g2_udp.v
-	$(call simulate,$(2)/files.f,scan_tb,$(2)/sim.log,$(SIM_GATE_OPTIONS)); \
-		$(PYTHON) scripts/check_scan.py judge --level $(1) --out $(2) --status $$? --report $(3)
+	$(call scan_bench,$(2),$(3),$(4))
+	$(call scan_run,$(1),$(2),$(3))
 endef
 
 check-scan: check-scan-slot check-scan-top
@@ -64,10 +78,12 @@ check-scan-top: scripts/check_scan.py
 SCAN_BAD := $(SLOT)/checks/scan_bad
 
 check-scan-bad: scripts/check_scan.py scripts/cut_scan_link.py
-	mkdir -p $(SCAN_BAD)
+	rm -rf $(SCAN_BAD) && mkdir -p $(SCAN_BAD)
 	$(PYTHON) scripts/cut_scan_link.py $(SCAN_SLOT_NETLIST) $(SCAN_BAD)/roc_slot.v --chain 2 --position 300
-	$(call scan_check,roc_slot,$(SCAN_BAD)/run,$(SCAN_BAD)/scan.rpt,\
+	$(call scan_bench,$(SCAN_BAD)/run,$(SCAN_BAD)/scan.rpt,\
 		$(SCAN_SLOT_BENCH) --netlist $(SCAN_BAD)/roc_slot.v --flops $(SCAN_BAD)/roc_slot.v:roc_slot:0-5)
+	! ( $(call scan_run,roc_slot,$(SCAN_BAD)/run,$(SCAN_BAD)/scan.rpt) )
+	$(call caught,$(SCAN_BAD)/scan.rpt,^FAIL  scan  chain  2: expected [0-9]* shifts$(comma) pattern out after)
 
 # ----------------------------------------------------------------------------
 # Control outputs known after reset
@@ -75,14 +91,20 @@ check-scan-bad: scripts/check_scan.py scripts/cut_scan_link.py
 XRESET_MODELS := $(CELL_MODELS)/sg13g2_udp.v $(CELL_MODELS)/sg13g2_stdcell.v $(MAP_MODELS) $(COEF_MODELS)
 XRESET_RTL    := $(RTL_LIB) $(RTL_SLOT) $(RTL_TOP)
 
+# $(call xreset_files,WORK_DIR,REPORT,RTL_FILES)
+xreset_files = rm -rf $(1) && mkdir -p $(1) $(dir $(2)) && \
+	printf '%s\n' $(abspath $(XRESET_MODELS) $(3) tests/xreset_tb.sv) > $(1)/files.f
+
+# $(call xreset_run,WORK_DIR,REPORT)
+xreset_run = $(call simulate,$(1)/files.f,xreset_tb,$(1)/sim.log,$(SIM_RTL_OPTIONS)); status=$$?; \
+	grep "^PASS\|^FAIL" $(1)/sim.log | tee $(2); \
+	if [ $$status -ne 0 ] || grep -q "^FAIL" $(1)/sim.log || ! grep -q "^PASS  xreset  summary" $(1)/sim.log; then \
+		echo "FAIL  xreset  simulation status $$status, log $(1)/sim.log" | tee -a $(2); exit 1; fi
+
 # $(call xreset_check,WORK_DIR,REPORT,RTL_FILES)
 define xreset_check
-	rm -rf $(1) && mkdir -p $(1) $(dir $(2))
-	printf '%s\n' $(abspath $(XRESET_MODELS) $(3) tests/xreset_tb.sv) > $(1)/files.f
-	$(call simulate,$(1)/files.f,xreset_tb,$(1)/sim.log,$(SIM_RTL_OPTIONS)); status=$$?; \
-		grep "^PASS\|^FAIL" $(1)/sim.log | tee $(2); \
-		if [ $$status -ne 0 ] || grep -q "^FAIL" $(1)/sim.log || ! grep -q "^PASS  xreset  summary" $(1)/sim.log; then \
-			echo "FAIL  xreset  simulation status $$status, log $(1)/sim.log" | tee -a $(2); exit 1; fi
+	$(call xreset_files,$(1),$(2),$(3))
+	$(call xreset_run,$(1),$(2))
 endef
 
 check-xreset: tests/xreset_tb.sv $(XRESET_RTL)
@@ -95,8 +117,10 @@ check-xreset-bad: tests/xreset_tb.sv tests/cases/xreset_no_active_reset.sed $(XR
 	mkdir -p $(XRESET_BAD)
 	sed -f tests/cases/xreset_no_active_reset.sed rtl/slot/slot_ctrl.sv > $(XRESET_BAD)/slot_ctrl.sv
 	! cmp -s rtl/slot/slot_ctrl.sv $(XRESET_BAD)/slot_ctrl.sv
-	$(call xreset_check,$(XRESET_BAD)/run,$(XRESET_BAD)/xreset.rpt,\
+	$(call xreset_files,$(XRESET_BAD)/run,$(XRESET_BAD)/xreset.rpt,\
 		$(filter-out rtl/slot/slot_ctrl.sv,$(XRESET_RTL)) $(XRESET_BAD)/slot_ctrl.sv)
+	! ( $(call xreset_run,$(XRESET_BAD)/run,$(XRESET_BAD)/xreset.rpt) )
+	$(call caught,$(XRESET_BAD)/xreset.rpt,^FAIL  xreset  after reset: u_slot0 outputs unknown)
 
 # ----------------------------------------------------------------------------
 # TopMetal2 wide-line spacing
@@ -107,8 +131,14 @@ TM2_DEF ?= $(firstword $(wildcard $(TOP)/8_final.def) $(TOP)/3_pdn.def)
 check-tm2: scripts/check_tm2.py
 	$(PYTHON) scripts/check_tm2.py $(TM2_DEF) --report $(TOP)/reports/tm2.rpt
 
+# A 10 um strap 4 um from its neighbour over 100 um, and a second such pair
+TM2_BAD := $(TOP)/checks/tm2_bad
+
 check-tm2-bad: scripts/check_tm2.py tests/cases/tm2_spacing_bad.def
-	$(PYTHON) scripts/check_tm2.py tests/cases/tm2_spacing_bad.def
+	rm -rf $(TM2_BAD) && mkdir -p $(TM2_BAD)
+	! $(PYTHON) scripts/check_tm2.py tests/cases/tm2_spacing_bad.def --report $(TM2_BAD)/tm2.rpt
+	$(call caught,$(TM2_BAD)/tm2.rpt,^FAIL  tm2  TM2.bR: 2 spacings under 5 um)
+	$(call caught,$(TM2_BAD)/tm2.rpt,VDD (0.00 15.00 150.00 25.00) and VSS (20.00 29.00 120.00 35.00): 4.00 um apart over 100.0 um)
 
 # ----------------------------------------------------------------------------
 # Clock trees, reset trees and flat timing
@@ -137,12 +167,62 @@ check-reset-tree-slot: scripts/check_reset_tree.tcl $(TIMING_TCL)
 check-reset-tree-top: scripts/check_reset_tree.tcl $(TIMING_TCL)
 	$(call timing_check,scripts/check_reset_tree.tcl,$(TOP),caerleon_roc,reset_tree)
 
+# $(call planted_check,SCRIPT,DIR,LEVEL,DATABASE); the check on a planted
+# database with the level's own parasitics, which must fail
+planted_check = ! ( $(call layout_check,$(1),$(2)/check.log,CHECK_LEVEL=$(3) CHECK_DB=$(4) \
+	CHECK_SPEF=$(SLOT)/$(TIMING_STAGE) CHECK_REPORT=$(2)/check.rpt) )
+
+# A delay cell on the leaf clock net of the slot's first flop, and an
+# inverter there, which turns the edge that clocks the leaf's flops
+CLOCK_BAD      := $(SLOT)/checks/clock_tree_bad
+CLOCK_EDGE_BAD := $(SLOT)/checks/clock_edge_bad
+
+check-clock-tree-bad: scripts/check_clock_tree.tcl tests/cases/clock_leaf_cell.tcl $(TIMING_TCL)
+	rm -rf $(CLOCK_BAD) && mkdir -p $(CLOCK_BAD)
+	$(call layout,tests/cases/clock_leaf_cell.tcl,$(CLOCK_BAD)/plant.log,BAD_CELL=sg13g2_dlygate4sd3_1 \
+		BAD_IN=$(SLOT)/$(TIMING_STAGE).odb BAD_OUT=$(CLOCK_BAD)/planted.odb)
+	$(call planted_check,scripts/check_clock_tree.tcl,$(CLOCK_BAD),roc_slot,$(CLOCK_BAD)/planted.odb)
+	$(call caught,$(CLOCK_BAD)/check.log,^FAIL  clock  clk_core  slow  *skew )
+
+check-clock-edge-bad: scripts/check_clock_tree.tcl tests/cases/clock_leaf_cell.tcl $(TIMING_TCL)
+	rm -rf $(CLOCK_EDGE_BAD) && mkdir -p $(CLOCK_EDGE_BAD)
+	$(call layout,tests/cases/clock_leaf_cell.tcl,$(CLOCK_EDGE_BAD)/plant.log,BAD_CELL=sg13g2_inv_1 \
+		BAD_IN=$(SLOT)/$(TIMING_STAGE).odb BAD_OUT=$(CLOCK_EDGE_BAD)/planted.odb)
+	$(call planted_check,scripts/check_clock_tree.tcl,$(CLOCK_EDGE_BAD),roc_slot,$(CLOCK_EDGE_BAD)/planted.odb)
+	$(call caught,$(CLOCK_EDGE_BAD)/check.log,^FAIL  clock  clk_core slow: [0-9]* clock pins without a rising clk_core edge)
+
+# The reset pin of the first flop that the slot's release reaches, tied high
+RESET_BAD := $(SLOT)/checks/reset_tree_bad
+
+check-reset-tree-bad: scripts/check_reset_tree.tcl tests/cases/tie_reset_pin.tcl $(TIMING_TCL)
+	rm -rf $(RESET_BAD) && mkdir -p $(RESET_BAD)
+	$(call layout,tests/cases/tie_reset_pin.tcl,$(RESET_BAD)/plant.log,\
+		BAD_IN=$(SLOT)/$(TIMING_STAGE).odb BAD_OUT=$(RESET_BAD)/planted.odb)
+	$(call planted_check,scripts/check_reset_tree.tcl,$(RESET_BAD),roc_slot,$(RESET_BAD)/planted.odb)
+	$(call caught,$(RESET_BAD)/check.log,^FAIL  reset  slot  [0-9]* of [0-9]* flops reached from u_reset_sync)
+	grep -xF "unreached $$(sed -n 's/^tied //p' $(RESET_BAD)/plant.log)" $(RESET_BAD)/check.log
+
 check-flat-timing: scripts/check_flat_timing.tcl $(TIMING_TCL)
 	rm -f $(TOP)/reports/flat_timing.rpt && mkdir -p $(TOP)/checks $(TOP)/reports
 	$(call layout_check,scripts/check_flat_timing.tcl,$(TOP)/checks/flat_timing.log,\
 		CHECK_TOP_NETLIST=$(TOP)/$(TIMING_STAGE).v CHECK_SLOT_NETLIST=$(SLOT)/$(TIMING_STAGE).v \
 		CHECK_TOP_SPEF=$(TOP)/$(TIMING_STAGE) CHECK_SLOT_SPEF=$(SLOT)/$(TIMING_STAGE) \
 		CHECK_REPORT=$(TOP)/reports/flat_timing.rpt)
+
+# The slot's parasitics with ten times their capacitance
+FLAT_BAD := $(TOP)/checks/flat_timing_bad
+
+check-flat-timing-bad: scripts/check_flat_timing.tcl tests/cases/scale_spef_cap.py $(TIMING_TCL)
+	rm -rf $(FLAT_BAD) && mkdir -p $(FLAT_BAD)
+	for corner in slow fast; do \
+		$(PYTHON) tests/cases/scale_spef_cap.py $(SLOT)/$(TIMING_STAGE)_$$corner.spef \
+			$(FLAT_BAD)/roc_slot_$$corner.spef --factor 10 || exit 1; \
+	done
+	! ( $(call layout_check,scripts/check_flat_timing.tcl,$(FLAT_BAD)/check.log,\
+		CHECK_TOP_NETLIST=$(TOP)/$(TIMING_STAGE).v CHECK_SLOT_NETLIST=$(SLOT)/$(TIMING_STAGE).v \
+		CHECK_TOP_SPEF=$(TOP)/$(TIMING_STAGE) CHECK_SLOT_SPEF=$(FLAT_BAD)/roc_slot \
+		CHECK_REPORT=$(FLAT_BAD)/check.rpt) )
+	$(call caught,$(FLAT_BAD)/check.log,^FAIL  flat   clk_core     slow        setup worst slack)
 
 # ----------------------------------------------------------------------------
 # Electromigration
@@ -156,5 +236,25 @@ EM_CURRENTS := $(foreach level,roc_slot caerleon_roc,$(foreach net,VDD VSS,build
 check-em: scripts/check_em.py
 	$(PYTHON) scripts/check_em.py --lef $(EM_LEF) $(EM_CURRENTS)
 
+# Metal1 and Via4 segments over their limits
+EM_BAD := $(TOP)/checks/em_bad
+
 check-em-bad: scripts/check_em.py tests/cases/em_current_bad.csv
-	$(PYTHON) scripts/check_em.py --lef $(EM_LEF) tests/cases/em_current_bad.csv
+	rm -rf $(EM_BAD) && mkdir -p $(EM_BAD)
+	! $(PYTHON) scripts/check_em.py --lef $(EM_LEF) tests/cases/em_current_bad.csv > $(EM_BAD)/em.log
+	$(call caught,$(EM_BAD)/em.log,^FAIL  em  tests/cases/em_current_bad.csv:2: Metal1 carries)
+	$(call caught,$(EM_BAD)/em.log,^FAIL  em  tests/cases/em_current_bad.csv:3: Via4 carries)
+
+# ----------------------------------------------------------------------------
+# Cells by class
+# ----------------------------------------------------------------------------
+.PHONY: cell-classes
+
+# $(call cell_classes,LEVEL_DIR,LEVEL)
+cell_classes = rm -f $(1)/reports/cell_classes.rpt && mkdir -p $(1)/checks $(1)/reports && \
+	$(call layout_check,scripts/cell_classes.tcl,$(1)/checks/cell_classes.log,CLASS_LEVEL=$(2) \
+		CLASS_DB=$(1)/8_final.odb CLASS_REPORT=$(1)/reports/cell_classes.rpt)
+
+cell-classes: scripts/cell_classes.tcl scripts/check_common.tcl
+	$(call cell_classes,$(SLOT),roc_slot)
+	$(call cell_classes,$(TOP),caerleon_roc)
