@@ -239,10 +239,14 @@ SO_CORES ?= 8
 
 # Every level to GDS and its hand-off views, the sign-off of the slot and
 # then of the top, which reads the slot's verdict, and the own checks.
+# Every part runs even when an earlier one fails, and the target fails at
+# the end if any did.
 signoff: handoff
-	$(MAKE) signoff-slot
-	$(MAKE) signoff-top
-	$(MAKE) checks
+	status=0; \
+	$(MAKE) signoff-slot || status=1; \
+	$(MAKE) signoff-top || status=1; \
+	$(MAKE) -k checks check-views cell-classes || status=1; \
+	exit $$status
 
 # Whole sign-off of each level on its final layout, one level at a time
 signoff-slot: $(SLOT)/8_final.gds
@@ -269,3 +273,4 @@ ci-early: $(EARLY_$(LEVEL))
 	$(SIGNOFF) run signoff/$(LEVEL).toml --early $(EARLY_$(LEVEL)) -j $(SO_CORES)
 
 include scripts/checks.mk
+include scripts/views.mk
