@@ -73,6 +73,7 @@ if {[llength [repair_antennas sg13g2_antennanp -ratio_margin 10]]} {
 # SRAMs' data inputs, which need up to 1.05 ns at slow, a few tens of ps
 # short once the routes were extracted.
 repair_routed_timing -hold_margin 0.05 -extract_args [list -ext_model_file $kit_rc_rules]
+reroute_loops $build_dir/7_route_drc.rpt
 check_antennas
 check_wiring
 

@@ -8,6 +8,7 @@ source flow/lib/checks.tcl
 source flow/lib/scan.tcl
 source flow/lib/report.tcl
 source flow/lib/trees.tcl
+source flow/lib/wiring.tcl
 
 set block_name caerleon_roc
 set build_dir  build/caerleon_roc

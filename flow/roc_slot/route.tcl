@@ -119,6 +119,7 @@ detailed_route -output_drc $build_dir/7_route_drc.rpt -droute_end_iter 64 -verbo
 if {[llength [repair_antennas sg13g2_antennanp -ratio_margin 10]]} {
     detailed_route -output_drc $build_dir/7_route_drc.rpt -droute_end_iter 64 -verbose 1
 }
+reroute_loops $build_dir/7_route_drc.rpt
 check_antennas
 check_wiring
 

@@ -8,6 +8,7 @@ source flow/lib/checks.tcl
 source flow/lib/scan.tcl
 source flow/lib/report.tcl
 source flow/lib/trees.tcl
+source flow/lib/wiring.tcl
 
 set block_name roc_slot
 set build_dir  build/roc_slot
