@@ -13,6 +13,15 @@ set_wire_values
 # the spine's logic evenly into both stubs and split a status counter of
 # slot 2 between the south stub and the spine, over wires of 0.11 pF.
 global_placement -timing_driven -density 0.70
+
+# Tied pins
+# Synthesis leaves a few tie cells, each holding the SRAMs' bit masks and
+# the reset pins of registers without reset across the die, where repair
+# could only buffer them into slow trees. Each tied pin gets a tie cell of
+# its own beside it instead.
+repair_tie_fanout -separation 5 sg13g2_tiehi/L_HI
+repair_tie_fanout -separation 5 sg13g2_tielo/L_LO
+
 estimate_parasitics -placement
 repair_design
 detailed_placement
