@@ -9,18 +9,39 @@ read_db $build_dir/4_scan.odb
 read_modes $func_sdc $shift_sdc $corners
 set_wire_values
 
+# Tied SRAM pins
+# One tie cell from synthesis holds the coefficient SRAMs' bit-mask and
+# delay pins together with the reset pins of every register without reset,
+# across the die. Repair skips constant nets, so the far SRAM pins kept
+# slews over their 0.595 ns limit. Each tied SRAM pin gets a tie cell of
+# its own before placement, which puts it beside that pin, and both are
+# held so that repair does not merge them again.
+set block [ord::get_db_block]
+set tie_count 0
+foreach inst [$block getInsts] {
+    if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$iterm isOutputSignal]} continue
+        set driver [net_driver $net]
+        if {$driver eq "" || [[[$driver getInst] getMaster] getName] ni {sg13g2_tiehi sg13g2_tielo}} continue
+        incr tie_count
+        set tie [odb::dbInst_create $block [[$driver getInst] getMaster] "tie_sram_$tie_count"]
+        set tie_net [odb::dbNet_create $block "tie_sram_net_$tie_count"]
+        [$tie findITerm [[$driver getMTerm] getName]] connect $tie_net
+        $iterm disconnect
+        $iterm connect $tie_net
+        $tie setDoNotTouch 1
+        $tie_net setDoNotTouch 1
+    }
+}
+global_connect
+utl::info FLW 58 "$tie_count tied SRAM pins given tie cells of their own"
+
 # The target density lies well above the 54% start. At 0.60 the placer spread
 # the spine's logic evenly into both stubs and split a status counter of
 # slot 2 between the south stub and the spine, over wires of 0.11 pF.
 global_placement -timing_driven -density 0.70
-
-# Tied pins
-# Synthesis leaves a few tie cells, each holding the SRAMs' bit masks and
-# the reset pins of registers without reset across the die, where repair
-# could only buffer them into slow trees. Each tied pin gets a tie cell of
-# its own beside it instead.
-repair_tie_fanout -separation 5 sg13g2_tiehi/L_HI
-repair_tie_fanout -separation 5 sg13g2_tielo/L_LO
 
 estimate_parasitics -placement
 repair_design

@@ -30,13 +30,14 @@ report_slack_table "caerleon_roc func, global route" func {slow fast}
 
 # Repairs at global route, with the routes of the changed nets updated
 # The slow corner's extraction reads 12% more capacitance than the nominal
-# one that later repairs see, and up to 3% more slew than the estimates at
-# the SRAMs' tied bit-mask pins. Slew and load therefore keep a tenth and a
-# sixth of each limit in hand, also on the buffers that timing repair adds.
+# one that later repairs see, and detailed routes add more on long nets (a
+# drain buffer output came to 304 fF of its 300 fF). Slew and load
+# therefore keep a tenth and a quarter of each limit in hand, also on the
+# buffers that timing repair adds.
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 15
+repair_design -slew_margin 10 -cap_margin 25
 repair_timing -setup -hold -hold_margin 0.1
-repair_design -slew_margin 10 -cap_margin 15
+repair_design -slew_margin 10 -cap_margin 25
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/7_congestion_repaired.rpt
 
@@ -71,8 +72,10 @@ if {[llength [repair_antennas sg13g2_antennanp -ratio_margin 10]]} {
 }
 # Repair on extracted wires. The estimates left hold at the coefficient
 # SRAMs' data inputs, which need up to 1.05 ns at slow, a few tens of ps
-# short once the routes were extracted.
-repair_routed_timing -hold_margin 0.05 -extract_args [list -ext_model_file $kit_rc_rules]
+# short once the routes were extracted. This extraction is the nominal one,
+# which reads 12% less capacitance than the slow corner's, so setup aims
+# 0.3 ns high: the register read path lost 0.46 ns from one to the other.
+repair_routed_timing -setup_margin 0.3 -hold_margin 0.05 -extract_args [list -ext_model_file $kit_rc_rules]
 reroute_loops $build_dir/7_route_drc.rpt
 check_antennas
 check_wiring

@@ -17,15 +17,18 @@ proc loop_nets {} {
 
 # The router can reach a pin twice, with a via on a pin that it had already
 # reached, and its own repair gives up on such a loop. Each loop net loses
-# its wire and is routed again; a loop that comes back is reported.
+# its wire and is routed again, for up to three rounds, since a new route
+# can close a loop elsewhere; what is left is reported.
 proc reroute_loops {drc_report} {
     set block [ord::get_db_block]
-    set names [loop_nets]
-    foreach name $names {
-        odb::dbWire_destroy [[$block findNet [regsub -all {\\} $name {}]] getWire]
-    }
-    if {[llength $names]} {
+    for {set round 1} {$round <= 3} {incr round} {
+        set names [loop_nets]
+        if {![llength $names]} break
+        foreach name $names {
+            odb::dbWire_destroy [[$block findNet [regsub -all {\\} $name {}]] getWire]
+        }
         detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+        utl::info FLW 56 "round $round: [llength $names] loop nets routed again"
     }
-    utl::info FLW 56 "[llength $names] loop nets routed again, [llength [loop_nets]] loops left"
+    utl::info FLW 57 "[llength [loop_nets]] loops left: [loop_nets]"
 }
