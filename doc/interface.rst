@@ -521,8 +521,8 @@ is high in the same cycle. res_tvalid is low while the core is in reset.
 While test_mode is high, in shift (scan_en high) and in capture (scan_en
 low), every functional root selects test_clk, every slot root gate is open
 whatever the slot's run state, and every asynchronous reset is held
-inactive. A slot that is off therefore runs on test_clk, and its status
-outputs reach STATUS as those of a slot out of reset. scan_in and scan_out carry 30 chains. Chains 0 to 23 run through
+inactive. STATUS still follows the run sequencer: a slot that is off reads
+OFF, with READY and ACTIVE masked, although it runs on test_clk. scan_in and scan_out carry 30 chains. Chains 0 to 23 run through
 the slots, six each (slot n uses chains 6n to 6n+5). Chains 24 to 26 run
 through the top's clk_core registers, chain 27 through clk_adc, chain 28
 through pclk and chain 29 through clk_sys registers. No chain is longer
