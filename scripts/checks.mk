@@ -11,15 +11,16 @@
 # the flow has left and fail while these are missing.
 
 .PHONY: checks checks-bad check-scan check-scan-slot check-scan-top check-scan-bad \
-	check-xreset check-xreset-bad check-tm2 check-tm2-bad \
+	check-scan-gate-bad check-xreset check-xreset-bad check-tm2 check-tm2-bad \
 	check-clock-tree check-clock-tree-slot check-clock-tree-top check-clock-tree-bad \
 	check-clock-edge-bad check-reset-tree check-reset-tree-slot check-reset-tree-top \
 	check-reset-tree-bad check-flat-timing check-flat-timing-bad check-em check-em-bad
 
 checks: check-scan check-xreset check-tm2 check-clock-tree check-reset-tree check-flat-timing check-em
 
-checks-bad: check-floorplan-bad check-scan-bad check-xreset-bad check-tm2-bad check-clock-tree-bad \
-	check-clock-edge-bad check-reset-tree-bad check-flat-timing-bad check-em-bad eq-slot-bad
+checks-bad: check-floorplan-bad check-scan-bad check-scan-gate-bad check-xreset-bad check-tm2-bad \
+	check-clock-tree-bad check-clock-edge-bad check-reset-tree-bad check-flat-timing-bad check-em-bad \
+	eq-slot-bad
 
 # $(call caught,LOG,PATTERN); the planted fault's FAIL line, shown
 caught = grep -e '$(2)' $(1) || { echo "FAIL  the log $(1) has no line $(2)"; exit 1; }
@@ -84,6 +85,22 @@ check-scan-bad: scripts/check_scan.py scripts/cut_scan_link.py
 		$(SCAN_SLOT_BENCH) --netlist $(SCAN_BAD)/roc_slot.v --flops $(SCAN_BAD)/roc_slot.v:roc_slot:0-5)
 	! ( $(call scan_run,roc_slot,$(SCAN_BAD)/run,$(SCAN_BAD)/scan.rpt) )
 	$(call caught,$(SCAN_BAD)/scan.rpt,^FAIL  scan  chain  2: expected [0-9]* shifts$(comma) pattern out after)
+
+# Test enable of slot 3's root clock gate tied low. In shift the gate then
+# follows its functional enable, a scan flop of the top that holds unknown
+# and then shifted data, so chains 18 to 23 must fail and no other chain.
+SCAN_GATE_BAD     := $(TOP)/checks/scan_gate_bad
+SCAN_GATE_NETLIST := $(SCAN_GATE_BAD)/caerleon_roc.v
+
+check-scan-gate-bad: scripts/check_scan.py tests/cases/tie_instance_pin.py
+	rm -rf $(SCAN_GATE_BAD) && mkdir -p $(SCAN_GATE_BAD)
+	$(PYTHON) tests/cases/tie_instance_pin.py $(SCAN_TOP_NETLIST) $(SCAN_GATE_NETLIST) \
+		--instance 'u_clk_rst.g_slot[3].u_root_gate.u_icg' --pin SCE --value 0
+	$(call scan_bench,$(SCAN_GATE_BAD)/run,$(SCAN_GATE_BAD)/scan.rpt,\
+		$(subst $(SCAN_TOP_NETLIST),$(SCAN_GATE_NETLIST),$(SCAN_TOP_BENCH)))
+	! ( $(call scan_run,caerleon_roc,$(SCAN_GATE_BAD)/run,$(SCAN_GATE_BAD)/scan.rpt) )
+	$(foreach chain,18 19 20 21 22 23,$(call caught,$(SCAN_GATE_BAD)/scan.rpt,^FAIL  scan  chain $(chain): expected);)
+	$(call caught,$(SCAN_GATE_BAD)/scan.rpt,^FAIL  scan  caerleon_roc: 24 of 30 chains shift)
 
 # ----------------------------------------------------------------------------
 # Control outputs known after reset

@@ -49,6 +49,16 @@ to     = ["u_reset_sync.stage1", "u_reset_sync.stage2"]
 modes  = ["func"]
 reason = "raw slot reset from the top, released by the slot's synchronizer"
 
+# Slot bench at the partition's own ports
+# The top never sends a slot a second stop, so the top bench cannot show how
+# a stop that finds the slot not active is handled (interface section 2,
+# ctl_stop). This bench drives roc_slot alone: runs stopped in a partial
+# interval, second stops, and stops before any start.
+[[extra_bench]]
+top       = "roc_slot_tb"
+files     = ["tb/roc_ref_pkg.sv", "tb/roc_tb_pkg.sv", "tb/roc_slot_tb.sv"]
+plusargs  = ["+seed=1", "+seed=2"]
+
 # Modes
 [[mode]]
 name = "func"
