@@ -40,8 +40,8 @@ The tests are listed in the following table.
      - tb/caerleon_roc_tb.sv, task exact_core_release
    * - Test enable of a slot root gate
      - Step at the end of test=regs. With every slot off, test mode is
-       entered, twelve cycles of shift and four of capture follow, and
-       then every STATUS is read while res_tvalid is watched. At the final
+       entered with scan_en held low, and after sixteen test_clk cycles of
+       capture every STATUS is read while res_tvalid is watched. At the final
        netlist, the scan shift check is run on a copy with the test enable
        of slot 3's root gate tied low.
      - tb/caerleon_roc_tb.sv, task check_test_mode, and the target
@@ -84,7 +84,7 @@ repository.
    * - slot_ctrl.sv, bit 12 of the interval position cleared
      - Slot bench, seeds 1 and 2
      - Fails on the long run
-   * - caerleon_roc.sv, STATUS without the mask of an off slot in test mode
+   * - roc_regs.sv, STATUS without the mask of an off slot in test mode
      - test=regs, seed 5
      - Fails on every slot
    * - Final top netlist, SCE of u_clk_rst.g_slot[3].u_root_gate.u_icg tied
@@ -122,9 +122,14 @@ and the step failed on it for every slot::
 
 STATUS follows the run sequencer, which masks READY and ACTIVE while it
 holds a slot off, in test mode too. Section 6 now states this, and the step
-checks it. After the short shift every off slot must read OFF high, READY,
-ACTIVE and STOPPING low and bits 31:4 zero, and res_tvalid must stay low
-from the shift to the last read.
+checks it. After the capture cycles every off slot must read OFF high,
+READY, ACTIVE and STOPPING low and bits 31:4 zero, and res_tvalid must stay
+low from the first capture cycle to the last read.
+
+The step first began with twelve shift cycles, which failed on res_tvalid
+in the gate-level runs, because on the scan-stitched final netlists a shift
+loads scan data into every flop and leaves the functional state undefined.
+The shift was taken out, and scan_en stays low for the whole step.
 
 The corrected step no longer tells the root gate's test enable apart. The
 first version failed the copy with slot 3's test enable inverted in
