@@ -332,27 +332,56 @@ that the floorplan leaves stays under 30 um.
 8.3 Cell count
 --------------
 
-The plan estimated about 77,000 placed cells, from cell areas assumed
-before synthesis. The block as built is larger, as listed in the
-following table. Placed cells are the standard cells of the final layout
-as the sign-off counts them, with buffers included and fillers and
-macros left out.
+Placed cells are the standard cells of the final layout, fillers, decap
+and macros left out. The first cut of the plan counted only the logic and
+flops of each level from areas assumed before synthesis, 16,000 cells for
+a slot and 13,000 for the top, and so 77,000 for the block. The layouts
+hold fewer logic cells and flops than that, and about 8,000 more cells at
+each level that the first cut left out. The plan is therefore corrected
+to the cells by class of run s02, listed in the following table. The
+counts come from the final databases by the cell-class script (make
+cell-classes).
 
-============  ===========  ============  ========  ===============
-Level         Planned      Placed        Excess    Run
-============  ===========  ============  ========  ===============
-roc_slot      16,000       21,595        35%       s01
-caerleon_roc  13,000       19,417        49%       s01
-Block         77,000       105,797       37%       s01
-============  ===========  ============  ========  ===============
+=========================  =========  =========  =========================
+Class                      roc_slot   Top        Recognised by
+=========================  =========  =========  =========================
+Logic                      8,888      7,305      Synthesis, not a buffer
+Logic remapped by repair   150        49         Repair's remap names
+Flops                      3,727      3,555      Sequential cells
+Synthesis buffers          2,932      2,642      Synthesis buffers and
+                                                 inverters
+Repair buffers             2,945      4,188      Buffers added by
+                                                 placement and routing
+                                                 repair, port buffers
+Clock tree                 604        578        Tree builder's cells on
+                                                 clock nets, clock gates
+Reset tree                 696        0          Tree builder's cells on
+                                                 the slot reset
+Hold cells                 179        360        Hold repair's cells
+Antenna diodes             154        50         Diode cells
+Tie cells                  508        421        Tie cells
+Placed cells               20,783     19,148
+=========================  =========  =========  =========================
 
-The block total is 4 x 21,595 + 19,417 = 105,797 placed cells.
+The block holds 4 x 20,783 + 19,148 = 102,280 placed cells, the corrected
+planned size. Logic and flops come to 12,765 cells in a slot and 10,909 at
+the top, under the first cut's 16,000 and 13,000. The excess over the
+first cut lies in the classes that it did not count, 8,018 cells in a slot
+(39% of its placed cells) and 8,239 at the top (43%):
 
-The excess in the slot lies in the front stage (85-bit polynomial
-accumulators, four carrier NCOs and the C/A engines) and in the scan flops
-that replace every register (run r02). No function was cut to reach a
-size. Four direct lags, the smallest count allowed, came nearest the plan
-at about 590 placed cells a lag.
+- Buffers from synthesis and repair, 5,877 in a slot and 6,830 at the
+  top, where the long spine and stub nets take the most.
+- The clock trees, and the slot reset tree, which reaches every slot flop
+  with 696 cells (Caerleon-ROC Functional Specification, section 8.1).
+- Hold cells at the SRAM inputs and on short paths, and diodes.
+- Tie cells, 508 in a slot and 421 at the top, where each of the 412
+  tied pins of the coefficient SRAMs has its own.
+
+In area the support classes are smaller, because flops dominate: in a slot
+flops take 60% of the placed cell area and the support classes 16%. No
+function was cut or padded to reach a size. Four direct lags, the
+smallest count allowed, came nearest the first cut at about 590 placed
+cells a lag (run r02).
 
 9. Pin Edges
 ============
@@ -394,9 +423,9 @@ capture flop sits at the pin::
     left for the DOUT wire and skew      0.6 ns
 
 A macro clock lead of up to 0.1 ns adds to this figure, but the budget
-does not depend on it. In the sign-off run s01 the worst setup path of
-the slot at the slow corner is a read-data capture, from B_DOUT[9] of
-u_map0 to its flop, with a slack of +1.012 ns.
+does not depend on it. In the sign-off run s02 the worst setup path of
+the slot at the slow corner is a read-data capture, from A_DOUT[25] of
+u_map1 to its flop, with a slack of +0.986 ns.
 
 10.2 Read-modify-write
 ----------------------
@@ -464,32 +493,32 @@ test_clk in shift mode. With the macro clocks 0.3 ns to 0.5 ns ahead,
 only 0.1 ns to 0.3 ns would have been left for both trees in clk_core, and
 at most 0.2 ns in shift mode.
 
-The slot's trees were measured on its final layout in run s01, as listed
+The slot's trees were measured on its final layout in run s02, as listed
 in the following table. The clock-tree and reset-tree checks are the
 project's own scripts, run on the extracted layout.
 
 ===============================  ======  ======  ======  ==================
 Figure                           Budget  Slow    Fast    Source
 ===============================  ======  ======  ======  ==================
-clk_core insertion from the      2.7     1.013   0.413   Clock-tree check
+clk_core insertion from the      2.7     1.042   0.431   Clock-tree check
 slot's clock port (ns)
-clk_core skew across the slot's  0.2     0.120   0.043   Clock-tree check
+clk_core skew across the slot's  0.2     0.169   0.072   Clock-tree check
 3,727 flops (ns)
-Map SRAM clock lead over the     0.1     0.058   0.021   Clock-tree check
+Map SRAM clock lead over the     0.1     0.091   0.037   Clock-tree check
 mean of the slot's flops (ns)
-test_clk skew across the slot,   0.5     0.120   0.043   Clock-tree check
+test_clk skew across the slot,   0.5     0.169   0.072   Clock-tree check
 shift mode (ns)
-Reset release skew over 188      0.6     0.049   0.013   Reset-tree check
+Reset release skew over 3,725    0.6     0.210   0.096   Reset-tree check
 reset pins (ns)
-Worst recovery slack (ns)        >= 0    4.988   6.165   Reset-tree check
-Worst removal slack (ns)         >= 0    1.394   0.495   Reset-tree check
+Worst recovery slack (ns)        >= 0    4.567   5.974   Reset-tree check
+Worst removal slack (ns)         >= 0    1.472   0.548   Reset-tree check
 ===============================  ======  ======  ======  ==================
 
-In the sign-off run s01 the mean clk_core arrival at the slot's 215 port
-registers, from its clock port, is 0.991 ns at slow, 0.632 ns at typical
-and 0.429 ns at fast. The run gives a clock skew of 0.089 ns and a worst
-clock slew of 55 ps at typical. The slot's tree therefore uses about
-1.01 ns of its 2.7 ns and 0.12 ns of its 0.2 ns of skew, and the macro
+In the sign-off run s02 the mean clk_core arrival at the slot's 212 port
+registers, from its clock port, is 1.010 ns at slow, 0.648 ns at typical
+and 0.440 ns at fast. The run gives a clock skew of 0.132 ns and a worst
+clock slew of 54.7 ps at typical. The slot's tree therefore uses about
+1.04 ns of its 2.7 ns and 0.17 ns of its 0.2 ns of skew, and the macro
 lead stays within its 0.1 ns.
 
 The top's trees were measured on its final layout in the same run, as
@@ -499,31 +528,31 @@ check, which times every sink of the top and the four slots together.
 ===============================  ======  ======  ======  ==================
 Figure                           Budget  Slow    Fast    Source
 ===============================  ======  ======  ======  ==================
-clk_core insertion from the      5.1     2.051   0.811   Clock-tree check
+clk_core insertion from the      5.1     1.928   0.767   Clock-tree check
 pin (ns)
-clk_core from the pin to a       2.4     0.994   0.392   Clock-tree check
+clk_core from the pin to a       2.4     0.886   0.362   Clock-tree check
 slot clock port (ns)
-clk_core skew across the top's   0.2     0.126   0.052   Clock-tree check
+clk_core skew across the top's   0.2     0.186   0.066   Clock-tree check
 2,831 flops (ns)
-clk_core skew across all         0.6     0.281   0.089   Flat timing check
+clk_core skew across all         0.6     0.283   0.086   Flat timing check
 17,757 sinks (ns)
-clk_adc, pclk, clk_sys skew      0.5     0.031,  0.011,  Clock-tree check
-(ns)                                     0.022,  0.010,
-                                         0.038   0.027
-test_clk skew across all 18,481  0.5     0.281   0.089   Flat timing check
+clk_adc, pclk, clk_sys skew      0.5     0.025,  0.013,  Clock-tree check
+(ns)                                     0.016,  0.006,
+                                         0.030   0.017
+test_clk skew across all 18,481  0.5     0.299   0.117   Flat timing check
 sinks, shift mode (ns)
-Worst recovery slack, every      >= 0    1.406   4.742   Reset-tree check
+Worst recovery slack, every      >= 0    1.262   4.659   Reset-tree check
 top reset domain (ns)
-Worst removal slack, every top   >= 0    0.915   0.322   Reset-tree check
+Worst removal slack, every top   >= 0    0.711   0.250   Reset-tree check
 reset domain (ns)
 ===============================  ======  ======  ======  ==================
 
-In the sign-off run s01 the mean clock latency at the top's port
-registers is 2.214 ns, the report's clock_latency_ns, which is the
+In the sign-off run s02 the mean clock latency at the top's port
+registers is 2.132 ns, the report's clock_latency_ns, which is the
 test_clk arrival in shift mode at slow. The mean clk_core arrival at the
-top's 78 clk_core port registers is 2.042 ns at slow and 0.848 ns at
-fast. The run gives a clock skew of 0.293 ns at the top's own registers
-and a worst clock slew of 58 ps at typical.
+top's 78 clk_core port registers is 1.873 ns at slow and 0.766 ns at
+fast. The run gives a clock skew of 0.205 ns at the top's own registers
+and a worst clock slew of 64.3 ps at typical.
 
 10.7 Macro input hold
 ---------------------
@@ -544,9 +573,9 @@ enables of each port::
     coefficient SRAMs   2 x (8 + 64 + 3) = 150
     total               838 at most
 
-A port whose write inputs are tied needs fewer. In s01 the worst hold
-slack of the slot at the fast corner is +0.100 ns, at a map macro input
-(B_DIN[2] of u_map0).
+A port whose write inputs are tied needs fewer. In s02 the worst hold
+slack of the slot at the fast corner is +0.091 ns, at a map macro input
+(B_DIN[18] of u_map1).
 
 10.8 Slot reset release
 -----------------------
@@ -558,9 +587,12 @@ every slot flop within one cycle::
 
 The farthest flop lies about 1,450 + 673 = 2,123 um away along the
 routes. The release tree is balanced, with a skew of at most 0.6 ns. The
-reset-tree check of the routed slot finds the release at its 188 reset
-pins 1.143 ns to 1.192 ns after the synchronizer at the slow corner, well
-inside the cycle (run s01). Its skew and slacks are given in section 10.6.
+reset-tree check of the routed slot finds all 3,725 flops reached from
+the synchronizer, every slot flop but the synchronizer's own two, and the
+release at their reset pins 1.337 ns to 1.547 ns after the synchronizer
+at the slow corner (2.615 ns to 2.825 ns after the clock edge), well
+inside the cycle (run s02). Its skew and slacks are given in section
+10.6.
 
 11. IR Drop
 ===========
@@ -573,20 +605,20 @@ cells. The two add on the path to a slot cell, so the 3% limit is shared::
     top    1.0%   (12 mV)
     total  3.0%   (36 mV)
 
-The static drops of the sign-off run s01 are listed in the following
+The static drops of the sign-off run s02 are listed in the following
 table. Each level takes ideal supplies at its own pins, and the top counts
 each slot with the power of the slot's own run.
 
 =====  =====  ========================  ==========  =====
 Level  Limit  Static drop               Power (mW)  Run
 =====  =====  ========================  ==========  =====
-Slot   2.0%   0.033% VDD (0.394 mV),     28.65       s01
-              0.039% VSS (0.47 mV)
-Top    1.0%   0.071% VDD (0.848 mV),     136.94      s01
+Slot   2.0%   0.032% VDD (0.389 mV),     29.26       s02
+              0.034% VSS (0.413 mV)
+Top    1.0%   0.071% VDD (0.853 mV),     139.07      s02
               0.049% VSS (0.593 mV)
 =====  =====  ========================  ==========  =====
 
-The sum on the path to a slot cell is at most 0.039 + 0.071 = 0.110% of
+The sum on the path to a slot cell is at most 0.034 + 0.071 = 0.105% of
 the supply, against 3.0%.
 
 12. TopMetal2 Spacing

@@ -14,7 +14,9 @@ The plan was reviewed against the requirements, twice, by reviewers who
 had no part in it. They worked concrete cases through it step by step,
 recomputed its budgets and reported only faults that they could show with
 a failing case. The plan and the specification were then fixed. Findings
-R1 to R9 come from the first review and C1 to C5 from the second.
+R1 to R9 come from the first review and C1 to C5 from the second. D1 to
+D7 come from a third review, of the change that puts every slot flop on
+the slot reset, held with the specification and the plan alone.
 
 The first review also recomputed and found sound the restart count, the
 read-modify-write spacing, the bank sizes, the coefficient ring and its
@@ -126,9 +128,9 @@ Log, and an open status names what is still to run.
        is held to 0.5 ns.
      - Shift-mode timing at both corners, the project's skew script on
        test_clk, and the sign-off command's clocks check in shift mode
-     - Covered (s01): shift-mode timing and the clocks check pass at
-       both corners, and the flat skew of the whole test_clk tree is
-       0.281 ns at slow (flat timing check)
+     - Covered (s01, s02): shift-mode timing and the clocks check pass
+       at both corners, and the flat skew of the whole test_clk tree is
+       0.299 ns at slow (flat timing check, s02)
    * - R9
      - The map read budget used 0.1 ns of setup, but a scan flop needs
        about 0.3 ns and separate clock branches cost about 0.2 ns of
@@ -139,8 +141,8 @@ Log, and an open status names what is still to run.
        slow and 0.40 ns at fast.
      - Slot sign-off at both corners, with the read-data capture slack and
        the macro input hold
-     - Covered (s01): setup +1.012 ns at slow on the read-data capture,
-       hold +0.100 ns at fast on a map macro input
+     - Covered (s01, s02): setup +0.986 ns at slow on the read-data
+       capture, hold +0.091 ns at fast on a map macro input (s02)
    * - C1
      - A reset of one domain alone. Reset skew clears the two flops of a
        toggle detector at slightly different times, so the other domain
@@ -192,6 +194,71 @@ Log, and an open status names what is still to run.
        and the remaining skew is shared between the slot and top trees.
      - Clock tree run of the slot and the top, with the skew per domain
        in both modes
-     - Covered (r05, s01): macro clock lead 0.058 ns at slow and 0.021 ns
-       at fast, slot skew 0.120 ns, flat clk_core skew over every sink
-       0.281 ns at slow and test_clk 0.281 ns in shift mode
+     - Covered (r05, s01, s02): macro clock lead 0.091 ns at slow and
+       0.037 ns at fast, slot skew 0.169 ns, flat clk_core skew over every
+       sink 0.283 ns at slow and test_clk 0.299 ns in shift mode (s02)
+   * - D1
+     - rst_core_n is asynchronous. A rise inside the recovery window of
+       edge 1 may be taken at edge 2, so the release and the first sample
+       sent can each move by one edge, and the exact latency of
+       section 8.1 does not hold in a device.
+     - Medium
+     - Section 8.1 states the latency for a rise that meets the recovery
+       time and names the one-edge caveat at both synchronizers. The
+       testbench keeps the rise clear of clock edges.
+     - test=resets, release timing phase
+     - Covered (b03)
+   * - D2
+     - After a core reset the core half's toggle flops read the old
+       toggle level while its previous copy reads zero, which would look
+       like a new sample.
+     - Medium
+     - Section 2.3 states that the previous copy follows the
+       synchronized toggle for four edges after the release before any
+       compare, as the design does.
+     - test=reset_all, test=resets
+     - Covered (b03)
+   * - D3
+     - A slot restarted in mid-epoch holds zero polynomials until the
+       next epoch start.
+     - None
+     - No fault. A run begins at the next epoch-start sample (ctl_start,
+       Caerleon-ROC Ports and Registers, section 2), and all 16 words of
+       an entry reach the model by cycle 41 of that sample.
+     - test=workload (two restarts of each slot in mid-epoch)
+     - Covered (b03)
+   * - D4
+     - An overrun flag still pending when a slot stops is cleared by the
+       slot reset and reaches no record.
+     - Low
+     - Section 6.2 states that a stop drops the pending flag. The
+       OVERRUNS count keeps the event.
+     - test=overrun
+     - Covered (b03) for the count; the dropped flag has no own test
+   * - D5
+     - In shift the top's flops carry scan data, so a raw slot reset could
+       clear the synchronizer's flops in a chain.
+     - None
+     - No fault. The raw slot reset is slot_release joined with
+       test_mode at the top, so it is held inactive in test mode.
+     - Scan shift check through all 30 chains
+     - Covered (s02)
+   * - D6
+     - test_mode holds every reset inactive in capture too, so a reset
+       tree stuck inactive cannot be seen by scan patterns.
+     - Low
+     - Kept as specified (Caerleon-ROC Ports and Registers, section 6).
+       The tree is covered functionally and by the reset-tree check,
+       which finds every slot flop behind the synchronizer.
+     - test=resets, reset-tree check
+     - Covered (s02); no scan pattern covers the tree
+   * - D7
+     - A register cleared to zero that the function needs at another
+       start value (a code generator state) would lock up, and the
+       synchronizer's own flops cannot take the output they form.
+     - Low
+     - Section 8.1 states that every datapath register is loaded before
+       its first use in a run, and that the synchronizer's two flops take
+       the raw reset.
+     - test=workload, test=resets (records bit-exact after each restart)
+     - Covered (b03)

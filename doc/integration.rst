@@ -28,22 +28,49 @@ its own folder, ``build/handoff/caerleon_roc/`` and
 following table, where LEVEL stands for ``caerleon_roc`` or
 ``roc_slot``.
 
-=========  ====================================  =============================
-View       File                                  Variants
-=========  ====================================  =============================
-GDS        LEVEL.gds                             One. The top's GDS has the
-                                                 slots merged in
-LEF        LEVEL.lef                             One abstract
-Liberty    LEVEL_slow.lib, LEVEL_typ.lib,        Slow (1.08 V, 125 C), typical
-           LEVEL_fast.lib                        (1.20 V, 25 C) and fast
-                                                 (1.32 V, -40 C), func mode
-Netlist    LEVEL.synth.v, LEVEL.v                Synthesized, and final with
-                                                 scan stitched
-SPEF       LEVEL_slow.spef, LEVEL_typ.spef,      Maximum, nominal and minimum
-           LEVEL_fast.spef                       RC
-SDC        LEVEL.func.sdc, LEVEL.shift.sdc       One for each mode, as the
-                                                 final layout resolves it
-=========  ====================================  =============================
+=========  ============================  =====================  ========================
+View       File                          Corner or mode         Made by
+=========  ============================  =====================  ========================
+GDS        LEVEL.gds                     One                    Stream of the final DEF
+                                                                with the kit's cells and
+                                                                SRAMs, and at the top
+                                                                the slot's GDS, merged
+LEF        LEVEL.lef                     One                    Abstract of the final
+                                                                database
+Liberty    LEVEL_slow.lib                Slow, 1.08 V, 125 C    Timing model of the
+           LEVEL_typ.lib                 Typical, 1.20 V, 25 C  final database on its
+           LEVEL_fast.lib                Fast, 1.32 V, -40 C,   own corner's
+                                         func mode              parasitics, one session
+                                                                a corner
+Netlist    LEVEL.synth.v, LEVEL.v        One                    Synthesis, and the final
+                                                                database with scan
+SPEF       LEVEL_slow.spef,              Maximum, nominal and   Extraction of the final
+           LEVEL_typ.spef,               minimum RC             layout
+           LEVEL_fast.spef
+SDC        LEVEL.func.sdc,               func and shift         The constraints of each
+           LEVEL.shift.sdc                                      mode as the final layout
+                                                                resolves them
+=========  ============================  =====================  ========================
+
+What the views leave out is listed below.
+
+- The Liberty views hold timing arcs at the ports, pin capacitances and
+  the clock insertion, in func mode only. They hold no power, and no arc
+  of shift mode, which the shift SDC and the netlist give.
+- Timing inside each view rests on the kit's SRAM models, which are given
+  at all three corners (the fast SRAM model is at -55 C, the cells at
+  -40 C). No view is typical-only.
+- The LEF blocks every layer that the level uses over its whole area,
+  apart from its pins. It has antenna figures for the slot's pins only.
+- The power and IR figures of the top rest on each slot's own run, so they
+  are estimates for the slots' share.
+
+The views were checked against the final layout once (run s02): the top's
+Liberty at each corner agrees with flat timing of the same paths through
+both netlists and their parasitics within 9 ps on every one of 1,896 arcs
+at 477 ports (make check-view-timing, 50 ps allowed), and every LEF pin of
+both levels lies on a pin shape with its label in the GDS (make
+check-lef-pins).
 
 The chip is built with the views of ``caerleon_roc``. Its final netlist
 and parasitics hold each slot as an instance of ``roc_slot``, so a flat
@@ -73,20 +100,20 @@ test_clk    North  25 MHz     Scan shift only
 The constraints hold 3% of each period for setup and 50 ps for hold as
 uncertainty, which must cover the jitter of each source. The clk_core
 insertion inside the block is budgeted at up to 5.1 ns and is at most
-2.051 ns at slow and 0.811 ns at fast (run s01). The Liberty views give
+1.928 ns at slow and 0.767 ns at fast (run s02). The Liberty views give
 the insertion at each clock pin, so the chip's tree can be balanced
 against it. The mean clock arrival at the port registers in the top's
-sign-off run s01 is listed in the following table. test_clk is timed in
+sign-off run s02 is listed in the following table. test_clk is timed in
 shift mode and the other clocks in func mode.
 
 ==========  ==============  ==========  ==========  ==========
 Clock       Port registers  Slow (ns)   Typ (ns)    Fast (ns)
 ==========  ==============  ==========  ==========  ==========
-clk_core    78              2.042       1.279       0.848
-clk_adc     9               0.901       0.572       0.385
-pclk        81              0.949       0.590       0.389
-clk_sys     290             1.192       0.777       0.540
-test_clk    458             2.214       1.381       0.919
+clk_core    78              1.873       1.165       0.766
+clk_adc     8               1.065       0.671       0.447
+pclk        81              0.876       0.549       0.365
+clk_sys     290             1.337       0.876       0.607
+test_clk    457             2.132       1.321       0.874
 ==========  ==============  ==========  ==========  ==========
 
 When clk_adc stops, no sample reaches the core, so the slots accumulate
@@ -113,11 +140,23 @@ rst_sys_n   clk_sys   Valid bits of the through bus              250 ns
 
 Each reset must be held low from power-up until its clock runs. The resets
 may then be released in any order, and each may be pulsed alone at any
-time. The outcome of each reset alone is given in the Caerleon-ROC
+time. rst_core_n is released into the core at the second clk_core edge
+after it rises, provided it meets the synchronizer's recovery time before
+the first (Caerleon-ROC Functional Specification, section 8.1). The outcome of each reset alone is given in the Caerleon-ROC
 Functional Specification, section 8.2. While rst_core_n is low, APB
 accesses to core registers complete with apb_slverr high and res_tvalid is
 low. With clk_adc stopped, rst_adc_n takes effect at once and is released
 at the third clk_adc edge after it rises.
+
+The slots are stopped and restarted inside the block, by their SLOT_RUN
+bits, and need nothing at the pins. A stopping slot finishes its samples
+and drains its records, its clock gate closes and its reset is asserted.
+A restart opens the gate, waits two clock edges and releases the slot
+reset, which reaches every slot flop within one clk_core cycle. The slot
+is ready at most 48 core cycles after the APB write (22 measured, run
+b03), and starts at the next epoch boundary. The order is given in
+Caerleon-ROC Ports and Registers, section 4, and the software steps in
+section 11 below.
 
 5. Power
 ========
@@ -125,10 +164,10 @@ at the third clk_adc edge after it rises.
 The supply pins are VDD and VSS on TopMetal2. They are straps that run
 east-west across the whole die. The block's static IR drop is limited to
 3% of the supply, measured from these straps, so the chip's own drop to
-the straps comes on top. The sign-off run s01 measures 0.039% in a slot
-and 0.071% (0.848 mV) at the top, as given in Caerleon-ROC Sizes and
-Margins, section 11. In the workload run the block draws 136.94 mW at the
-typical corner, glitch power excluded (run s01). The chip's TopMetal2
+the straps comes on top. The sign-off run s02 measures 0.034% in a slot
+and 0.071% (0.853 mV) at the top, as given in Caerleon-ROC Sizes and
+Margins, section 11. In the workload run the block draws 139.07 mW at the
+typical corner, glitch power excluded (run s02). The chip's TopMetal2
 that joins the straps must keep 5 um from any neighbour where a line is
 wider than 5 um and runs beside it for over 50 um (the kit's TM2.bR).
 
@@ -153,6 +192,11 @@ West   clk_sys, rst_sys_n, nav_in_data[127:0], nav_in_be[15:0],            147
        nav_in_valid
 East   nav_out_data[127:0], nav_out_be[15:0], nav_out_valid                145
 =====  ==================================================================  =====
+
+The north pins alternate between Metal2 and Metal4 at a 0.96 um pitch,
+the south pins are on Metal4 at 2.4 um, and the west and east pins on
+Metal3 at 1.08 um. Each pin is 0.2 um wide and reaches 1.0 um into the
+die from its edge.
 
 7. Port Timing
 ==============
@@ -259,10 +303,11 @@ leaves them, and a write of any value clears them.
 12. Status of the Figures
 =========================
 
-The block is signed off. In run s01 the sign-off command gave SIGNOFF
+The block is signed off. In run s02 the sign-off command gave SIGNOFF
 PASS on ``roc_slot`` and on ``caerleon_roc``, from the layouts of commit
-59396bd, and the project's own checks passed on the same layouts. The
-hand-off views are built from those layouts.
+2aef2e3, and the project's own checks passed on the same layouts. The
+hand-off views are built from those layouts. The release run s03, from a
+clean checkout of the same commit, is recorded in runs/s03_release.rst.
 
 The figures of these notes that have been measured are listed in the
 following table with their runs. The run table and the run records give
@@ -271,16 +316,16 @@ the details.
 ===============================  ===============================  =========
 Figure                           Measured                         Run
 ===============================  ===============================  =========
-Outline                          3,114.24 x 1,549.80 um           r04, s01
-Placed cells                     105,797 (4 x 21,595 + 19,417),   s01
-                                 against about 77,000 planned
-Setup and hold, slot             +1.012 ns slow, +0.100 ns fast   s01
-Setup and hold, top              +0.314 ns slow, +0.115 ns fast   s01
-Setup and hold, flat             +0.209 ns slow, +0.045 ns fast   s01
-Mean clock arrival at the port   Section 3                        s01
+Outline                          3,114.24 x 1,549.80 um           r04, s02
+Placed cells                     102,280 (4 x 20,783 + 19,148),   s02
+                                 the corrected planned size
+Setup and hold, slot             +0.986 ns slow, +0.091 ns fast   s02
+Setup and hold, top              +0.408 ns slow, +0.140 ns fast   s02
+Setup and hold, flat             +0.277 ns slow, +0.071 ns fast   s02
+Mean clock arrival at the port   Section 3                        s02
 registers
-Static IR drop and power         Section 5                        s01
-Restart, APB write to READY      22 core cycles at most           b01, s01
+Static IR drop and power         Section 5                        s02
+Restart, APB write to READY      22 core cycles at most           b01, s02
 ===============================  ===============================  =========
 
 The stall times of section 9 are derived from the drain schedule in

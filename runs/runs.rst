@@ -92,9 +92,41 @@ markers, and the slack is the worst of every mode and corner.
      - 0
      - 0
      - 368,263
+   * - r06
+     - both
+     - routed
+     - eaefee6
+     - +0.826, +0.277
+     - 0.000
+     - +0.071, +0.095
+     - 0
+     - -
+     - 392,014, 366,106
+   * - s02
+     - roc_slot
+     - sign-off
+     - 2aef2e3
+     - +0.986
+     - 0.000
+     - +0.091
+     - 0
+     - 0
+     - 392,014
+   * - s02
+     - caerleon_roc
+     - sign-off
+     - 2aef2e3
+     - +0.408
+     - 0.000
+     - +0.140
+     - 0
+     - 0
+     - 366,106
 
-The RTL is frozen at commit 8478783, the last RTL change before the
-first whole sign-off runs, and every run from r03 on uses that RTL.
+The r06 row gives the layout flow's own figures for the slot and then the
+top. The RTL was frozen at commit 8478783 for runs r03 to s01. The slot
+reset change of commit f488088, whose reason is the reset-tree finding of
+run r06, is the one RTL change since, and runs r06 and s02 use it.
 
 2. Records
 ==========
@@ -126,3 +158,16 @@ The record of each run that decided something is listed below.
    * - s01
      - s01_signoff.rst
      - Both levels signed off
+   * - c01
+     - c01_check_failures.rst
+     - Every own check seen to fail on a planted fault
+   * - r06
+     - r06_slot_reset_and_ties.rst
+     - Every slot flop on the slot reset tree, loops rerouted, a tie cell
+       for each tied SRAM pin
+   * - b03
+     - b03_testbench.rst
+     - Tests for three survivors, slot bench, test-mode step
+   * - s02
+     - s02_signoff.rst
+     - Both levels signed off again after the reset change
