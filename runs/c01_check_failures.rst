@@ -24,6 +24,13 @@ take a reset, the s01 netlist is found to differ at
 u_map0.u_macro.A_ADDR[7], so eq-slot-bad was run apart from checks-bad.
 The four-state reset check simulates the current RTL.
 
+On the placed slot of run s02, built from the changed RTL, eq-slot
+proves the netlist equal and eq-slot-bad then finds the planted
+difference::
+
+  PASS  equivalence  proof holds, exit 0; wanted holds, exit 0
+  PASS  equivalence  proof differs at drn_data[10], exit 1; wanted differs at drn_data[10], exit 1
+
 2. Bad inputs
 =============
 
