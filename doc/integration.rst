@@ -306,8 +306,10 @@ leaves them, and a write of any value clears them.
 The block is signed off. In run s02 the sign-off command gave SIGNOFF
 PASS on ``roc_slot`` and on ``caerleon_roc``, from the layouts of commit
 2aef2e3, and the project's own checks passed on the same layouts. The
-hand-off views are built from those layouts. The release run s03, from a
-clean checkout of the same commit, is recorded in runs/s03_release.rst.
+hand-off views are built from those layouts. Release 1.0 is that commit.
+The release run s03 rebuilt both levels from a clean checkout of it, to
+the same layouts, and gave SIGNOFF PASS at both levels at the release
+bars, with every own check passing (runs/s03_release.rst).
 
 The figures of these notes that have been measured are listed in the
 following table with their runs. The run table and the run records give

@@ -122,9 +122,19 @@ markers, and the slack is the worst of every mode and corner.
      - 0
      - 0
      - 366,106
+   * - s03
+     - both
+     - release
+     - 2aef2e3
+     - +0.986, +0.408
+     - 0.000
+     - +0.091, +0.140
+     - 0
+     - 0
+     - 392,014, 366,106
 
-The r06 row gives the layout flow's own figures for the slot and then the
-top. The RTL was frozen at commit 8478783 for runs r03 to s01. The slot
+The r06 and s03 rows give the slot's figure and then the top's, the r06
+row from the layout flow's own reports. The RTL was frozen at commit 8478783 for runs r03 to s01. The slot
 reset change of commit f488088, whose reason is the reset-tree finding of
 run r06, is the one RTL change since, and runs r06 and s02 use it.
 
@@ -171,3 +181,7 @@ The record of each run that decided something is listed below.
    * - s02
      - s02_signoff.rst
      - Both levels signed off again after the reset change
+   * - s03
+     - s03_release.rst
+     - Release 1.0: both levels rebuilt from a clean checkout, signed off
+       and passed at the release bars
