@@ -594,6 +594,35 @@ at the slow corner (2.615 ns to 2.825 ns after the clock edge), well
 inside the cycle (run s02). Its skew and slacks are given in section
 10.6.
 
+10.9 Reset release of every domain
+----------------------------------
+
+The reset-tree check measures the release of each domain at its reset
+pins, from the clock edge at the block's clock pin, and the worst recovery
+and removal slack. Only the slot has a skew limit. The figures of run s02
+at the slow and the fast corner are listed in the following table.
+
+======  ======  ==============  =======  ===============  ===============
+Domain  Pins    Release, slow   Skew,    Recovery, slow   Removal, slow
+                and fast (ns)   slow     and fast (ns)    and fast (ns)
+======  ======  ==============  =======  ===============  ===============
+Slot    3,725   2.615 to 2.825  0.210    4.567, 5.974     1.472, 0.548
+                1.049 to 1.146
+Core    1,290   2.525 to 6.867  4.342    1.262, 4.659     0.711, 0.250
+                1.003 to 2.746
+ADC     323     2.022 to 3.767  1.745    44.124, 46.081   1.040, 0.365
+                0.804 to 1.502
+APB     46      2.371 to 2.414  0.044    17.391, 18.628   1.621, 0.589
+                0.939 to 0.955
+Sys     2       2.758 to 2.860  0.102    7.731, 8.964     1.473, 0.487
+                1.073 to 1.120
+======  ======  ==============  =======  ===============  ===============
+
+The slot's release counts from the clock edge at the slot's clock port.
+The core domain's wide spread does no harm, because recovery is met at
+every one of its reset pins, so all of its registers leave reset at the
+same clock edge.
+
 11. IR Drop
 ===========
 
