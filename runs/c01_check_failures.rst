@@ -24,6 +24,13 @@ take a reset, the s01 netlist is found to differ at
 u_map0.u_macro.A_ADDR[7], so eq-slot-bad was run apart from checks-bad.
 The four-state reset check simulates the current RTL.
 
+The two view checks run on the hand-off views of run s02. Their -bad
+targets raise the Liberty setup of apb_sel by 0.1 ns and move the LEF pin
+of apb_sel by 2 um, and each succeeds only on the FAIL line of its fault::
+
+  FAIL  views  apb_sel          setup_rising pclk     rise: view 1.276 ns, flat 1.176 ns, difference 0.100 ns
+  FAIL  pins   caerleon_roc: pin apb_sel: Metal2 (1510.060 1548.800 1510.260 1549.800) has 0.0800 um2 without a GDS shape
+
 On the placed slot of run s02, built from the changed RTL, eq-slot
 proves the netlist equal and eq-slot-bad then finds the planted
 difference::

@@ -6,7 +6,8 @@
 # The timing check compares the top's Liberty view at each corner with flat
 # timing of the hand-off netlists and parasitics. The pin check compares the
 # LEF pins of both levels with their GDS. As in checks.mk, a target ending
-# in -bad runs its check on a broken copy and must fail.
+# in -bad runs its check on a broken copy and succeeds only on the FAIL line
+# of the planted fault.
 
 .PHONY: check-views check-views-bad check-view-timing check-view-timing-bad \
 	check-lef-pins check-lef-pins-bad
@@ -54,7 +55,8 @@ check-view-timing-bad: $(VIEW_TCL) tests/cases/edit_liberty_value.py
 	$(PYTHON) tests/cases/edit_liberty_value.py $(VIEW_TOP)/caerleon_roc_slow.lib \
 		$(VIEW_BAD_LIB) --pin apb_sel --type setup_rising \
 		--table rise_constraint --add 0.1
-	$(call view_timing,slow,$(VIEW_BAD_LIB),$(VIEW_BAD)/timing/check.log,$(VIEW_BAD)/timing/views.rpt,apb_sel)
+	! ( $(call view_timing,slow,$(VIEW_BAD_LIB),$(VIEW_BAD)/timing/check.log,$(VIEW_BAD)/timing/views.rpt,apb_sel) )
+	$(call caught,$(VIEW_BAD)/timing/views.rpt,^FAIL  views  apb_sel  *setup_rising pclk  *rise: view .* difference 0.100 ns)
 
 # ----------------------------------------------------------------------------
 # LEF pins
@@ -75,4 +77,5 @@ check-lef-pins-bad: scripts/check_lef_pins.py tests/cases/move_lef_pin.py
 	rm -rf $(VIEW_BAD)/pins && mkdir -p $(VIEW_BAD)/pins
 	$(PYTHON) tests/cases/move_lef_pin.py $(VIEW_TOP)/caerleon_roc.lef $(VIEW_BAD)/pins/caerleon_roc.lef \
 		--pin apb_sel --dx 2.0
-	$(call lef_pins,$(VIEW_BAD)/pins/lef_pins.rpt,$(VIEW_BAD)/pins/caerleon_roc.lef $(VIEW_TOP)/caerleon_roc.gds)
+	! ( $(call lef_pins,$(VIEW_BAD)/pins/lef_pins.rpt,$(VIEW_BAD)/pins/caerleon_roc.lef $(VIEW_TOP)/caerleon_roc.gds) )
+	$(call caught,$(VIEW_BAD)/pins/lef_pins.rpt,^FAIL  pins   caerleon_roc: pin apb_sel)
