@@ -274,3 +274,4 @@ ci-early: $(EARLY_$(LEVEL))
 
 include scripts/checks.mk
 include scripts/views.mk
+include scripts/power.mk

@@ -132,9 +132,21 @@ markers, and the slack is the worst of every mode and corner.
      - 0
      - 0
      - 392,014, 366,106
+   * - p01
+     - both
+     - power analysis
+     - 2aef2e3
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 The r06 and s03 rows give the slot's figure and then the top's, the r06
-row from the layout flow's own reports. The RTL was frozen at commit 8478783 for runs r03 to s01. The slot
+row from the layout flow's own reports. Run p01 broke down the power of
+the s03 layouts on four threads and timed nothing, so its columns hold
+dashes. The RTL was frozen at commit 8478783 for runs r03 to s01. The slot
 reset change of commit f488088, whose reason is the reset-tree finding of
 run r06, is the one RTL change since, and runs r06 and s02 use it.
 
@@ -185,3 +197,8 @@ The record of each run that decided something is listed below.
      - s03_release.rst
      - Release 1.0: both levels rebuilt from a clean checkout, signed off
        and passed at the release bars
+   * - p01
+     - p01_power_breakdown.rst
+     - Workload power by group and register enable duty of release 1.0.
+       Gating every group with a duty below 0.5 is estimated to take the
+       slot from 29.26 to 15.05 mW and the top from 139.07 to 66.49 mW
