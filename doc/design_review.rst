@@ -16,7 +16,9 @@ recomputed its budgets and reported only faults that they could show with
 a failing case. The plan and the specification were then fixed. Findings
 R1 to R9 come from the first review and C1 to C5 from the second. D1 to
 D7 come from a third review, of the change that puts every slot flop on
-the slot reset, held with the specification and the plan alone.
+the slot reset, held with the specification and the plan alone. G1 to G9
+come from a fourth review, of the register clock gating of release 1.1,
+held with the specification, the plan and the requirements alone.
 
 The first review also recomputed and found sound the restart count, the
 read-modify-write spacing, the bank sizes, the coefficient ring and its
@@ -262,3 +264,82 @@ Log, and an open status names what is still to run.
        the raw reset.
      - test=workload, test=resets (records bit-exact after each restart)
      - Covered (b03)
+   * - G1
+     - A gate whose group loads one word at a time (a coefficient word,
+       one mixer slice) would clock the other words too, and with their
+       hold multiplexers removed they would take whatever is on their
+       inputs.
+     - High
+     - Every flop behind a gate loads whenever the gate opens: groups are
+       parallel loads, shift chains or rings, and the coefficient ring,
+       held lags, record information and drain FIFO have one gate per
+       word (plan section 12.1).
+     - test=workload, test=cubic, test=vectors (records bit-exact);
+       equivalence of each level's netlist with the RTL
+     - Open
+   * - G2
+     - Removing the hold multiplexers moves both levels out of their
+       starting utilization (slot about 48% against 52%).
+     - High
+     - Both outlines are derived again from the gated netlists at 52% and
+       54% (plan section 7.1).
+     - Floorplan check, start utilization
+     - Open
+   * - G3
+     - The gate adds a clock level in every slot, so slot registers move
+       about 0.2 ns later and the flat clk_core and test_clk skew can
+       exceed the plan's allocation.
+     - Medium
+     - The top's tree is built against the slot's new insertion at each
+       corner, and the skew table of plan section 11 carries the gate
+       level.
+     - Clock-tree check, flat timing check
+     - Open
+   * - G4
+     - Enables that come from ports, and the register writes that follow
+       the top's worst path, have the gate's clock lead less time than the
+       plan claimed.
+     - Medium
+     - Plan section 12.3 gives the port enables the port budget less the
+       clock lead and names the write path to watch.
+     - Sign-off timing, gating checks at slow and fast
+     - Open
+   * - G5
+     - A CFG register gated by its address decode alone would take a write
+       while its slot runs, which the interface ignores.
+     - Medium
+     - The enable is the accepted write, locked while the slot runs.
+     - test=regs
+     - Open
+   * - G6
+     - The sample broadcast's word, if loaded from the clk_adc held
+       sample, would be a second crossing destination on a gated clock.
+     - Low
+     - It loads from the crossing's capture register under that
+       register's registered valid (plan section 12.1).
+     - Crossing check
+     - Open
+   * - G7
+     - Enable hold was stated for the fast corner only, and the scan_en
+       path to the gates is untimed.
+     - Low
+     - Setup and hold of each gate are timed at slow and fast. scan_en is
+       constant in both modes, like the scan flops' enable pins.
+     - Sign-off timing
+     - Open
+   * - G8
+     - A stuck-high mutant on an enable whose extra loads nothing reads
+       cannot be caught by any bench.
+     - Low
+     - No fault of the design. The sign-off replaces such a mutant when
+       its proof shows that no output changes.
+     - Mutants
+     - Open
+   * - G9
+     - The plan's table gave no duty figures, the specification miscounted
+       its list, and the 16-flop rule was argued by area.
+     - Low
+     - Duty figures from run p01 are in the table, the list is counted
+       again and the rule rests on power alone.
+     - None needed
+     - Fixed

@@ -417,7 +417,147 @@ muxes carry delay that matches the clk_core tree, so the whole test_clk
 tree stays within 0.5 ns and the scan port registers sit near its mean
 arrival.
 
-12. Scan Plan
+12. Clock Gating
+================
+
+Most registers of a slot load once per sample or once per interval, and
+most top registers load on a register write or a drain word. Such a
+register group is clocked through its own clock gate, so that it sees
+clock edges only in the cycles in which it loads. The gate is the
+roc_clock_gate wrapper, a latch-based integrated clock gate with a test
+enable. The gated registers lose their hold multiplexers, since a closed
+gate holds them.
+
+12.1 Gated groups
+-----------------
+
+A group is gated when it has at least 16 flops and loads in well under
+half of the workload's cycles. A gate's own clock and latch power equal
+those of about three flops, so a smaller group saves little. The
+smallest gated groups are the two 8-bit sample registers of a slot,
+which are gated together (16 flops). Every flop behind a gate loads in
+each cycle in which the gate is open: a group is a parallel load, a
+shift chain or a rotating ring, and where one word of a group loads at a
+time (the coefficient ring, the held lags, the record information and
+the drain FIFO) each word has its own gate. The slot's groups are listed
+in the following table, with the workload duty measured in run p01. An
+enable that release 1.0 did not have (the input words, the increment and
+the products) is given the duty of the signals that it is formed from.
+
+==================  =====  ====================================  ============
+Slot group          Flops  Gate enable                           Duty
+==================  =====  ====================================  ============
+Coefficient input   68     coef_valid at the port                0.006
+Sample input        16     smp_valid at the port                 0.015
+Polynomial ring     1,360  step, or coefficient load of the      0.213
+                           element; one gate per element (85)
+Carrier front       16     sample accepted                       0.013
+Carrier increments  64     step start, NCO sequence              0.013, 0.093
+Carrier phases      160    run start, NCO sequence               0.067
+Mixer products      48     NCO sequence                          0.080
+Mixer outputs       90     mixer valid                           0.067
+Hand-off to map     90     take                                  0.013
+Code indexes        84     step start, fold and power sequence   0.013, 0.146
+Delay lines, taps   72     run start, chip step, take            0.013
+Direct lags         128    direct step                           0.053
+Held direct lags    384    hold, one gate per entry (128 each)   0.0001
+Record information  81     enqueue, one gate per entry (27)      0.0001
+Drain FIFO          528    push, one gate per entry (33 each)    0.004
+Drain output        33     pop                                   0.004
+==================  =====  ====================================  ============
+
+The map stage stays on the slot clock. Its capture, addend and write
+registers load in 64 of every 68 cycles of a sample, so a gate would save
+nothing there. The configuration inputs (cfg_*) follow their ports every
+cycle and have no load condition, and the run control, status and
+sequence counters are small.
+
+At the top, the groups are the drain buffer entries (32 gates of 33
+flops, one per entry of each slot's buffer, enabled by that entry's
+write), the drain input words (one gate per slot, enabled by the slot's
+drn_valid), the global and slot configuration registers (one gate per
+register of 16 bits or more, enabled by its accepted register write, so
+a slot's CFG registers stay locked while the slot runs), the
+coefficient store's read capture and output words (enabled by the read
+pipeline's valid), the slot start epochs (enabled by the slot's first
+flag) and the sample broadcast's counters and sample word. The sample
+word loads from the sample crossing's capture register under that
+register's own registered valid, one cycle after the crossing, so it is
+a plain clk_core register and not a crossing destination. Only clk_core registers are gated. The clk_adc,
+pclk and clk_sys domains together carry under 1 mW at the workload (run
+p01), and the through bus keeps its two plain register stages.
+
+The capture registers of the sample crossing and of the register bridge
+are not gated. Their held data are taken under an enable that follows a
+synchronizer, and these crossings keep the enable multiplexer in front of
+the destination register that was signed off in release 1.0, rather than
+move the qualifier onto a clock gate.
+
+12.2 Placement in the clock tree
+--------------------------------
+
+A slot's gates take the slot's clk port, which is already behind the
+slot's root gate at the top, so a gated slot register sits two gates
+below the clk_core pin. The top's gates take clk_core behind the test
+multiplexer, at the same level as the slot root gates. Each gate is
+placed by the placer among the registers that it drives, and the clock
+tree is built below each gate as well as from the root to the gates and
+the ungated registers. The gate adds about 0.2 ns of insertion at the
+slow corner, which the tree builder balances against the ungated
+branches. The insertion budget from a slot's clock port is 2.7 ns, and
+the 0.6 ns clk_core skew still covers every slot and top register.
+
+12.3 Enable timing
+------------------
+
+The gate enable is formed in the cycle before the load and is captured
+by the gate's latch at the rising edge. The gate's clock pin is reached
+one subtree earlier than the registers behind it, about 0.2 ns at the
+slow corner, so the enable path has that much less time than a
+register-to-register path. Most enables are shallow decodes of run
+control and pointers. Four come from ports: coef_valid and smp_valid at
+the slot, and drn_valid and the slot's first flag at the top. Their
+receiving side keeps the port budget of section 10.5 less the gate's
+clock lead. The top's register write enables follow the register
+bridge, whose path into the register file is the top's worst setup path
+in release 1.0 (+0.408 ns), so the write decode is watched at each
+stage. The sign-off times each gate's setup and hold at the slow and
+fast corners, and the flow repairs them with the other paths. scan_en
+is held constant in both modes, like the scan flops' own enable pins, so
+its path to the gates is not timed. It changes only between shift and
+capture.
+
+12.4 Test
+---------
+
+The test enable of every register gate is scan_en. In shift, scan_en is
+high and every gate is open, so every chain shifts on test_clk. In
+capture, scan_en is low and the functional enables apply, so a gated
+register captures only when its enable is true. The slot root gates keep
+test_mode as their test enable and stay open in both shift and capture.
+The gate latches are not on a chain. A stuck enable shows only in a
+capture pattern.
+
+12.5 Stop, drain, clock stop, reset and restart
+-----------------------------------------------
+
+The gates change nothing in the order of these steps. At a stop the slot
+closes its partial interval and the drain groups load as records are
+read, each behind its own enable. When the slot is idle its root gate
+closes, and with the slot clock held low each register gate's latch
+follows its enable, which settles as the run control goes quiet. The
+slot reset then clears every slot register, gated or not, because the
+reset is asynchronous and needs no clock. At restart the root gate opens
+with the reset still asserted, and the enables take the values of the
+cleared run control, which hold every group's gate closed except those
+that load on a port's valid. The reset release reaches every slot
+register in one clk_core cycle as before, since the reset tree does not
+pass through the clock gates. Every register that the function reads is
+loaded before its first use in a run, as section 8.1 of the
+specification states, so the first load through a gate follows the
+same schedule as before.
+
+13. Scan Plan
 =============
 
 The block has 30 scan chains, listed in the following table. Each chain
@@ -440,7 +580,7 @@ location after a first global placement, so scan_out is tied low in the
 RTL. scan_en is driven through a buffer tree. Shift runs at 25 MHz with
 every reset held off and every slot root gate open.
 
-13. Verification Plan
+14. Verification Plan
 =====================
 
 13.1 Testbench runs

@@ -444,6 +444,28 @@ asynchronous to every other. The following table lists them.
 In shift mode each functional root selects test_clk through a clock mux,
 each slot root gate is forced open and each reset is held inactive.
 
+7.1 Register clock gates
+------------------------
+
+Register groups that load in few cycles are clocked through their own
+clock gates, which are listed in Caerleon-ROC Implementation Plan,
+section 12. A gated register keeps its value in every cycle in which its
+gate enable is low, exactly as an enabled register does, so the
+behaviour at the ports and registers is the same as without the gates.
+Four register groups that no port or register shows can differ: a slot's
+coefficient and sample input registers hold the last word that came with
+a valid rather than follow their ports, and the carrier's increment and
+mixer product registers hold their last loaded value between samples. None of them is read outside the cycles that its load
+prepares.
+
+The test enable of every register gate is scan_en, so each gate is open
+in scan shift and follows its functional enable in capture. A register
+gate's latch is not reset. While the slot's root gate is closed, the
+latch follows its enable, which the slot reset drives to its cleared
+value. The first clock edges after a restart therefore pass only to
+the input registers that load on a port's valid, and these are held in
+reset until the release.
+
 8. Resets
 =========
 
