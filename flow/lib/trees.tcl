@@ -160,6 +160,32 @@ proc macro_clock_pins {} {
     return $pins
 }
 
+# Memory clock pins sit on the root tree, one clock gate above the gated
+# registers, so they are reached earlier than the registers' mean. Each is
+# moved behind buffers until its lead is within the target, for at most
+# three buffers a pin.
+proc delay_macro_clocks {clock scene target buffer} {
+    set arrivals {}
+    foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+        lappend arrivals [rise_arrival $pin $scene]
+    }
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set count 0
+    foreach name [lmap pin [macro_clock_pins] {get_full_name $pin}] {
+        if {[rise_arrival [get_pins $name] $scene] eq ""} continue
+        for {set step 0} {$step < 3} {incr step} {
+            set lead [expr {$mean - [rise_arrival [get_pins $name] $scene]}]
+            if {$lead <= $target} break
+            insert_buffer -buffer_cell $buffer -load_pins [get_pins $name]
+            estimate_parasitics -placement
+            incr count
+        }
+        utl::info FLW 70 [format "%s: lead %.3f ns over the registers' mean" $name \
+            [expr {$mean - [rise_arrival [get_pins $name] $scene]}]]
+    }
+    utl::info FLW 71 "$count buffers ahead of memory clock pins"
+}
+
 proc spread {values} {
     list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]
 }

@@ -41,12 +41,20 @@ utl::info FLW 51 "reset root [$reset_net getName]: [llength $reset_buffers] buff
 # clk_core skew is 0.2 ns; the map macros are sinks of the same tree, so
 # their clock stays within that of the flops. The same bound holds the
 # reset tree's branches well inside the 0.6 ns release spread.
-set clock_net [[[ord::get_db_block] findBTerm clk] getNet]
 clock_tree_synthesis \
-    -clk_nets [list [$clock_net getName] [$reset_net getName]] \
+    -sink_clustering_size 8 \
+    -max_skew 0.2 \
+    -balance_levels
+clock_tree_synthesis \
+    -clk_nets [list [$reset_net getName]] \
     -sink_clustering_size 8 \
     -max_skew 0.2
 hold_tree $reset_net
+
+# The map macros' clock pins stay on the root tree, above the register
+# gates, and would lead the registers by the gate's delay.
+estimate_parasitics -placement
+delay_macro_clocks clk_core slow 0.05 sg13g2_buf_2
 
 # ----------------------------------------------------------------------------
 # Timing repair

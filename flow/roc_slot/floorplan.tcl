@@ -16,12 +16,13 @@ read_constraints $func_sdc
 # Drawn in the R0 frame of the north-west slot: map macros along the north
 # (outer) edge, ports on the south (spine) edge at the east (inner) end. The
 # width is two macros and a 40 um channel. The height is a macro, its 40 um
-# halo and 488 um of rows, which hold the scan-inserted netlist with four
-# direct lags (366,600 um2) at the starting utilization of 52%. The core
+# halo and 420 um of rows, which hold the scan-inserted netlist with four
+# direct lags and its register clock gates (315,600 um2) at the starting
+# utilization of 52%. The core
 # keeps four sites and one row from the edge, so no rail or strap touches
 # the outline and only TopMetal1 carries supply pins.
 set die_width  1450.08
-set die_height 672.84
+set die_height 604.80
 set core_x     1.92
 set core_y     3.78
 initialize_floorplan -site CoreSite \
