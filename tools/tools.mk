@@ -17,6 +17,7 @@ FLOW_HOME ?= /opt/orfs/flow
 KIT_REF   := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 export FLOW_HOME
 export FLOW_THREADS := $(THREADS)
+export FLOW_HOOKS   := tools/hooks.tcl
 
 # ----------------------------------------------------------------------------
 # Synthesis
