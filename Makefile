@@ -22,15 +22,16 @@ KIT_GDS  := $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
 MAP_GDS  := $(KIT_REF)/sg13g2_sram/gds/RM_IHPSG13_2P_256x32_c2_bm_bist.gds
 COEF_GDS := $(KIT_REF)/sg13g2_sram/gds/RM_IHPSG13_1P_256x64_c2_bm_bist.gds
 
-.PHONY: synth-slot floorplan-slot place-slot cts-slot route-slot gds-slot abstract-slot eq-slot \
-	eq-slot-bad synth-top floorplan-top place-top cts-top route-top gds-top check-floorplan \
-	check-floorplan-bad ci-flow
+.PHONY: synth-slot floorplan-slot place-slot cts-slot route-slot eco-slot gds-slot abstract-slot \
+	eq-slot eq-slot-bad synth-top floorplan-top place-top cts-top route-top eco-top gds-top \
+	check-floorplan check-floorplan-bad ci-flow
 
 synth-slot:     $(SLOT)/1_synth.v
 floorplan-slot: $(SLOT)/3_pdn.odb
 place-slot:     $(SLOT)/5_place.odb $(SLOT)/5_place.png
 cts-slot:       $(SLOT)/6_cts.odb
 route-slot:     $(SLOT)/7_route.odb
+eco-slot:       $(SLOT)/7_eco.odb
 gds-slot:       $(SLOT)/8_final.gds $(SLOT)/8_final.png
 abstract-slot:  $(SLOT)/abstract/roc_slot.lef
 eq-slot:        $(SLOT)/eq/report.json
@@ -39,6 +40,7 @@ floorplan-top:  $(TOP)/3_pdn.odb
 place-top:      $(TOP)/5_place.odb $(TOP)/5_place.png
 cts-top:        $(TOP)/6_cts.odb
 route-top:      $(TOP)/7_route.odb
+eco-top:        $(TOP)/7_eco.odb
 gds-top:        $(TOP)/8_final.gds $(TOP)/8_final.png
 
 ci-flow: $(SLOT)/5_place.odb eq-slot check-floorplan
@@ -46,7 +48,7 @@ ci-flow: $(SLOT)/5_place.odb eq-slot check-floorplan
 # ----------------------------------------------------------------------------
 # Slot partition
 # ----------------------------------------------------------------------------
-SLOT_FLOW := flow/roc_slot/setup.tcl $(FLOW_LIB)
+SLOT_FLOW := flow/roc_slot/setup.tcl $(FLOW_LIB) $(FLOW_HOOKS)
 
 $(SLOT)/1_synth.v: $(RTL_LIB) $(RTL_SLOT) constraints/roc_slot.func.sdc \
 		constraints/roc_common.sdc tools/synth.tcl
@@ -75,7 +77,10 @@ $(SLOT)/6_cts.odb: $(SLOT)/5_place.odb flow/roc_slot/cts.tcl flow/lib/trees.tcl 
 $(SLOT)/7_route.odb: $(SLOT)/6_cts.odb flow/roc_slot/route.tcl $(SLOT_FLOW)
 	$(call layout,flow/roc_slot/route.tcl,$(SLOT)/7_route.log)
 
-$(SLOT)/8_final.odb: $(SLOT)/7_route.odb flow/roc_slot/finish.tcl $(SLOT_FLOW)
+$(SLOT)/7_eco.odb: $(SLOT)/7_route.odb flow/roc_slot/eco.tcl $(SLOT_FLOW)
+	$(call layout,flow/roc_slot/eco.tcl,$(SLOT)/7_eco.log)
+
+$(SLOT)/8_final.odb: $(SLOT)/7_eco.odb flow/roc_slot/finish.tcl $(SLOT_FLOW)
 	$(call layout,flow/roc_slot/finish.tcl,$(SLOT)/8_final.log)
 
 $(SLOT)/8_final.gds: $(SLOT)/8_final.odb flow/lib/stream.py
@@ -108,7 +113,7 @@ eq-slot-bad: $(SLOT)/eq/report.json tests/cases/invert_port.py
 # ----------------------------------------------------------------------------
 # Top level
 # ----------------------------------------------------------------------------
-TOP_FLOW := flow/caerleon_roc/setup.tcl $(FLOW_LIB) $(SLOT)/abstract/roc_slot.lef
+TOP_FLOW := flow/caerleon_roc/setup.tcl $(FLOW_LIB) $(FLOW_HOOKS) $(SLOT)/abstract/roc_slot.lef
 
 $(TOP)/1_synth.v: $(RTL_LIB) $(RTL_TOP) $(RTL_SLOT) constraints/caerleon_roc.func.sdc \
 		constraints/roc_common.sdc tools/synth.tcl
@@ -138,7 +143,10 @@ $(TOP)/6_cts.odb: $(TOP)/5_place.odb flow/caerleon_roc/cts.tcl flow/lib/trees.tc
 $(TOP)/7_route.odb: $(TOP)/6_cts.odb flow/caerleon_roc/route.tcl $(TOP_FLOW)
 	$(call layout,flow/caerleon_roc/route.tcl,$(TOP)/7_route.log)
 
-$(TOP)/8_final.odb: $(TOP)/7_route.odb flow/caerleon_roc/finish.tcl $(TOP_FLOW)
+$(TOP)/7_eco.odb: $(TOP)/7_route.odb flow/caerleon_roc/eco.tcl $(TOP_FLOW)
+	$(call layout,flow/caerleon_roc/eco.tcl,$(TOP)/7_eco.log)
+
+$(TOP)/8_final.odb: $(TOP)/7_eco.odb flow/caerleon_roc/finish.tcl $(TOP_FLOW)
 	$(call layout,flow/caerleon_roc/finish.tcl,$(TOP)/8_final.log)
 
 # The slot's own layout, with its map macros, goes in whole.

@@ -142,11 +142,23 @@ markers, and the slack is the worst of every mode and corner.
      - -
      - -
      - -
+   * - r07
+     - both
+     - ECO stage
+     - 9231c22
+     - +0.986, +0.333
+     - 0.000
+     - +0.091, +0.116
+     - 0
+     - -
+     - 392,014, 366,860
 
-The r06 and s03 rows give the slot's figure and then the top's, the r06
-row from the layout flow's own reports. Run p01 broke down the power of
-the s03 layouts on four threads and timed nothing, so its columns hold
-dashes. The RTL was frozen at commit 8478783 for runs r03 to s01. The slot
+The r06, s03 and r07 rows give the slot's figure and then the top's, the
+r06 row from the layout flow's own reports and the r07 row from the
+sign-off's timing group alone. Run r07 was made on the working tree over
+the commit named. Run p01 broke down the power of the s03 layouts on four
+threads and timed nothing, so its columns hold dashes. The RTL was frozen
+at commit 8478783 for runs r03 to s01. The slot
 reset change of commit f488088, whose reason is the reset-tree finding of
 run r06, is the one RTL change since, and runs r06 and s02 use it.
 
@@ -202,3 +214,7 @@ The record of each run that decided something is listed below.
      - Workload power by group and register enable duty of release 1.0.
        Gating every group with a duty below 0.5 is estimated to take the
        slot from 29.26 to 15.05 mW and the top from 139.07 to 66.49 mW
+   * - r07
+     - r07_eco_stage.rst
+     - ECO stage on each corner's extraction after routing, cut
+       resistances as the sign-off's, routed repair of the top removed

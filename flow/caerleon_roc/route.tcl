@@ -29,9 +29,9 @@ estimate_parasitics -global_routing
 report_slack_table "caerleon_roc func, global route" func {slow fast}
 
 # Repairs at global route, with the routes of the changed nets updated
-# The slow corner's extraction reads 12% more capacitance than the nominal
-# one that later repairs see, and detailed routes add more on long nets (a
-# drain buffer output came to 304 fF of its 300 fF). Slew and load
+# The slow corner's extraction reads more capacitance than the global
+# routes, and detailed routes add more on long nets (a drain buffer output
+# came to 304 fF of its 300 fF). Slew and load
 # therefore keep a tenth and a quarter of each limit in hand, also on the
 # buffers that timing repair adds.
 global_route -start_incremental
@@ -67,18 +67,12 @@ detailed_route -output_drc $build_dir/7_route_drc.rpt -droute_end_iter 64 -verbo
 
 # Antennas that the global routes did not foretell get diodes on the
 # detailed routes, and the nets they touch are routed again.
-if {[llength [repair_antennas sg13g2_antennanp -ratio_margin 10]]} {
+if {[repair_antennas sg13g2_antennanp -ratio_margin 10] > 0} {
     detailed_route -output_drc $build_dir/7_route_drc.rpt -droute_end_iter 64 -verbose 1
 }
-# Repair on extracted wires. The estimates left hold at the coefficient
-# SRAMs' data inputs, which need up to 1.05 ns at slow, a few tens of ps
-# short once the routes were extracted. This extraction is the nominal one,
-# which reads 12% less capacitance than the slow corner's, so setup aims
-# 0.3 ns high: the register read path lost 0.46 ns from one to the other.
-repair_routed_timing -setup_margin 0.3 -hold_margin 0.05 -extract_args [list -ext_model_file $kit_rc_rules]
 reroute_loops $build_dir/7_route_drc.rpt
 check_antennas
-check_wiring
+report_wiring_faults
 
 write_db  $build_dir/7_route.odb
 write_def $build_dir/7_route.def

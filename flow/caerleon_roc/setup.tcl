@@ -9,6 +9,8 @@ source flow/lib/scan.tcl
 source flow/lib/report.tcl
 source flow/lib/trees.tcl
 source flow/lib/wiring.tcl
+source flow/lib/eco.tcl
+source $::env(FLOW_HOOKS)
 
 set block_name caerleon_roc
 set build_dir  build/caerleon_roc

@@ -82,8 +82,25 @@ proc make_kit_tracks {} {
 set kit_rc_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 set kit_rc_scale {typ 1.0 slow 1.12 fast 0.88}
 
+# Cut resistances of the technology LEF, in ohms. The rules give none, and
+# the platform's wire values write a tenth of these into the database for
+# estimates, so each extraction sets them back first, as the sign-off does.
+set kit_cut_resistance {
+    Cont    22.0
+    Via1    20.0
+    Via2    20.0
+    Via3    20.0
+    Via4    20.0
+    TopVia1  4.0
+    TopVia2  2.2
+}
+
 proc write_corner_spefs {prefix} {
-    global kit_rc_rules kit_rc_scale
+    global kit_rc_rules kit_rc_scale kit_cut_resistance
+    dict for {layer ohms} $kit_cut_resistance {
+        [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+    }
+    define_process_corner -ext_model_index 0 nominal
     extract_parasitics -ext_model_file $kit_rc_rules
     write_spef $prefix.nominal.spef
     set source [open $prefix.nominal.spef]

@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
 # report.tcl
-# Timing summary by clock and the worst paths
+# Timing summaries, worst paths and endpoint slacks
 # ----------------------------------------------------------------------------
 
 # Worst and total negative setup slack and worst hold slack of each path
@@ -54,4 +54,21 @@ proc report_worst_paths {count mode scenes} {
                 [get_full_name [get_property $path endpoint]]]
         }
     }
+}
+
+# Slack of every endpoint of one mode, one line for each side and scene:
+# max or min, scene, slack in ns, endpoint pin
+proc write_endpoint_slacks {file mode scenes} {
+    set_mode $mode
+    set target [open $file w]
+    foreach scene $scenes {
+        foreach side {max min} {
+            foreach path [find_timing_paths -path_delay $side -scenes $scene -group_path_count 10000000 \
+                    -endpoint_path_count 1 -sort_by_slack] {
+                puts $target [join [list $side $scene [format %.4f [get_property $path slack]] \
+                    [get_full_name [get_property $path endpoint]]] \t]
+            }
+        }
+    }
+    close $target
 }

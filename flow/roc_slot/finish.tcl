@@ -5,7 +5,7 @@
 
 source flow/roc_slot/setup.tcl
 
-read_db $build_dir/7_route.odb
+read_db $build_dir/7_eco.odb
 set ::clock_tree_built 1
 read_modes $func_sdc $shift_sdc $corners
 
@@ -14,13 +14,13 @@ read_modes $func_sdc $shift_sdc $corners
 # ----------------------------------------------------------------------------
 # Loops of wire left by the router are opened. Fill uses the plain filler
 # cells alone, because the kit's decap cells break the Metal1 spacing rule.
-finish_route
+open_wiring_loops
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement
 check_supplies
 check_antennas
-check_wiring
+report_wiring_faults
 detailed_route -check_only -output_drc $build_dir/8_final_drc.rpt
 
 # The router's patches are lost in extraction, so the database is written

@@ -116,12 +116,12 @@ detailed_route -output_drc $build_dir/7_route_drc.rpt -droute_end_iter 64 -verbo
 
 # Antennas that the global routes did not foretell get diodes on the
 # detailed routes, and the nets they touch are routed again.
-if {[llength [repair_antennas sg13g2_antennanp -ratio_margin 10]]} {
+if {[repair_antennas sg13g2_antennanp -ratio_margin 10] > 0} {
     detailed_route -output_drc $build_dir/7_route_drc.rpt -droute_end_iter 64 -verbose 1
 }
 reroute_loops $build_dir/7_route_drc.rpt
 check_antennas
-check_wiring
+report_wiring_faults
 
 write_db  $build_dir/7_route.odb
 write_def $build_dir/7_route.def
