@@ -472,20 +472,31 @@ nothing there. The configuration inputs (cfg_*) follow their ports every
 cycle and have no load condition, and the run control, status and
 sequence counters are small.
 
-At the top, the groups are the drain buffer entries (32 gates of 33
-flops, one per entry of each slot's buffer, enabled by that entry's
-write), the drain input words (one gate per slot, enabled by the slot's
-drn_valid), the global and slot configuration registers (one gate per
-register of 16 bits or more, enabled by its accepted register write, so
-a slot's CFG registers stay locked while the slot runs), the
-coefficient store's read capture and output words (enabled by the read
-pipeline's valid), the slot start epochs (enabled by the slot's first
-flag) and the sample broadcast's counters and sample word. The sample
-word loads from the sample crossing's capture register under that
-register's own registered valid, one cycle after the crossing, so it is
-a plain clk_core register and not a crossing destination. Only clk_core registers are gated. The clk_adc,
-pclk and clk_sys domains together carry under 1 mW at the workload (run
-p01), and the through bus keeps its two plain register stages.
+The top's groups are listed in the following table, with their duty
+from run p01, taken as for the slot. Together
+they hold 2,251 of the top's 3,555 flops behind 64 gates.
+
+======================  =====  ===================================  ======
+Top group               Flops  Gate enable                          Duty
+======================  =====  ===================================  ======
+Drain buffer entries    1,056  that entry's write; one gate per     0.006
+                               entry (32 gates of 33)
+Drain input words       132    the slot's drn_valid; one per slot   0.006
+Global words            119    accepted write of EPOCH_LEN,         0.000
+                               COEF_LO, COEF_HI, SCRATCH
+Register response       33     command valid                        0.012
+Slot CFG words          192    accepted write of CFG_INTERVAL or    0.000
+                               CFG_BIN_STEP (4 slots)
+Start epochs            128    the slot's first flag                0.000
+Sticky counters         256    clear or count (8 counters)          0.000
+Coefficient capture     128    read pipeline, stage 1               0.006
+Coefficient output      132    read pipeline, stage 2               0.006
+Sample broadcast        75     incoming sample valid                0.015
+======================  =====  ===================================  ======
+
+Only clk_core registers are gated. The clk_adc, pclk and clk_sys domains
+together carry under 1 mW at the workload (run p01), and the through bus
+keeps its two plain register stages.
 
 The capture registers of the sample crossing and of the register bridge
 are not gated. Their held data are taken under an enable that follows a
@@ -556,6 +567,17 @@ pass through the clock gates. Every register that the function reads is
 loaded before its first use in a run, as section 8.1 of the
 specification states, so the first load through a gate follows the
 same schedule as before.
+
+The top's gated registers with a reset value that a port or register
+shows (the configuration words, sticky counters, start epochs, the
+coefficient output word and the sample broadcast's counters) have their
+gate held open while the core reset is asserted. The asynchronous reset
+clears them without a clock in the circuit, but a simulation that starts
+with the reset already low sees no reset edge and needs the clock edges
+to apply it. These registers are then clocked at the release edge with
+their load value at D, as every ungated register is, so the core reset's
+removal check covers them. The slot's gated registers are all loaded
+before their first use, so their gates stay closed in reset.
 
 13. Scan Plan
 =============

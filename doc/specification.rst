@@ -452,11 +452,13 @@ clock gates, which are listed in Caerleon-ROC Implementation Plan,
 section 12. A gated register keeps its value in every cycle in which its
 gate enable is low, exactly as an enabled register does, so the
 behaviour at the ports and registers is the same as without the gates.
-Four register groups that no port or register shows can differ: a slot's
+Six register groups that no port or register shows can differ: a slot's
 coefficient and sample input registers hold the last word that came with
-a valid rather than follow their ports, and the carrier's increment and
-mixer product registers hold their last loaded value between samples. None of them is read outside the cycles that its load
-prepares.
+a valid rather than follow their ports, the carrier's increment and mixer
+product registers hold their last loaded value between samples, the
+drain arbiter's input words load only with the slot's drn_valid, and the
+coefficient store's read capture loads only in the cycle after a read.
+None of them is read outside the cycles that its load prepares.
 
 The test enable of every register gate is scan_en, so each gate is open
 in scan shift and follows its functional enable in capture. A register
