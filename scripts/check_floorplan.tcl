@@ -182,8 +182,8 @@ proc trace_chain {port} {
 # Utilization
 # ----------------------------------------------------------------------------
 # The start figure is taken when the scan flops are in and nothing has been
-# repaired, and must lie within 2 points of the target. Repair adds buffers,
-# so the placed figure may rise up to 8 points above it.
+# repaired, and must lie within half a point of the target. Repair adds
+# buffers, so the placed figure may rise up to 8 points above it.
 set target [dict get {roc_slot 52.0 caerleon_roc 54.0} $level]
 set cell_area 0.0
 foreach inst [$block getInsts] {
@@ -194,8 +194,8 @@ foreach inst [$block getInsts] {
 set free [open_row_area {*}[box_um $die]]
 set utilization [expr {100.0 * $cell_area / $free}]
 if {$stage eq "start"} {
-    set ok [expr {abs($utilization - $target) <= 2.0}]
-    set bound "target $target +- 2"
+    set ok [expr {abs($utilization - $target) <= 0.5}]
+    set bound "target $target +- 0.5"
 } else {
     set ok [expr {$utilization >= $target - 2.0 && $utilization <= $target + 8.0}]
     set bound "target $target, -2 to +8 after repair"

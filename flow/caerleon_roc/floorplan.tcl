@@ -29,12 +29,13 @@ proc macro_size {inst} {
 # ----------------------------------------------------------------------------
 # Two rows of slots with the spine between them, and a stub between the two
 # slots of each row that joins the spine to the pins at that edge. The stubs
-# are 210 um wide, for the 185 ports of the north edge. The spine is 197 um
-# (52 rows) tall, so that spine and stubs beside slots of 673 um hold the
-# scan-inserted netlist (325,000 um2) at the starting utilization of 54%.
+# are 205 um wide, for the 185 ports of the north edge. The spine is 185 um
+# (49 rows) tall, so that spine and stubs beside slots of 605 um hold the
+# scan-inserted netlist with its register clock gates (293,700 um2) at the
+# starting utilization of 54%, and the 147 ports at each end fit along it.
 lassign [macro_size [find_macro u_slot0]] slot_width slot_height
-set stub_width  210.24
-set spine_height 196.56
+set stub_width  205.44
+set spine_height 185.22
 set core_x      1.92
 set core_y      3.78
 set die_width   [expr {2 * $slot_width + $stub_width + 2 * $core_x}]
@@ -174,8 +175,12 @@ incr placed [place_row {clk_adc rst_adc_n adc_i* adc_q*} {Metal4} south \
     [expr {$stub_left + $stub_width / 2 - 12.0}] 2.4]
 
 # West and east ends of the spine: through bus in and out
-incr placed [place_row {clk_sys rst_sys_n nav_in_*} {Metal3} west [expr {$spine_bottom + 10.0}] 1.08]
+set end_ports [place_row {clk_sys rst_sys_n nav_in_*} {Metal3} west [expr {$spine_bottom + 10.0}] 1.08]
+incr placed $end_ports
 incr placed [place_row {nav_out_*} {Metal3} east [expr {$spine_bottom + 10.0}] 1.08]
+if {$spine_bottom + 10.0 + $end_ports * 1.08 > $spine_top} {
+    utl::error FLW 44 "the through bus ports run past the spine"
+}
 
 if {$placed != [llength [[ord::get_db_block] getBTerms]]} {
     utl::error FLW 42 "[expr {[llength [[ord::get_db_block] getBTerms]] - $placed}] ports have no place"
