@@ -29,13 +29,16 @@ proc macro_size {inst} {
 # ----------------------------------------------------------------------------
 # Two rows of slots with the spine between them, and a stub between the two
 # slots of each row that joins the spine to the pins at that edge. The stubs
-# are 205 um wide, for the 185 ports of the north edge. The spine is 185 um
-# (49 rows) tall, so that spine and stubs beside slots of 605 um hold the
+# are 197 um wide, for the 185 ports of the north edge. The spine is 189 um
+# (50 rows) tall, so that spine and stubs beside slots of 605 um hold the
 # scan-inserted netlist with its register clock gates (293,700 um2) at the
 # starting utilization of 54%, and the 147 ports at each end fit along it.
+# The lower edge of each coefficient SRAM then falls in an even row. With
+# an odd one, the fill beside the SRAM's lower corner broke the minimum
+# PWell width between NWells of different nets (NW.b1).
 lassign [macro_size [find_macro u_slot0]] slot_width slot_height
-set stub_width  205.44
-set spine_height 185.22
+set stub_width  196.80
+set spine_height 189.00
 set core_x      1.92
 set core_y      3.78
 set die_width   [expr {2 * $slot_width + $stub_width + 2 * $core_x}]
