@@ -440,30 +440,29 @@ each cycle in which the gate is open: a group is a parallel load, a
 shift chain or a rotating ring, and where one word of a group loads at a
 time (the coefficient ring, the held lags, the record information and
 the drain FIFO) each word has its own gate. The slot's groups are listed
-in the following table, with the workload duty measured in run p01. An
-enable that release 1.0 did not have (the input words, the increment and
-the products) is given the duty of the signals that it is formed from.
+in the following table, with the workload duty of each gate's enable as
+measured in run p02 (for a group of several gates, that of one gate).
 
 ==================  =====  ====================================  ============
 Slot group          Flops  Gate enable                           Duty
 ==================  =====  ====================================  ============
-Coefficient input   68     coef_valid at the port                0.006
+Coefficient input   68     coef_valid at the port                0.004
 Sample input        16     smp_valid at the port                 0.015
 Polynomial ring     1,360  step, or coefficient load of the      0.213
                            element; one gate per element (85)
 Carrier front       16     sample accepted                       0.013
-Carrier increments  64     step start, NCO sequence              0.013, 0.093
+Carrier increments  64     step start, NCO sequence              0.013, 0.080
 Carrier phases      160    run start, NCO sequence               0.067
-Mixer products      48     NCO sequence                          0.080
+Mixer products      48     NCO sequence                          0.067
 Mixer outputs       90     mixer valid                           0.067
 Hand-off to map     90     take                                  0.013
 Code indexes        84     step start, fold and power sequence   0.013, 0.146
 Delay lines, taps   72     run start, chip step, take            0.013
 Direct lags         128    direct step                           0.053
-Held direct lags    384    hold, one gate per entry (128 each)   0.0001
-Record information  81     enqueue, one gate per entry (27)      0.0001
+Held direct lags    384    hold, one gate per entry (128 each)   0.0002
+Record information  81     enqueue, one gate per entry (27)      0.0002
 Drain FIFO          528    push, one gate per entry (33 each)    0.004
-Drain output        33     pop                                   0.004
+Drain output        33     pop                                   0.058
 ==================  =====  ====================================  ============
 
 The map stage stays on the slot clock. Its capture, addend and write
@@ -473,7 +472,7 @@ cycle and have no load condition, and the run control, status and
 sequence counters are small.
 
 The top's groups are listed in the following table, with their duty
-from run p01, taken as for the slot. Together
+from run p02, taken as for the slot. Together
 they hold 2,251 of the top's 3,555 flops behind 64 gates.
 
 ======================  =====  ===================================  ======
@@ -481,18 +480,21 @@ Top group               Flops  Gate enable                          Duty
 ======================  =====  ===================================  ======
 Drain buffer entries    1,056  that entry's write; one gate per     0.006
                                entry (32 gates of 33)
-Drain input words       132    the slot's drn_valid; one per slot   0.006
-Global words            119    accepted write of EPOCH_LEN,         0.000
+Drain input words       132    the slot's drn_valid; one per slot   0.047
+Global words            119    accepted write of EPOCH_LEN,         0.005
                                COEF_LO, COEF_HI, SCRATCH
 Register response       33     command valid                        0.012
-Slot CFG words          192    accepted write of CFG_INTERVAL or    0.000
+Slot CFG words          192    accepted write of CFG_INTERVAL or    0.0005
                                CFG_BIN_STEP (4 slots)
-Start epochs            128    the slot's first flag                0.000
-Sticky counters         256    clear or count (8 counters)          0.000
+Start epochs            128    the slot's first flag                0.0005
+Sticky counters         256    clear or count (8 counters)          0.0005
 Coefficient capture     128    read pipeline, stage 1               0.006
-Coefficient output      132    read pipeline, stage 2               0.006
-Sample broadcast        75     incoming sample valid                0.015
+Coefficient output      132    read pipeline, stage 2               0.007
+Sample broadcast        75     incoming sample valid                0.012
 ======================  =====  ===================================  ======
+
+The global words' figure is that of COEF_LO and COEF_HI. EPOCH_LEN and
+SCRATCH open in 0.0005 of the cycles.
 
 Only clk_core registers are gated. The clk_adc, pclk and clk_sys domains
 together carry under 1 mW at the workload (run p01), and the through bus
