@@ -269,8 +269,9 @@ of its scan-inserted netlist at the starting utilization. Utilization
 counts the standard-cell area over the free row area, which is the core
 less the macros, their halos and the keep-outs. Rows are 3.78 um tall and
 sites 0.48 um wide, and the core keeps one row (3.78 um) and four sites
-(1.92 um) from each edge of the die. The outlines below were set in run
-r04 (commit ff8b73d) from the netlists with four direct lags.
+(1.92 um) from each edge of the die. The outlines below were refitted
+for release 1.1 to the gated netlists with four direct lags, and their
+figures are those of run s04.
 
 8.1 Slot
 --------
@@ -284,50 +285,58 @@ The two map macros lie side by side along the slot's outer edge with a
 
 The macros keep a 40 um halo below their pin edge, so the macro row takes
 136.97 + 40 = 176.97 um, which fits in 47 rows. The scan-inserted netlist
-holds 366,567 um2 in 20,518 placed cells (run r04), about 17.9 um2 a
-cell. At the starting utilization of 52%::
+with its register clock gates holds 315,600 um2 in 12,118 cells, about
+26.0 um2 a cell. At the starting utilization of 52%::
 
-    free area needed   366,567 / 0.52 = 704,900 um2
-    row height         704,900 / 1,446.24 = 487.4 um, so 129 rows (487.62 um)
-    slot height        (1 + 129 + 47 + 1) x 3.78 = 178 x 3.78 = 672.84 um
+    free area needed   315,600 / 0.52 = 606,900 um2
+    row height         606,900 / 1,446.24 = 419.7 um, so 111 rows (419.58 um)
+    slot height        (1 + 111 + 47 + 1) x 3.78 = 160 x 3.78 = 604.80 um
 
-Checked at this outline::
+The row count is the nearest whole one rather than the next one up,
+because the floorplan check holds the starting figure to half a point of
+its target. Checked at this outline::
 
-    free row area      129 x 3.78 x 1,446.24 = 705,216 um2
-    utilization        366,567 / 705,216 = 52.0%
+    free row area      111 x 3.78 x 1,446.24 = 606,813 um2
+    utilization        315,600 / 606,813 = 52.0%
 
 8.2 Top
 -------
 
 The die is two slots and the north stub wide, and two slots and the spine
-tall. The stub is 210.24 um wide to hold the 185 north pins (section 9),
-and the spine is 52 rows tall::
+tall. The stub is 196.80 um (410 sites) wide to hold the 185 north pins
+(section 9), and the spine is 50 rows tall::
 
-    width     2 x 1,450.08 + 210.24 + 2 x 1.92 = 3,114.24 um
-    height    2 x 672.84 + 196.56 + 2 x 3.78 = 1,549.80 um
-    aspect    3,114.24 / 1,549.80 = 2.0
+    width     2 x 1,450.08 + 196.80 + 2 x 1.92 = 3,100.80 um
+    height    2 x 604.80 + 189.00 + 2 x 3.78 = 1,406.16 um
+    aspect    3,100.80 / 1,406.16 = 2.2
 
 The top owns the stubs and the spine. Each coefficient SRAM lies against
 the north side of the spine, 40 um from the die edge, with a 40 um
 keep-out along its pin edge and at its inner end::
 
-    stubs               2 x 210.24 x 672.84 = 282,916 um2
-    spine               3,110.40 x 196.56 = 611,380 um2
+    stubs               2 x 196.80 x 604.80 = 238,049 um2
+    spine               3,096.96 x 189.00 = 585,325 um2
     SRAMs and keep-outs 2 x (784.48 x 118.78 + 824.48 x 40 + 40 x 118.78)
                         = 261,822 um2
-    free area           282,916 + 611,380 - 261,822 = 632,474 um2
+    free area           238,049 + 585,325 - 261,822 = 561,552 um2
 
-The rows cut at the edges of the slots and SRAMs take about 21,000 um2 of
-this, and the floorplan check measures 611,098 um2 of free rows with a
-starting utilization of 53.2% (run r04). The scan-inserted top netlist
-therefore holds about 325,000 um2 in 17,465 placed cells, about 18.6 um2 a
-cell. A spine of 49 rows gave 56.4%, outside the floorplan check's window
-of 54% +- 2, so the spine was raised to 52 rows.
+The rows cut at the edges of the slots and SRAMs take about 20,900 um2 of
+this, and the floorplan check measures 540,699 um2 of free rows. The
+scan-inserted top netlist with its register clock gates holds 293,700 um2
+in 10,549 cells, about 27.8 um2 a cell, so it starts at 54.3% against the
+check's window of 54% +- 0.5 (run s04).
+
+The spine and stub sizes were chosen together. A spine of 49 rows, with
+wider stubs to keep the starting utilization, put the lower edge of each
+coefficient SRAM in an odd row. The fill beside the SRAM's lower
+corner then broke the kit's minimum PWell width between NWells of
+different nets (NW.b1), so the spine is 50 rows, which puts the edge in
+an even row again.
 
 A coefficient SRAM with its keep-out takes 118.78 + 40 = 158.78 um of the
-spine's 196.56 um, which leaves 37.78 um (10 rows) beside it. The slots
-abut the stubs and the spine, so there is no plain channel, and any gap
-that the floorplan leaves stays under 30 um.
+spine's 189.00 um, which leaves 30.22 um (about 8 rows) beside it. The
+slots abut the stubs and the spine, so there is no plain channel, and any
+gap that the floorplan leaves stays under 30 um.
 
 8.3 Cell count
 --------------
@@ -336,52 +345,59 @@ Placed cells are the standard cells of the final layout, fillers, decap
 and macros left out. The first cut of the plan counted only the logic and
 flops of each level from areas assumed before synthesis, 16,000 cells for
 a slot and 13,000 for the top, and so 77,000 for the block. The layouts
-hold fewer logic cells and flops than that, and about 8,000 more cells at
-each level that the first cut left out. The plan is therefore corrected
-to the cells by class of run s02, listed in the following table. The
+hold fewer logic cells and flops than that, and about 5,800 cells in a
+slot and 6,700 at the top that the first cut left out. The planned size
+is the count by class of run s04, listed in the following table. The
 counts come from the final databases by the cell-class script (make
 cell-classes).
 
 =========================  =========  =========  =========================
 Class                      roc_slot   Top        Recognised by
 =========================  =========  =========  =========================
-Logic                      8,888      7,305      Synthesis, not a buffer
-Logic remapped by repair   150        49         Repair's remap names
+Logic                      6,170      5,478      Synthesis, not a buffer
+Logic remapped by repair   73         29         Repair's remap names
 Flops                      3,727      3,555      Sequential cells
-Synthesis buffers          2,932      2,642      Synthesis buffers and
+Synthesis buffers          1,323      961        Synthesis buffers and
                                                  inverters
-Repair buffers             2,945      4,188      Buffers added by
+Repair buffers             2,116      3,608      Buffers added by
                                                  placement and routing
                                                  repair, port buffers
-Clock tree                 604        578        Tree builder's cells on
+Clock tree                 835        956        Tree builder's cells on
                                                  clock nets, clock gates
-Reset tree                 696        0          Tree builder's cells on
+Reset tree                 623        0          Tree builder's cells on
                                                  the slot reset
-Hold cells                 179        360        Hold repair's cells
-Antenna diodes             154        50         Diode cells
+Hold cells                 268        689        Hold repair's cells
+Antenna diodes             154        52         Diode cells
 Tie cells                  508        421        Tie cells
-Placed cells               20,783     19,148
+Other                      4          0          No class above (the map
+                                                 macros' clock buffers)
+Placed cells               15,801     15,749
 =========================  =========  =========  =========================
 
-The block holds 4 x 20,783 + 19,148 = 102,280 placed cells, the corrected
-planned size. Logic and flops come to 12,765 cells in a slot and 10,909 at
-the top, under the first cut's 16,000 and 13,000. The excess over the
-first cut lies in the classes that it did not count, 8,018 cells in a slot
-(39% of its placed cells) and 8,239 at the top (43%):
+The block holds 4 x 15,801 + 15,749 = 78,953 placed cells, 2.5% over the
+first cut. Logic and flops come to 9,970 cells in a slot and 9,062 at the
+top, under the first cut's 16,000 and 13,000. The excess over the first
+cut lies in the classes that it did not count, 5,831 cells in a slot (37%
+of its placed cells) and 6,687 at the top (42%):
 
-- Buffers from synthesis and repair, 5,877 in a slot and 6,830 at the
+- Buffers from synthesis and repair, 3,439 in a slot and 4,569 at the
   top, where the long spine and stub nets take the most.
-- The clock trees, and the slot reset tree, which reaches every slot flop
-  with 696 cells (Caerleon-ROC Functional Specification, section 8.1).
+- The clock trees with the register clock gates, and the slot reset tree,
+  which reaches every slot flop with 623 cells (Caerleon-ROC Functional
+  Specification, section 8.1).
 - Hold cells at the SRAM inputs and on short paths, and diodes.
 - Tie cells, 508 in a slot and 421 at the top, where each of the 412
   tied pins of the coefficient SRAMs has its own.
 
-In area the support classes are smaller, because flops dominate: in a slot
-flops take 60% of the placed cell area and the support classes 16%. No
-function was cut or padded to reach a size. Four direct lags, the
+In area the support classes are smaller, because flops dominate. In a
+slot flops take 67% of the placed cell area and the support classes 15%.
+No function was cut or padded to reach a size. Four direct lags, the
 smallest count allowed, came nearest the first cut at about 590 placed
-cells a lag (run r02).
+cells a lag before the register clock gates (run r02). With the gates a
+lag costs about 300 to 560 placed cells, and five lags would come 106
+cells over a slot's 16,000 against 199 under with four (run r08). The
+count stays at four, because a new record length belongs to a release of
+its own.
 
 9. Pin Edges
 ============
@@ -398,11 +414,11 @@ West   clk_sys, rst_sys_n, nav_in_data, nav_in_be, nav_in_valid     147
 East   nav_out_data, nav_out_be, nav_out_valid                      145
 =====  ===========================================================  =====
 
-The north pins share the 210.24 um of the north stub. Metal2 and Metal4
-run north-south at a pitch of 0.48 um, which gives 2 x 438 = 876 tracks,
-so the pins take 21% of them. The west pins share the 196.56 um of the
+The north pins share the 196.80 um of the north stub. Metal2 and Metal4
+run north-south at a pitch of 0.48 um, which gives 2 x 410 = 820 tracks,
+so the pins take 23% of them. The west pins share the 189.00 um of the
 spine. Metal3 and Metal5 run east-west at 0.42 um, which gives
-2 x 468 = 936 tracks, so the pins take 16%. In the layout the north pins
+2 x 450 = 900 tracks, so the pins take 16%. In the layout the north pins
 are placed at a pitch of 0.96 um over 178 um, on Metal2 and Metal4 in
 turn, and the west and east pins on Metal3 at 1.08 um over 159 um.
 
@@ -423,9 +439,9 @@ capture flop sits at the pin::
     left for the DOUT wire and skew      0.6 ns
 
 A macro clock lead of up to 0.1 ns adds to this figure, but the budget
-does not depend on it. In the sign-off run s02 the worst setup path of
-the slot at the slow corner is a read-data capture, from A_DOUT[25] of
-u_map1 to its flop, with a slack of +0.986 ns.
+does not depend on it. In the sign-off run s04 the worst setup path of
+the slot at the slow corner is a read-data capture, from A_DOUT[17] of
+u_map1 to its flop, with a slack of +0.954 ns.
 
 10.2 Read-modify-write
 ----------------------
@@ -444,14 +460,14 @@ The stream ports carry a budget of 3.2 ns outside the block::
     7.142 - 3.2 - 0.214 = 3.7 ns each way
 
 This covers the path between roc_drain_arb at the spine centre and the
-north pins, about 98 + 673 = 775 um through half the spine and the north
+north pins, about 95 + 605 = 700 um through half the spine and the north
 stub.
 
 10.4 Through bus
 ----------------
 
 The stages sit at one third and two thirds of the die width, so each of
-the three paths covers about 3,114 / 3 = 1,038 um::
+the three paths covers about 3,101 / 3 = 1,034 um::
 
     west pin to stage 1   10.0 - 5.0 - 0.3 = 4.7 ns
     stage 1 to stage 2    10.0 - 0.3 = 9.7 ns
@@ -493,32 +509,37 @@ test_clk in shift mode. With the macro clocks 0.3 ns to 0.5 ns ahead,
 only 0.1 ns to 0.3 ns would have been left for both trees in clk_core, and
 at most 0.2 ns in shift mode.
 
-The slot's trees were measured on its final layout in run s02, as listed
+The slot tree's share covers the register clock gates, which add a level
+between the slot's clock port and most slot registers. The map macros'
+clock pins stay above the gates, so each of them gets a buffer in the
+clock-tree step to keep its lead under 0.1 ns.
+
+The slot's trees were measured on its final layout in run s04, as listed
 in the following table. The clock-tree and reset-tree checks are the
 project's own scripts, run on the extracted layout.
 
 ===============================  ======  ======  ======  ==================
 Figure                           Budget  Slow    Fast    Source
 ===============================  ======  ======  ======  ==================
-clk_core insertion from the      2.7     1.042   0.431   Clock-tree check
+clk_core insertion from the      2.7     1.467   0.611   Clock-tree check
 slot's clock port (ns)
-clk_core skew across the slot's  0.2     0.169   0.072   Clock-tree check
+clk_core skew across the slot's  0.2     0.155   0.071   Clock-tree check
 3,727 flops (ns)
-Map SRAM clock lead over the     0.1     0.091   0.037   Clock-tree check
+Map SRAM clock lead over the     0.1     0.070   0.044   Clock-tree check
 mean of the slot's flops (ns)
-test_clk skew across the slot,   0.5     0.169   0.072   Clock-tree check
+test_clk skew across the slot,   0.5     0.155   0.071   Clock-tree check
 shift mode (ns)
-Reset release skew over 3,725    0.6     0.210   0.096   Reset-tree check
+Reset release skew over 3,725    0.6     0.235   0.102   Reset-tree check
 reset pins (ns)
-Worst recovery slack (ns)        >= 0    4.567   5.974   Reset-tree check
-Worst removal slack (ns)         >= 0    1.472   0.548   Reset-tree check
+Worst recovery slack (ns)        >= 0    4.549   5.956   Reset-tree check
+Worst removal slack (ns)         >= 0    1.457   0.539   Reset-tree check
 ===============================  ======  ======  ======  ==================
 
-In the sign-off run s02 the mean clk_core arrival at the slot's 212 port
-registers, from its clock port, is 1.010 ns at slow, 0.648 ns at typical
-and 0.440 ns at fast. The run gives a clock skew of 0.132 ns and a worst
-clock slew of 54.7 ps at typical. The slot's tree therefore uses about
-1.04 ns of its 2.7 ns and 0.17 ns of its 0.2 ns of skew, and the macro
+In the sign-off run s04 the mean clk_core arrival at the slot's 211 port
+registers, from its clock port, is 1.391 ns at slow, 0.874 ns at typical
+and 0.581 ns at fast. The run gives a clock skew of 0.149 ns and a worst
+clock slew of 58.6 ps at typical. The slot's tree therefore uses about
+1.47 ns of its 2.7 ns and 0.155 ns of its 0.2 ns of skew, and the macro
 lead stays within its 0.1 ns.
 
 The top's trees were measured on its final layout in the same run, as
@@ -528,31 +549,35 @@ check, which times every sink of the top and the four slots together.
 ===============================  ======  ======  ======  ==================
 Figure                           Budget  Slow    Fast    Source
 ===============================  ======  ======  ======  ==================
-clk_core insertion from the      5.1     1.928   0.767   Clock-tree check
+clk_core insertion from the      5.1     2.561   1.056   Clock-tree check
 pin (ns)
-clk_core from the pin to a       2.4     0.886   0.362   Clock-tree check
+clk_core from the pin to a       2.4     0.998   0.401   Clock-tree check
 slot clock port (ns)
-clk_core skew across the top's   0.2     0.186   0.066   Clock-tree check
+clk_core skew across the top's   0.2     0.219   0.114   Clock-tree check
 2,831 flops (ns)
-clk_core skew across all         0.6     0.283   0.086   Flat timing check
+clk_core skew across all         0.6     0.364   0.148   Flat timing check
 17,757 sinks (ns)
-clk_adc, pclk, clk_sys skew      0.5     0.025,  0.013,  Clock-tree check
-(ns)                                     0.016,  0.006,
-                                         0.030   0.017
-test_clk skew across all 18,481  0.5     0.299   0.117   Flat timing check
+clk_adc, pclk, clk_sys skew      0.5     0.034,  0.011,  Clock-tree check
+(ns)                                     0.011,  0.006,
+                                         0.043   0.034
+test_clk skew across all 18,481  0.5     0.364   0.148   Flat timing check
 sinks, shift mode (ns)
-Worst recovery slack, every      >= 0    1.262   4.659   Reset-tree check
+Worst recovery slack, every      >= 0    0.938   4.615   Reset-tree check
 top reset domain (ns)
-Worst removal slack, every top   >= 0    0.711   0.250   Reset-tree check
+Worst removal slack, every top   >= 0    0.855   0.301   Reset-tree check
 reset domain (ns)
 ===============================  ======  ======  ======  ==================
 
-In the sign-off run s02 the mean clock latency at the top's port
-registers is 2.132 ns, the report's clock_latency_ns, which is the
+The top's own flops spread over 0.219 ns at slow, 0.019 ns more than the
+top tree's share. The 0.6 ns limit binds the skew over all 17,757
+sinks, which is 0.364 ns.
+
+In the sign-off run s04 the mean clock latency at the top's port
+registers is 2.607 ns, the report's clock_latency_ns, which is the
 test_clk arrival in shift mode at slow. The mean clk_core arrival at the
-top's 78 clk_core port registers is 1.873 ns at slow and 0.766 ns at
-fast. The run gives a clock skew of 0.205 ns at the top's own registers
-and a worst clock slew of 64.3 ps at typical.
+top's 78 clk_core port registers is 2.439 ns at slow and 0.983 ns at
+fast. The run gives a clock skew of 0.331 ns at the top's own registers
+and a worst clock slew of 69.0 ps at typical.
 
 10.7 Macro input hold
 ---------------------
@@ -573,9 +598,9 @@ enables of each port::
     coefficient SRAMs   2 x (8 + 64 + 3) = 150
     total               838 at most
 
-A port whose write inputs are tied needs fewer. In s02 the worst hold
+A port whose write inputs are tied needs fewer. In s04 the worst hold
 slack of the slot at the fast corner is +0.091 ns, at a map macro input
-(B_DIN[18] of u_map1).
+(A_REN of u_map0).
 
 10.8 Slot reset release
 -----------------------
@@ -585,13 +610,13 @@ every slot flop within one cycle::
 
     7.142 - 0.214 - recovery time = 6.93 ns less recovery
 
-The farthest flop lies about 1,450 + 673 = 2,123 um away along the
+The farthest flop lies about 1,450 + 605 = 2,055 um away along the
 routes. The release tree is balanced, with a skew of at most 0.6 ns. The
 reset-tree check of the routed slot finds all 3,725 flops reached from
 the synchronizer, every slot flop but the synchronizer's own two, and the
-release at their reset pins 1.337 ns to 1.547 ns after the synchronizer
-at the slow corner (2.615 ns to 2.825 ns after the clock edge), well
-inside the cycle (run s02). Its skew and slacks are given in section
+release at their reset pins 1.362 ns to 1.597 ns after the synchronizer
+at the slow corner (3.026 ns to 3.261 ns after the clock edge), well
+inside the cycle (run s04). Its skew and slacks are given in section
 10.6.
 
 10.9 Reset release of every domain
@@ -599,23 +624,23 @@ inside the cycle (run s02). Its skew and slacks are given in section
 
 The reset-tree check measures the release of each domain at its reset
 pins, from the clock edge at the block's clock pin, and the worst recovery
-and removal slack. Only the slot has a skew limit. The figures of run s02
+and removal slack. Only the slot has a skew limit. The figures of run s04
 at the slow and the fast corner are listed in the following table.
 
 ======  ======  ==============  =======  ===============  ===============
 Domain  Pins    Release, slow   Skew,    Recovery, slow   Removal, slow
                 and fast (ns)   slow     and fast (ns)    and fast (ns)
 ======  ======  ==============  =======  ===============  ===============
-Slot    3,725   2.615 to 2.825  0.210    4.567, 5.974     1.472, 0.548
-                1.049 to 1.146
-Core    1,290   2.525 to 6.867  4.342    1.262, 4.659     0.711, 0.250
-                1.003 to 2.746
-ADC     323     2.022 to 3.767  1.745    44.124, 46.081   1.040, 0.365
-                0.804 to 1.502
-APB     46      2.371 to 2.414  0.044    17.391, 18.628   1.621, 0.589
-                0.939 to 0.955
-Sys     2       2.758 to 2.860  0.102    7.731, 8.964     1.473, 0.487
-                1.073 to 1.120
+Slot    3,725   3.026 to 3.261  0.235    4.549, 5.956     1.457, 0.539
+                1.238 to 1.340
+Core    1,290   3.637 to 7.686  4.049    0.938, 4.615     1.171, 0.388
+                1.438 to 3.013
+ADC     323     2.038 to 4.412  2.374    43.642, 45.889   0.855, 0.301
+                0.824 to 1.765
+APB     46      2.031 to 2.448  0.417    17.428, 18.629   1.176, 0.417
+                0.843 to 1.011
+Sys     2       3.359 to 4.027  0.669    6.865, 8.666     1.762, 0.584
+                1.365 to 1.605
 ======  ======  ==============  =======  ===============  ===============
 
 The slot's release counts from the clock edge at the slot's clock port.
@@ -634,20 +659,20 @@ cells. The two add on the path to a slot cell, so the 3% limit is shared::
     top    1.0%   (12 mV)
     total  3.0%   (36 mV)
 
-The static drops of the sign-off run s02 are listed in the following
+The static drops of the sign-off run s04 are listed in the following
 table. Each level takes ideal supplies at its own pins, and the top counts
 each slot with the power of the slot's own run.
 
 =====  =====  ========================  ==========  =====
 Level  Limit  Static drop               Power (mW)  Run
 =====  =====  ========================  ==========  =====
-Slot   2.0%   0.032% VDD (0.389 mV),     29.26       s02
-              0.034% VSS (0.413 mV)
-Top    1.0%   0.071% VDD (0.853 mV),     139.07      s02
-              0.049% VSS (0.593 mV)
+Slot   2.0%   0.028% VDD (0.335 mV),     14.39       s04
+              0.034% VSS (0.407 mV)
+Top    1.0%   0.047% VDD (0.559 mV),     64.77       s04
+              0.036% VSS (0.429 mV)
 =====  =====  ========================  ==========  =====
 
-The sum on the path to a slot cell is at most 0.034 + 0.071 = 0.105% of
+The sum on the path to a slot cell is at most 0.034 + 0.047 = 0.081% of
 the supply, against 3.0%.
 
 12. TopMetal2 Spacing
@@ -656,7 +681,7 @@ the supply, against 3.0%.
 The kit's TM2.bR asks for 5.0 um between TopMetal2 lines where one is
 wider than 5.0 um and they run side by side for over 50 um. Otherwise
 the spacing is 2.0 um. The block's TopMetal2 straps run the whole width of
-the die, 3,114 um, so every pair of neighbouring straps exceeds the 50 um
+the die, 3,101 um, so every pair of neighbouring straps exceeds the 50 um
 run. For straps of widths w1 and w2 with centres d apart::
 
     gap = d - (w1 + w2) / 2

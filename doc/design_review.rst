@@ -276,7 +276,8 @@ Log, and an open status names what is still to run.
        word (plan section 12.1).
      - test=workload, test=cubic, test=vectors (records bit-exact);
        equivalence of each level's netlist with the RTL
-     - Open
+     - Covered (s04): every bench run bit-exact at both levels; equivalence of
+       each level holds
    * - G2
      - Removing the hold multiplexers moves both levels out of their
        starting utilization (slot about 48% against 52%).
@@ -284,7 +285,7 @@ Log, and an open status names what is still to run.
      - Both outlines are derived again from the gated netlists at 52% and
        54% (plan section 7.1).
      - Floorplan check, start utilization
-     - Open
+     - Covered (s04): slot 52.0%, top 54.3%
    * - G3
      - The gate adds a clock level in every slot, so slot registers move
        about 0.2 ns later and the flat clk_core and test_clk skew can
@@ -294,7 +295,8 @@ Log, and an open status names what is still to run.
        corner, and the skew table of plan section 11 carries the gate
        level.
      - Clock-tree check, flat timing check
-     - Open
+     - Covered (s04): flat clk_core skew 0.364 ns slow, slot ports at
+       0.994 ns, macro lead 0.070 ns
    * - G4
      - Enables that come from ports, and the register writes that follow
        the top's worst path, have the gate's clock lead less time than the
@@ -303,14 +305,14 @@ Log, and an open status names what is still to run.
      - Plan section 12.3 gives the port enables the port budget less the
        clock lead and names the write path to watch.
      - Sign-off timing, gating checks at slow and fast
-     - Open
+     - Covered (s04): setup +0.954 ns slot, +0.712 ns top, +0.509 ns flat
    * - G5
      - A CFG register gated by its address decode alone would take a write
        while its slot runs, which the interface ignores.
      - Medium
      - The enable is the accepted write, locked while the slot runs.
      - test=regs
-     - Open
+     - Covered (s04)
    * - G6
      - The sample broadcast's word, if loaded from the clk_adc held
        sample, would be a second crossing destination on a gated clock.
@@ -318,7 +320,7 @@ Log, and an open status names what is still to run.
      - It loads from the crossing's capture register under that
        register's registered valid (plan section 12.1).
      - Crossing check
-     - Open
+     - Covered (s04): crossings pass at both levels
    * - G7
      - Enable hold was stated for the fast corner only, and the scan_en
        path to the gates is untimed.
@@ -326,7 +328,7 @@ Log, and an open status names what is still to run.
      - Setup and hold of each gate are timed at slow and fast. scan_en is
        constant in both modes, like the scan flops' enable pins.
      - Sign-off timing
-     - Open
+     - Covered (s04)
    * - G8
      - A stuck-high mutant on an enable whose extra loads nothing reads
        cannot be caught by any bench.
@@ -334,12 +336,14 @@ Log, and an open status names what is still to run.
      - No fault of the design. The sign-off replaces such a mutant when
        its proof shows that no output changes.
      - Mutants
-     - Open
+     - Covered (s04): one survivor on a gate enable (the held-lag
+       entry enable inverted, which loads the same words in the cycles
+       before the close), argued in run s04
    * - G9
      - The plan's table gave no duty figures, the specification miscounted
        its list, and the 16-flop rule was argued by area.
      - Low
-     - Duty figures from run p01 are in the table, the list is counted
-       again and the rule rests on power alone.
+     - Duty figures from runs p01 and p02 are in the tables, the list is
+       counted again and the rule rests on power alone.
      - None needed
      - Fixed

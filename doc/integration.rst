@@ -16,8 +16,8 @@ in four slots and sends finished intervals on a 32-bit AXI4-Stream at
 140 MHz. It is configured over APB and carries the navigation block's
 145-bit bus from its west edge to its east edge. Its function is given in
 the Caerleon-ROC Functional Specification and its ports and registers in
-Caerleon-ROC Ports and Registers. The block measures 3,114.24 x
-1,549.80 um (run r04).
+Caerleon-ROC Ports and Registers. The block measures 3,100.80 x
+1,406.16 um (run s04).
 
 2. Hand-off Views
 =================
@@ -65,12 +65,12 @@ What the views leave out is listed below.
 - The power and IR figures of the top rest on each slot's own run, so they
   are estimates for the slots' share.
 
-The views were checked against the final layout once (run s02): the top's
-Liberty at each corner agrees with flat timing of the same paths through
-both netlists and their parasitics within 9 ps on every one of 1,896 arcs
-at 477 ports (make check-view-timing, 50 ps allowed), and every LEF pin of
-both levels lies on a pin shape with its label in the GDS (make
-check-lef-pins).
+The views were checked against the final layout once (run s04). The
+top's Liberty at each corner agrees with flat timing of the same paths
+through both netlists and their parasitics within 14 ps on every one of
+1,896 arcs at 477 ports (make check-view-timing, 50 ps allowed). Every
+LEF pin of both levels, 228 of the slot and 489 of the top, lies on a pin
+shape with its label in the GDS (make check-lef-pins).
 
 The chip is built with the views of ``caerleon_roc``. Its final netlist
 and parasitics hold each slot as an instance of ``roc_slot``, so a flat
@@ -100,20 +100,20 @@ test_clk    North  25 MHz     Scan shift only
 The constraints hold 3% of each period for setup and 50 ps for hold as
 uncertainty, which must cover the jitter of each source. The clk_core
 insertion inside the block is budgeted at up to 5.1 ns and is at most
-1.928 ns at slow and 0.767 ns at fast (run s02). The Liberty views give
+2.561 ns at slow and 1.056 ns at fast (run s04). The Liberty views give
 the insertion at each clock pin, so the chip's tree can be balanced
 against it. The mean clock arrival at the port registers in the top's
-sign-off run s02 is listed in the following table. test_clk is timed in
+sign-off run s04 is listed in the following table. test_clk is timed in
 shift mode and the other clocks in func mode.
 
 ==========  ==============  ==========  ==========  ==========
 Clock       Port registers  Slow (ns)   Typ (ns)    Fast (ns)
 ==========  ==============  ==========  ==========  ==========
-clk_core    78              1.873       1.165       0.766
-clk_adc     8               1.065       0.671       0.447
-pclk        81              0.876       0.549       0.365
-clk_sys     290             1.337       0.876       0.607
-test_clk    457             2.132       1.321       0.874
+clk_core    78              2.439       1.508       0.983
+clk_adc     8               1.234       0.769       0.499
+pclk        82              0.938       0.601       0.408
+clk_sys     290             1.568       1.036       0.724
+test_clk    458             2.607       1.607       1.047
 ==========  ==============  ==========  ==========  ==========
 
 When clk_adc stops, no sample reaches the core, so the slots accumulate
@@ -164,10 +164,10 @@ section 11 below.
 The supply pins are VDD and VSS on TopMetal2. They are straps that run
 east-west across the whole die. The block's static IR drop is limited to
 3% of the supply, measured from these straps, so the chip's own drop to
-the straps comes on top. The sign-off run s02 measures 0.034% in a slot
-and 0.071% (0.853 mV) at the top, as given in Caerleon-ROC Sizes and
-Margins, section 11. In the workload run the block draws 139.07 mW at the
-typical corner, glitch power excluded (run s02). The chip's TopMetal2
+the straps comes on top. The sign-off run s04 measures 0.034% in a slot
+and 0.047% (0.559 mV) at the top, as given in Caerleon-ROC Sizes and
+Margins, section 11. In the workload run the block draws 64.77 mW at the
+typical corner, glitch power excluded (run s04). The chip's TopMetal2
 that joins the straps must keep 5 um from any neighbour where a line is
 wider than 5 um and runs beside it for over 50 um (the kit's TM2.bR).
 
@@ -178,8 +178,8 @@ and its grid above. The chip must not route over it.
 =======
 
 Pins are grouped by interface on the four edges, as listed in the following
-table. The north pins lie along the 210.24 um of the north stub at the
-middle of that edge, and the west and east pins along the 196.56 um of
+table. The north pins lie along the 196.80 um of the north stub at the
+middle of that edge, and the west and east pins along the 189.00 um of
 the spine.
 
 =====  ==================================================================  =====
@@ -303,13 +303,15 @@ leaves them, and a write of any value clears them.
 12. Status of the Figures
 =========================
 
-The block is signed off. In run s02 the sign-off command gave SIGNOFF
+The block is signed off. In run s04 the sign-off command gave SIGNOFF
 PASS on ``roc_slot`` and on ``caerleon_roc``, from the layouts of commit
-2aef2e3, and the project's own checks passed on the same layouts. The
-hand-off views are built from those layouts. Release 1.0 is that commit.
-The release run s03 rebuilt both levels from a clean checkout of it, to
-the same layouts, and gave SIGNOFF PASS at both levels at the release
-bars, with every own check passing (runs/s03_release.rst).
+f844e90, and the project's own checks passed on the same layouts. The
+hand-off views are built from those layouts. Release 1.1 is pending its
+release run, which rebuilds both levels from a clean checkout, and the
+README will name the release commit once that run has passed. The outline
+and the pin positions differ from those of release 1.0 (commit 2aef2e3,
+3,114.24 x 1,549.80 um), so a chip floorplan made for that release must
+be updated to the new LEF.
 
 The figures of these notes that have been measured are listed in the
 following table with their runs. The run table and the run records give
@@ -318,16 +320,16 @@ the details.
 ===============================  ===============================  =========
 Figure                           Measured                         Run
 ===============================  ===============================  =========
-Outline                          3,114.24 x 1,549.80 um           r04, s02
-Placed cells                     102,280 (4 x 20,783 + 19,148),   s02
-                                 the corrected planned size
-Setup and hold, slot             +0.986 ns slow, +0.091 ns fast   s02
-Setup and hold, top              +0.408 ns slow, +0.140 ns fast   s02
-Setup and hold, flat             +0.277 ns slow, +0.071 ns fast   s02
-Mean clock arrival at the port   Section 3                        s02
+Outline                          3,100.80 x 1,406.16 um           s04
+Placed cells                     78,953 (4 x 15,801 + 15,749),    s04
+                                 the planned size
+Setup and hold, slot             +0.954 ns slow, +0.091 ns fast   s04
+Setup and hold, top              +0.712 ns slow, +0.105 ns fast   s04
+Setup and hold, flat             +0.509 ns slow, +0.072 ns fast   s04
+Mean clock arrival at the port   Section 3                        s04
 registers
-Static IR drop and power         Section 5                        s02
-Restart, APB write to READY      22 core cycles at most           b01, s02
+Static IR drop and power         Section 5                        s04
+Restart, APB write to READY      22 core cycles at most           b01, s04
 ===============================  ===============================  =========
 
 The stall times of section 9 are derived from the drain schedule in

@@ -22,12 +22,14 @@ ports, registers and record format in Caerleon-ROC Ports and Registers.
 The block is implemented in IHP SG13G2 at 140 MHz as two levels. The slot
 partition is hardened once and placed four times, and the top holds the
 shared logic, the two coefficient SRAMs and the through bus. The block
-contains ten SRAMs and 102,280 placed cells, 20,783 in each slot and
-19,148 at the top (run s02). This is the planned size, corrected from a
-first cut of 77,000 cells that counted logic and flops alone and left out
-buffers, clock and reset trees, hold cells, ties and diodes. The cells of
-each level by class are given in Caerleon-ROC Sizes and Margins, section
-8.3, where the sizes and margins quoted here are derived.
+contains ten SRAMs and 78,953 placed cells, 15,801 in each slot and
+15,749 at the top (run s04). This is the planned size. A first cut of
+77,000 cells counted logic and flops alone and left out buffers, clock
+and reset trees, hold cells, ties and diodes. Release 1.0 held 102,280
+cells. The register clock gates of section 12 took out most hold
+multiplexers, and the logic and buffer counts fell with them. The cells
+of each level by class are given in Caerleon-ROC Sizes and Margins,
+section 8.3, where the sizes and margins quoted here are derived.
 
 2. Levels and Names
 ===================
@@ -230,36 +232,39 @@ macros block Metal1 to Metal4 only.
 7.1 Outline
 -----------
 
-The die is 3,114.24 x 1,549.80 um, twice as wide as tall. The slots sit in
-two rows, north and south of an east-west spine 196.56 um (52 rows) tall
-that holds the shared logic, the coefficient SRAMs, the clock and reset
-roots and the through bus. A stub of top logic 210.24 um wide between the
-two slots of each row joins the spine to the pins of that edge, and gives
-room for the 185 north pins. Each slot is 1,450.08 x 672.84 um. Its width
-is two map macros and a 40 um channel, and its height is a macro, its
-40 um halo and 129 rows of 3.78 um.
+The die is 3,100.80 x 1,406.16 um, about 2.2 times as wide as tall. The
+slots sit in two rows, north and south of an east-west spine 189.00 um
+(50 rows) tall that holds the shared logic, the coefficient SRAMs, the
+clock and reset roots and the through bus. A stub of top logic 196.80 um
+wide between the two slots of each row joins the spine to the pins of
+that edge, and gives room for the 185 north pins. Each slot is 1,450.08 x
+604.80 um. Its width is two map macros and a 40 um channel, and its
+height is a macro, its 40 um halo and 111 rows of 3.78 um (419.58 um).
 
-The outlines were set in run r04 (commit ff8b73d) from the synthesized
-netlists with four direct lags. The slot starts at 52.0% utilization and
-the top at 53.2%. The first-cut estimate of this plan, made from assumed
-cell areas before synthesis, was a slot of about 1,450 x 620 um and a die
-of about 3,020 x 1,420 um. The outline becomes a locked goal at RTL
-freeze.
+The outlines were refitted to the gated netlists with four direct lags
+for release 1.1. A slot's rows hold its scan-inserted netlist of
+315,600 um2 at a starting utilization of 52.0%. The spine and stubs hold
+the top's 293,700 um2 at 54.3% of 540,699 um2 of free rows (run s04).
+The first-cut estimate of this plan, made from assumed cell areas before
+synthesis, was a slot of about 1,450 x 620 um and a die of about 3,020 x
+1,420 um. The die areas of release 1.0 remain the limits, 975,700 um2 for
+a slot and 4,826,500 um2 for the top. The refitted outlines take
+877,008 um2 and 4,360,221 um2 (run s04).
 
 The floorplan is shown below (north up, coordinates in um).
 
 ::
 
-    0                       1,452      1,662                  3,114 um
-    +---------------------------+------+---------------------------+  1,550
+    0                       1,452      1,649                  3,101 um
+    +---------------------------+------+---------------------------+  1,406
     | [   u_map0   ][  u_map1  ]|      |[  u_map1  ][   u_map0   ] |
     |                           |north |                           |
     |        u_slot0 (R0)       | stub |       u_slot1 (MY)        |
     |                    ports >|      |< ports                    |
-    +---------------------------+------+---------------------------+    873
+    +---------------------------+------+---------------------------+    798
     |[    u_coef0    ]  stage 1   roots  stage 2  [    u_coef1    ]|
     |nav_in >                                            > nav_out |
-    +---------------------------+------+---------------------------+    677
+    +---------------------------+------+---------------------------+    609
     |                    ports >|      |< ports                    |
     |        u_slot2 (MX)       |south |       u_slot3 (R180)      |
     |                           | stub |                           |
@@ -354,10 +359,10 @@ Map read                      0.6 ns from the macro's DOUT to its capture flop,
                               without any macro clock lead
 Map read-modify-write         One cycle from the DOUT register through the
                               add and saturation to the write register
-Result stream                 3.7 ns each way across about 775 um from the
+Result stream                 3.7 ns each way across about 700 um from the
                               spine centre to the north pins
 Through bus                   Pin to stage 1 in 5 ns, stage 1 to stage 2 in
-                              10 ns, stage 2 to pin in 5 ns, each about 1,040 um
+                              10 ns, stage 2 to pin in 5 ns, each about 1,030 um
 Slot boundary                 Half a period on each side, all slot ports
                               registered
 clk_core insertion            5.1 ns from the pin, 2.4 ns in the top tree to a
@@ -373,9 +378,9 @@ Slot reset release            One clk_core cycle from the synchronizer to every
                               slot flop, release skew at most 0.6 ns
 ============================  ==================================================
 
-Both levels meet these budgets in the sign-off run s02 and in the
+Both levels meet these budgets in the sign-off run s04 and in the
 clock-tree, reset-tree and flat timing checks of the same layouts. The
-results are given in section 13.4 and in Caerleon-ROC Sizes and Margins,
+results are given in section 14.4 and in Caerleon-ROC Sizes and Margins,
 section 10.
 
 11. Clock Tree Plan
@@ -388,27 +393,41 @@ port end. The four branches are balanced, so the slot ports see the same
 arrival. The top's own clk_core registers are delayed to meet the slots'
 registers within the skew limit.
 
+Inside a slot the tree runs from the clk port to the register clock gates
+of section 12, to the ungated registers and to the map macros, and on from
+each gate to the registers behind it. The tree builder balances the gated
+and ungated branches, so the slot tree's share of the skew includes the
+gate level. The top's register gates sit at the level of the slot root
+gates.
+
 The 0.6 ns clk_core skew is shared out as listed in the following table,
-with the values measured at the slow corner in run s02. The same
+with the values measured at the slow corner in run s04. The same
 allocation holds test_clk to 0.5 ns in shift mode.
 
 ==============================================  ==========  ==================
 Share                                           Skew (ns)   Measured (ns)
 ==============================================  ==========  ==================
-Slot tree, across the flops of one slot         0.2         0.169
-Macro clock pins ahead of the slot's flops      0.1         0.091
-Top tree, across the top's own flops            0.2         0.186
-Total, every clk_core sink                      0.5         0.283
+Slot tree, across the flops of one slot,        0.2         0.155
+register gates included
+Macro clock pins ahead of the slot's flops      0.1         0.070
+Top tree, across the top's own flops            0.2         0.219
+Total, every clk_core sink                      0.5         0.364
 ==============================================  ==========  ==================
 
 The first three figures come from the clock-tree check of each level and
 the total from the flat timing check, which times all 17,757 clk_core
 sinks with the slots included (Caerleon-ROC Sizes and Margins, section
-10.6). The clock reaches the four slot clock ports 0.878 ns to 0.886 ns
-after the pin. Each map macro's clock pin is tapped at most 0.1 ns ahead
-of its slot's flops. The lead adds to the map read budget but is not
-needed by it, and the delay cells at the macro inputs are sized for hold
-with no lead.
+10.6). The top's own flops exceed their share by 0.019 ns. The skew over
+every sink, which the 0.6 ns limit binds, stays at 0.364 ns. The clock
+reaches the four slot clock ports 0.994 ns to 0.998 ns after the pin.
+
+The map macros' clock pins hang from the slot tree above the register
+gates, so they would lead the gated registers by about a gate delay. The
+clock-tree step therefore puts a buffer in front of each of the four
+macro clock pins of a slot (flow/lib/trees.tcl), which holds the lead
+under 0.1 ns. The lead adds to the map read budget but is not needed by
+it, and the delay cells at the macro inputs are sized for hold with no
+lead.
 
 clk_adc, pclk and clk_sys each get their own tree from their root, held to
 0.5 ns of skew. In shift mode test_clk reaches every functional root
@@ -607,7 +626,7 @@ every reset held off and every slot root gate open.
 14. Verification Plan
 =====================
 
-13.1 Testbench runs
+14.1 Testbench runs
 -------------------
 
 The self-checking top-level testbench is written from the Caerleon-ROC
@@ -653,27 +672,32 @@ test=vectors          Word-for-word comparison with records generated by the
                       Python reference model
 ====================  ==========================================================
 
-All twelve runs pass, from zero, all-ones and random start states, and
-take 6.8 s of simulation together (run b02). The mutant and coverage
-results of the sign-off run s02 are listed in the following table against
-the sign-off command's bars.
+All twelve runs pass, from zero, all-ones and random start states (run
+b02). In the sign-off run s04 they pass on the gated RTL, in 33.0 s of
+simulation at the top, and on the synthesized and final netlists of both
+levels from all-ones and three seeded random start states. The mutant and
+coverage results of run s04 are listed in the following table against the
+sign-off command's bars.
 
 ==============  ==============  ==============  ===========  ===========
 Level           Mutants caught  Control logic   Lines        Branches
 ==============  ==============  ==============  ===========  ===========
 Bar             85%             70%             90%          90%
-caerleon_roc    27 of 30        18 of 20        99.2%        99.2%
-roc_slot        29 of 30        19 of 20        100%         100%
+caerleon_roc    26 of 30        17 of 20        99.2%        99.2%
+roc_slot        28 of 30        19 of 20        100%         100%
 ==============  ==============  ==============  ===========  ===========
 
-13.2 Model tests
+The design's own testbench alone, which is what binds at a release,
+catches 27 of 30 slot mutants and 18 of 20 in its control logic.
+
+14.2 Model tests
 ----------------
 
 The model tests (tests/model) check the reference model against exact
 arithmetic. They cover the polynomial precision over a full epoch of
 2,048,000 samples and the carrier phase continuity across epoch boundaries.
 
-13.3 Own scripts
+14.3 Own scripts
 ----------------
 
 The project's own scripts cover what the sign-off command does not measure.
@@ -692,7 +716,7 @@ TM2.bR spacing and electromigration                make signoff
 =================================================  ========================
 
 Every script passes on the final layouts of both levels (make checks,
-run s02). The clock-tree and reset-tree figures are given in Caerleon-ROC
+run s04). The clock-tree and reset-tree figures are given in Caerleon-ROC
 Sizes and Margins, section 10.6.
 
 The floorplan check holds the placed design and the flow's settings to the
@@ -701,7 +725,7 @@ routing layers of this plan. It also checks that no slot pin lies within a
 coefficient SRAM's x-span, halo included, and that the grid reaches every
 SRAM supply pin through Metal5.
 
-13.4 Sign-off
+14.4 Sign-off
 -------------
 
 The required sign-off tool is the installed ``signoff`` command, configured
@@ -714,36 +738,36 @@ partition, the equivalence of that netlist with the RTL in the
 equivalence checker, the early sign-off check of each level and the
 floorplan check.
 
-Both levels are signed off. In run s02 the sign-off command ran whole on
+Both levels are signed off. In run s04 the sign-off command ran whole on
 the routed slot and then on the routed top, from the layouts of commit
-2aef2e3, and gave SIGNOFF PASS at both levels. The scripts of section
-13.3 passed on the same layouts (make checks). The main results are
+f844e90, and gave SIGNOFF PASS at both levels. The scripts of section
+14.3 passed on the same layouts (make checks). The main results are
 listed in the following table.
 
 ==============================  ======================  ======================
 Result                          roc_slot                caerleon_roc
 ==============================  ======================  ======================
-Setup slack, slow               +0.986 ns (map          +0.408 ns (register
+Setup slack, slow               +0.954 ns (map          +0.712 ns (register
                                 read-data capture)      bridge to roc_regs)
-Hold slack, fast                +0.091 ns (map macro    +0.140 ns (through
-                                input)                  bus input, shift mode)
+Hold slack, fast                +0.091 ns (map macro    +0.105 ns (scan data
+                                input)                  input in the
+                                                        coefficient store)
 Router violations, DRC          0, 0                    0, 0
-Static IR drop                  0.034% (0.413 mV)       0.071% (0.853 mV)
-Power, workload at typical      29.26 mW                139.07 mW, slots
+Static IR drop                  0.034% (0.407 mV)       0.047% (0.559 mV)
+Power, workload at typical      14.39 mW                64.77 mW, slots
                                                         included
-Mean clock latency at the       1.010 ns                2.132 ns
+Mean clock latency at the       1.391 ns                2.607 ns
 port registers, slow
-Clock skew at the level's own   0.132 ns                0.205 ns
+Clock skew at the level's own   0.149 ns                0.331 ns
 registers
-Clock slew at typical           54.7 ps                 64.3 ps
-Placed cells                    20,783                  19,148
+Clock slew at typical           58.6 ps                 69.0 ps
+Placed cells                    15,801                  15,749
 ==============================  ======================  ======================
 
 The top's latency is the report's clock_latency_ns, which is the
 test_clk arrival in shift mode. clk_core reaches the top's port registers
-at 1.873 ns on average. The flat timing check across the hierarchy gives
-a worst setup slack of +0.277 ns at slow and a worst hold slack of
-+0.071 ns at fast. The change that puts every slot flop on the slot reset
-is recorded in runs/r06_slot_reset_and_ties.rst, and the items that the
-first whole runs on its layouts failed, and their fixes, in
-runs/s02_signoff.rst.
+at 2.439 ns on average. The flat timing check across the hierarchy gives
+a worst setup slack of +0.509 ns at slow and a worst hold slack of
++0.072 ns at fast. The ECO stage that each level runs after routing is
+recorded in runs/r07_eco_stage.rst, and the workload power of the gated
+layouts by group in runs/p02_gated_power.rst.
