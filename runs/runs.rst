@@ -152,15 +152,50 @@ markers, and the slack is the worst of every mode and corner.
      - 0
      - -
      - 392,014, 366,860
+   * - r08
+     - slot
+     - final database
+     - 417dfd1
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - p02
+     - both
+     - power analysis
+     - f844e90
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - s04
+     - both
+     - sign-off
+     - f844e90
+     - +0.954, +0.712
+     - 0.000
+     - +0.091, +0.105
+     - 0
+     - 0
+     - 354,336, 340,695
 
-The r06, s03 and r07 rows give the slot's figure and then the top's, the
-r06 row from the layout flow's own reports and the r07 row from the
-sign-off's timing group alone. Run r07 was made on the working tree over
-the commit named. Run p01 broke down the power of the s03 layouts on four
-threads and timed nothing, so its columns hold dashes. The RTL was frozen
-at commit 8478783 for runs r03 to s01. The slot
-reset change of commit f488088, whose reason is the reset-tree finding of
-run r06, is the one RTL change since, and runs r06 and s02 use it.
+The r06, s03, r07 and s04 rows give the slot's figure and then the
+top's, the r06 row from the layout flow's own reports and the r07 row from
+the sign-off's timing group alone. Run r07 was made on the working tree
+over the commit named. Runs p01 and p02 broke down the power of the s03
+and s04 layouts on four threads and timed nothing, and run r08 counted the
+cells of trial slots at other lag counts, so their columns hold dashes.
+
+The RTL was frozen at commit 8478783 for runs r03 to s01. The slot reset
+change of commit f488088, whose reason is the reset-tree finding of run
+r06, was the one RTL change of release 1.0, and runs r06 and s02 use it.
+The register clock gating of release 1.1 (commits 417dfd1 and ab9f2c8),
+whose reason is the power breakdown of run p01, is used by runs r08, p02
+and s04.
 
 2. Records
 ==========
@@ -218,3 +253,14 @@ The record of each run that decided something is listed below.
      - r07_eco_stage.rst
      - ECO stage on each corner's extraction after routing, cut
        resistances as the sign-off's, routed repair of the top removed
+   * - p02
+     - p02_gated_power.rst
+     - Workload power after register clock gating: 14.39 mW a slot and
+       64.77 mW for the block, the p01 target met
+   * - r08
+     - r08_direct_lags_gated.rst
+     - Five direct lags would come nearest 16,000 cells a slot; four kept
+   * - s04
+     - s04_signoff.rst
+     - Both levels signed off with register clock gating, ECO stage and
+       refitted outlines
