@@ -306,9 +306,11 @@ leaves them, and a write of any value clears them.
 The block is signed off. In run s04 the sign-off command gave SIGNOFF
 PASS on ``roc_slot`` and on ``caerleon_roc``, from the layouts of commit
 f844e90, and the project's own checks passed on the same layouts. The
-hand-off views are built from those layouts. Release 1.1 is pending its
-release run, which rebuilds both levels from a clean checkout, and the
-README will name the release commit once that run has passed. The outline
+hand-off views are built from those layouts. Release 1.1 is commit
+2fb5f17. The release run s05 rebuilt both levels from a clean checkout of
+it, to the same layouts, and gave SIGNOFF PASS at both levels at the
+release bars, with every own check passing (runs/s05_release.rst). The
+outline
 and the pin positions differ from those of release 1.0 (commit 2aef2e3,
 3,114.24 x 1,549.80 um), so a chip floorplan made for that release must
 be updated to the new LEF.

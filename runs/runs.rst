@@ -182,8 +182,18 @@ markers, and the slack is the worst of every mode and corner.
      - 0
      - 0
      - 354,336, 340,695
+   * - s05
+     - both
+     - release
+     - 2fb5f17
+     - +0.954, +0.712
+     - 0.000
+     - +0.091, +0.105
+     - 0
+     - 0
+     - 354,336, 340,695
 
-The r06, s03, r07 and s04 rows give the slot's figure and then the
+The r06, s03, r07, s04 and s05 rows give the slot's figure and then the
 top's, the r06 row from the layout flow's own reports and the r07 row from
 the sign-off's timing group alone. Run r07 was made on the working tree
 over the commit named. Runs p01 and p02 broke down the power of the s03
@@ -264,3 +274,7 @@ The record of each run that decided something is listed below.
      - s04_signoff.rst
      - Both levels signed off with register clock gating, ECO stage and
        refitted outlines
+   * - s05
+     - s05_release.rst
+     - Release 1.1: both levels rebuilt from a clean checkout, signed off
+       and passed at the release bars
