@@ -159,6 +159,25 @@ ECO's extraction read setup 0.046 ns, hold at slow 0.039 ns and hold at
 fast 0.018 ns worse than the sign-off, on average over its own ten worst
 endpoints of each kind.
 
+The gated top of release 1.1 was compared the same way, its ECO stage's
+last extraction (build/caerleon_roc/7_eco.slacks.tsv) against the
+sign-off timing of the closure run s04, with scripts/compare_slacks.py.
+The differences are listed in the following table.
+
+=====================  ======================
+Flow minus sign-off    1.1 top (s04), ECO
+=====================  ======================
+Setup, slow (ns)       -0.126 (-0.226/-0.018)
+Hold, slow (ns)        -0.053 (-0.062/-0.027)
+Hold, fast (ns)        -0.026 (-0.033/-0.014)
+=====================  ======================
+
+The flow read the worst setup at +0.509 ns where the sign-off reads
++0.712 ns, and the worst fast hold at +0.072 ns where the sign-off reads
++0.105 ns, so the stage stays on the safe side of the sign-off on the
+gated top too. In that build the stage added 157 cells, resized 32 and
+routed 956 nets again in two rounds, from a routed setup of -0.094 ns.
+
 4. Runs and changes
 ===================
 
