@@ -54,6 +54,21 @@ and 70%. One survivor at the slot's release draw was not in run s04's: bit
 12 of the interval position stuck at 0, a bit of a counter that the
 bench's intervals of at most 2,048 samples never set.
 
+The sign-off timed the enable of every clock gate at both levels as a
+setup and hold check on its GATE pin, in both modes at the slow and fast
+corners. The worst slacks, read from the sign-off's endpoint tables, are
+listed in the following table.
+
+==============  ==================  ==================  =====
+Level           Setup, worst (ns)   Hold, worst (ns)    Gates
+==============  ==================  ==================  =====
+roc_slot        +1.742 (func slow)  +0.243 (fast)       53
+caerleon_roc    +1.537 (func slow)  +0.298 (fast)       68
+==============  ==================  ==================  =====
+
+The top's 68 gates include the four slot root gates. In shift mode every
+enable has more than 17 ns of setup slack.
+
 3. Own checks
 =============
 
