@@ -51,6 +51,25 @@ polynomial ring is now the largest register group (2.33 mW), loaded in
 the slot clock. The SRAMs are unchanged and are now 41% of a slot's power.
 At the top the drain arbiter's registers fall from 6.33 to 0.92 mW.
 
+The synthesized netlists confirm what the cell counts of release 1.0
+suggested: most registers had a recirculating hold multiplexer and no
+clock gate below the slot root gates. Synthesis names a register that it
+builds with an enable multiplexer $_DFFE_, and the counts are listed in
+the following table.
+
+==============================  ===========  ===========  ===========  ===========
+Synthesized netlist             Slot, 1.0    Slot, 1.1    Top, 1.0     Top, 1.1
+==============================  ===========  ===========  ===========  ===========
+Flops                           3,727        3,727        3,555        3,555
+Flops with an enable mux        3,178        122          2,579        751
+sg13g2_a22oi_1                  3,415        1,838        3,025        1,294
+Clock gates                     0            53           4            68
+==============================  ===========  ===========  ===========  ===========
+
+The enable flops that remain hold real choices between loaded values, or
+belong to groups under 16 flops and to the crossings, which plan section
+12.1 leaves ungated.
+
 3. Gate enables
 ===============
 
