@@ -246,7 +246,45 @@ extraction reads setup up to 0.31 ns better than the sign-off, a repair
 there without the aim would leave setup to the new stage, so it is
 removed, and the top's route.tcl is otherwise unchanged.
 
-6. Run times
+6. Wiring loops
+===============
+
+Each loop that the release 1.0 top kept reaches one pin twice. The Metal2
+trunk of _00452_ runs over the output bar of _11449_, so its Via1 and the
+Via1 that ends the Metal1 branch to _11450_/A both land on that bar. On
+net4458 a Metal1 piece joins two fingers of a sg13g2_buf_16 output that
+the cell already joins. The channel between the slot rows is routed on a
+0.415 um lattice, because global routing on the 0.48 um tracks fails with
+803 nets across 666 tracks. The Metal4 wire of coef_data[108] therefore
+lands 0.08 um off the centre of slot 3's pin and overlaps it by 0.12 x
+0.10 um, under the minimum width. The router reports that rectangle when
+the loop is opened, and its cure enters the pin again 0.4 um lower.
+Rerouting with other seeds or off-track spreading kept the Metal1 and
+Metal4 loops, and a restriction of the pin access to Metal1 removed only
+the Metal1 ones.
+
+A net that loops again after its first reroute is now routed without the
+loop's layer, on the layers on the larger side of it, so its pins there
+are entered by vias (flow/lib/wiring.tcl). Route and finish were repeated
+from the clock-tree database of the release 1.0 top on four threads, as
+the following table shows. The new route gave the same DEF in two runs.
+
+=================================  ==================  ==================
+Figure (release 1.0 top)           s03                 Rerouted
+=================================  ==================  ==================
+Loops after route, after finish    3, 2                0, 0
+DRC markers, antennas, opens       0, 0, 0             0, 0, 0
+Vias, wire (um)                    167,231, 2,219,727  167,251, 2,219,745
+Setup, hold at clk_core (ns)       0.277, 0.095        0.277, 0.095
+=================================  ==================  ==================
+
+The gated top of release 1.1 (runs s04 and s05) had no loop after its
+first detailed route, and none after the ECO stage or the finishing step.
+An earlier build of it, with a 185 um spine, had five loop nets after the
+first detailed route. Four were gone after one reroute and the fifth
+after a reroute without its loop's layer.
+
+7. Run times
 ============
 
 The wall times of the steps, on eight threads with other work on the
@@ -263,7 +301,7 @@ Slot finishing and views                        10.0 to 13.0
 Sign-off timing group, top                      95 to 101
 ==============================================  ============
 
-7. Comparison script
+8. Comparison script
 ====================
 
 scripts/compare_slacks.py joins the slack file of the stage with the
@@ -275,7 +313,7 @@ copies and each ended with exit status 1::
   FAIL  compare_slacks  build/corr/bad/func/slow_1p08V_125C/sta.tsv: no end line, the file is cut short
   FAIL  compare_slacks  setup, slow: the flow has no slack at u_regs.rsp_rdata[10]$_DFFE_PP_/D
 
-8. Not run or left open
+9. Not run or left open
 =======================
 
 - No whole sign-off ran, and neither DRC nor LVS ran on the new top. Of
