@@ -118,12 +118,13 @@ Top mutant 6, bit 16 of the loaded cubic coefficient inverted.
   The inversion adds 2^16 to D3 as stored. D2 adds D3 as stored at each
   sample, and D1 and P add the next term shifted right by 21 bits, so
   after n samples of an epoch the error is n x 2^16 in D2, about n^2/64
-  in D1 and about n^3/(3 x 2^27) in P, in units of each element's lowest bit.
-  A Doppler output (bits 52 to 21 of P) moves by one bit only after about
-  94,000 samples, and a code output (bits 84 to 53) never within an
-  epoch. The bench's epochs are 64 samples long, so the survivor belongs to
-  the long runs that no short test reaches. In epochs of the default
-  2,048,000 samples it can change the carrier phase late in the epoch.
+  in D1 and about n^3/(3 x 2^27) in P, in units of each element's lowest
+  bit. A Doppler output (bits 52 to 21 of P) moves by one bit only after
+  about 94,000 samples, and a code output (bits 84 to 53) never within an
+  epoch. No bench run reaches 1,000 samples a slot, and the sustained run
+  uses 64-sample epochs, so the survivor belongs to the long runs that no
+  short test reaches. In epochs of the default 2,048,000 samples it can
+  change the carrier phase late in the epoch.
 
 Top mutant 17, the held-lag hold enable inverted.
   The entry that the next close will write then loads the accumulators in
