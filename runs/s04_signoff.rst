@@ -25,7 +25,9 @@ from commit f844e90. The verdict lines are listed below.
 
 The record item is not applicable in a run that writes runs/signoff.csv
 (commit 2fb5f17). Every own check passed, 139 PASS lines in make checks,
-and the equivalence proof of the placed slot netlist holds.
+and the equivalence proof of the placed slot netlist holds. make
+checks-bad, check-views-bad and power-groups-bad then ran on the same
+layouts and passed, so each own check still fails on its planted fault.
 
 2. What led there
 =================
