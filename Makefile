@@ -283,3 +283,4 @@ ci-early: $(EARLY_$(LEVEL))
 include scripts/checks.mk
 include scripts/views.mk
 include scripts/power.mk
+include scripts/coverage.mk
