@@ -125,6 +125,9 @@ CHECK_TIMEOUT := 1800
 SIM_GATE_OPTIONS := -nospecify --timescale 1ns/10ps
 SIM_RTL_OPTIONS  := -nospecify --timescale 1ns/1ps
 
+# The long bench run keeps its build to its one thread too
+SIM_LONG_OPTIONS := $(SIM_RTL_OPTIONS) --build-threads 1
+
 # $(call simulate,FILE_LIST,TOP,LOG,OPTIONS); ends with the simulator's status
 simulate = timeout $(CHECK_TIMEOUT) $(SIM) sim -f $(1) --top $(2) --seed 1 --threads $(THREADS) $(4) > $(3) 2>&1
 
