@@ -284,3 +284,4 @@ include scripts/checks.mk
 include scripts/views.mk
 include scripts/power.mk
 include scripts/coverage.mk
+include scripts/long.mk

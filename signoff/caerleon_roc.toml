@@ -118,3 +118,11 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and chains stitched after placement"
+
+# Planted faults
+# Bit 16 of the next sample index held at 0 (top mutant 105). The late-sample
+# phase of the overrun run reads SAMPLE_IDX past 65,535 and EPOCH_NUM after an
+# epoch of 68,000 samples, both with the front paused.
+[[fault]]
+patch = "tests/cases/mutant_top105_index.patch"
+fails = "bench:run/test=overrun"
