@@ -14,7 +14,8 @@
 	check-scan-gate-bad check-xreset check-xreset-bad check-tm2 check-tm2-bad \
 	check-clock-tree check-clock-tree-slot check-clock-tree-top check-clock-tree-bad \
 	check-clock-edge-bad check-reset-tree check-reset-tree-slot check-reset-tree-top \
-	check-reset-tree-bad check-flat-timing check-flat-timing-bad check-em check-em-bad
+	check-reset-tree-bad check-flat-timing check-flat-timing-bad check-em check-em-bad \
+	check-slot-bench
 
 checks: check-scan check-xreset check-tm2 check-clock-tree check-reset-tree check-flat-timing check-em
 
@@ -138,6 +139,31 @@ check-xreset-bad: tests/xreset_tb.sv tests/cases/xreset_no_active_reset.sed $(XR
 		$(filter-out rtl/slot/slot_ctrl.sv,$(XRESET_RTL)) $(XRESET_BAD)/slot_ctrl.sv)
 	! ( $(call xreset_run,$(XRESET_BAD)/run,$(XRESET_BAD)/xreset.rpt) )
 	$(call caught,$(XRESET_BAD)/xreset.rpt,^FAIL  xreset  after reset: u_slot0 outputs unknown)
+
+# ----------------------------------------------------------------------------
+# Slot bench at the partition's own ports
+# ----------------------------------------------------------------------------
+# The sign-off runs this bench only inside its coverage and mutant checks,
+# so it is run here on its own as well.
+SLOT_BENCH_DIR   := $(SLOT)/checks/slot_bench
+SLOT_BENCH_FILES := $(CELL_MODELS)/sg13g2_udp.v $(CELL_MODELS)/sg13g2_stdcell.v $(MAP_MODELS) \
+	$(RTL_LIB) $(RTL_SLOT) $(addprefix tb/,roc_ref_pkg.sv roc_tb_pkg.sv roc_slot_tb.sv)
+
+# $(call slot_bench_run,SEED); shows the bench's first verdict lines and
+# fails unless the run ends with BENCH PASS and has no BENCH FAIL
+slot_bench_run = $(call simulate,$(SLOT_BENCH_DIR)/files.f,roc_slot_tb,$(SLOT_BENCH_DIR)/seed$(1).log,\
+	$(SIM_RTL_OPTIONS) +seed=$(1) +period_ns=7.142); status=$$?; \
+	grep "BENCH" $(SLOT_BENCH_DIR)/seed$(1).log | head -n 6; \
+	if [ $$status -ne 0 ] || grep -q "BENCH FAIL" $(SLOT_BENCH_DIR)/seed$(1).log || \
+		! grep -q "^BENCH PASS" $(SLOT_BENCH_DIR)/seed$(1).log; then \
+		echo "FAIL  slot-bench  seed $(1), status $$status, log $(SLOT_BENCH_DIR)/seed$(1).log"; exit 1; fi; \
+	echo "PASS  slot-bench  seed $(1)"
+
+check-slot-bench: $(SLOT_BENCH_FILES)
+	rm -rf $(SLOT_BENCH_DIR) && mkdir -p $(SLOT_BENCH_DIR)
+	printf '%s\n' $(abspath $(SLOT_BENCH_FILES)) > $(SLOT_BENCH_DIR)/files.f
+	$(call slot_bench_run,1)
+	$(call slot_bench_run,2)
 
 # ----------------------------------------------------------------------------
 # TopMetal2 wide-line spacing

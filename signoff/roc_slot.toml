@@ -74,3 +74,24 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and chains stitched after placement"
+
+# Planted faults of the slot bench
+# Each patch holds one survivor of the slot's second mutant draw, which the
+# top cannot show at its ports. The slot bench shows them at the slot's own
+# ports: a coefficient load that ends on word 1, a run whose first entry
+# lacks the specular delay word after a slot reset, and sts_idle while
+# active.
+[[fault]]
+patch   = "tests/cases/mutant_seed2_slot0_coef_hit.patch"
+command = "make check-slot-bench"
+says    = "record 1 (header 40020002): word 1 is fff300c7, model 0152003c"
+
+[[fault]]
+patch   = "tests/cases/mutant_seed2_slot11_ring_reset.patch"
+command = "make check-slot-bench"
+says    = "record 5 (header 41003002): 128 words differ from the model in all"
+
+[[fault]]
+patch   = "tests/cases/mutant_seed2_slot5_idle.patch"
+command = "make check-slot-bench"
+says    = "sts_idle 1 while sts_active has been high for 3 cycles"
