@@ -120,9 +120,36 @@ stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and chains stitched after placement"
 
 # Planted faults
-# Bit 16 of the next sample index held at 0 (top mutant 105). The late-sample
-# phase of the overrun run reads SAMPLE_IDX past 65,535 and EPOCH_NUM after an
-# epoch of 68,000 samples, both with the front paused.
+# Each patch plants one RTL fault, most of them a survivor of a mutant draw,
+# that a phase of the named run must catch.
 [[fault]]
 patch = "tests/cases/mutant_top105_index.patch"
 fails = "bench:run/test=overrun"
+
+[[fault]]
+patch = "tests/cases/mutant_seed2_top6_burst_bit2.patch"
+fails = "bench:run/test=allclose"
+
+[[fault]]
+patch = "tests/cases/mutant_seed2_top107_burst_kept.patch"
+fails = "bench:run/test=allclose"
+
+[[fault]]
+patch = "tests/cases/mutant_seed2_top90_held_entry.patch"
+fails = "bench:run/test=allclose"
+
+[[fault]]
+patch = "tests/cases/mutant_seed2_top16_start_epoch.patch"
+fails = "bench:run/test=allclose"
+
+[[fault]]
+patch = "tests/cases/mutant_seed2_top13_interval_bit14.patch"
+fails = "bench:run/test=regs,seed=5"
+
+[[fault]]
+patch = "tests/cases/mutant_seed2_top108_reset_read.patch"
+fails = "bench:run/test=regs,seed=5"
+
+[[fault]]
+patch = "tests/cases/fault_adc_sync_no_bypass.patch"
+fails = "bench:run/test=regs,seed=5"
