@@ -15,13 +15,14 @@
 	check-clock-tree check-clock-tree-slot check-clock-tree-top check-clock-tree-bad \
 	check-clock-edge-bad check-reset-tree check-reset-tree-slot check-reset-tree-top \
 	check-reset-tree-bad check-flat-timing check-flat-timing-bad check-em check-em-bad \
-	check-slot-bench
+	check-slot-bench check-direct-close check-direct-close-bad
 
-checks: check-scan check-xreset check-tm2 check-clock-tree check-reset-tree check-flat-timing check-em
+checks: check-scan check-xreset check-tm2 check-clock-tree check-reset-tree check-flat-timing check-em \
+	check-direct-close check-slot-bench
 
 checks-bad: check-floorplan-bad check-scan-bad check-scan-gate-bad check-xreset-bad check-tm2-bad \
 	check-clock-tree-bad check-clock-edge-bad check-reset-tree-bad check-flat-timing-bad check-em-bad \
-	eq-slot-bad
+	eq-slot-bad check-direct-close-bad
 
 # $(call caught,LOG,PATTERN); the planted fault's FAIL line, shown
 caught = grep -e '$(2)' $(1) || { echo "FAIL  the log $(1) has no line $(2)"; exit 1; }
@@ -164,6 +165,42 @@ check-slot-bench: $(SLOT_BENCH_FILES)
 	printf '%s\n' $(abspath $(SLOT_BENCH_FILES)) > $(SLOT_BENCH_DIR)/files.f
 	$(call slot_bench_run,1)
 	$(call slot_bench_run,2)
+
+# ----------------------------------------------------------------------------
+# Direct-lag step against an interval close
+# ----------------------------------------------------------------------------
+# A held copy of the direct lags loads only in the close cycle. The proof
+# shows that no close, at the end of a pass or after a stop, comes in the
+# cycle after a direct-lag step, so the copy never misses a last step.
+DIRECT_CLOSE_TASK := tests/formal/direct_close.sby tests/formal/direct_close_check.sv
+DIRECT_CLOSE_RTL  := rtl/slot/slot_ctrl.sv rtl/slot/slot_map.sv
+DIRECT_CLOSE      := $(SLOT)/checks/direct_close
+
+# $(call direct_close_run,WORK_DIR,REPORT); the task and its RTL are in WORK_DIR
+direct_close_run = (cd $(1) && timeout $(CHECK_TIMEOUT) sby -f -d proof direct_close.sby > sby.log 2>&1); \
+	status=$$?; \
+	if [ $$status -eq 0 ] && grep -q "DONE (PASS, rc=0)" $(1)/sby.log; then \
+		echo "PASS  direct-close  no close in the cycle after a direct-lag step" | tee $(2); \
+	else \
+		echo "FAIL  direct-close  status $$status, log $(1)/sby.log: $$(grep -m 1 -e 'Assert failed' -e 'ERROR' $(1)/sby.log)" | tee $(2); \
+		exit 1; \
+	fi
+
+check-direct-close: $(DIRECT_CLOSE_TASK) $(DIRECT_CLOSE_RTL)
+	rm -rf $(DIRECT_CLOSE) && mkdir -p $(DIRECT_CLOSE) $(SLOT)/reports
+	cp $(DIRECT_CLOSE_TASK) $(DIRECT_CLOSE_RTL) $(DIRECT_CLOSE)/
+	$(call direct_close_run,$(DIRECT_CLOSE),$(SLOT)/reports/direct_close.rpt)
+
+# slot_ctrl.sv whose stop close no longer waits for the map pass
+DIRECT_CLOSE_BAD := $(SLOT)/checks/direct_close_bad
+
+check-direct-close-bad: $(DIRECT_CLOSE_TASK) $(DIRECT_CLOSE_RTL) tests/cases/stop_close_ignores_map.sed
+	rm -rf $(DIRECT_CLOSE_BAD) && mkdir -p $(DIRECT_CLOSE_BAD)
+	cp $(DIRECT_CLOSE_TASK) rtl/slot/slot_map.sv $(DIRECT_CLOSE_BAD)/
+	sed -f tests/cases/stop_close_ignores_map.sed rtl/slot/slot_ctrl.sv > $(DIRECT_CLOSE_BAD)/slot_ctrl.sv
+	! cmp -s rtl/slot/slot_ctrl.sv $(DIRECT_CLOSE_BAD)/slot_ctrl.sv
+	! ( $(call direct_close_run,$(DIRECT_CLOSE_BAD),$(DIRECT_CLOSE_BAD)/direct_close.rpt) )
+	$(call caught,$(DIRECT_CLOSE_BAD)/direct_close.rpt,^FAIL  direct-close  .*Assert failed in direct_close_check)
 
 # ----------------------------------------------------------------------------
 # TopMetal2 wide-line spacing

@@ -153,3 +153,11 @@ fails = "bench:run/test=regs,seed=5"
 [[fault]]
 patch = "tests/cases/fault_adc_sync_no_bypass.patch"
 fails = "bench:run/test=regs,seed=5"
+
+[[fault]]
+patch = "tests/cases/mutant_top17_hold.patch"
+fails = "bench:run/test=overrun"
+
+[[fault]]
+patch = "tests/cases/fault_stop_drops_direct_step.patch"
+fails = "bench:run/test=stopmid"

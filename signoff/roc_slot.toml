@@ -75,6 +75,17 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and chains stitched after placement"
 
+# Planted faults of the design's bench
+# The slot's direct lags through a stop that meets a step, and through a
+# third bank that closes while a record waits with its header unsent.
+[[fault]]
+patch = "tests/cases/fault_stop_drops_direct_step.patch"
+fails = "bench:run/test=stopmid"
+
+[[fault]]
+patch = "tests/cases/mutant_top17_hold.patch"
+fails = "bench:run/test=overrun"
+
 # Planted faults of the slot bench
 # Each patch holds one survivor of the slot's second mutant draw, which the
 # top cannot show at its ports. The slot bench shows them at the slot's own
