@@ -161,3 +161,17 @@ fails = "bench:run/test=overrun"
 [[fault]]
 patch = "tests/cases/fault_stop_drops_direct_step.patch"
 fails = "bench:run/test=stopmid"
+
+# A flop whose reset assignment is taken out holds its value through a
+# reset. The bench run named must fail on the copy.
+[[fault]]
+patch = "tests/cases/fault_slot7_foldstep_hold.patch"
+fails = "bench:run/test=reset_all,seed=7"
+
+[[fault]]
+patch = "tests/cases/fault_drain_waiting.patch"
+fails = "bench:run/test=reset_all,seed=7"
+
+[[fault]]
+patch = "tests/cases/fault_top5_outvalid_hold.patch"
+fails = "bench:run/test=resets"

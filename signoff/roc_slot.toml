@@ -86,12 +86,22 @@ fails = "bench:run/test=stopmid"
 patch = "tests/cases/mutant_top17_hold.patch"
 fails = "bench:run/test=overrun"
 
+# A flop whose reset assignment is taken out holds its value through a
+# reset. The bench run named must fail on the copy.
+[[fault]]
+patch = "tests/cases/fault_slot7_foldstep_hold.patch"
+fails = "bench:run/test=reset_all,seed=7"
+
+[[fault]]
+patch = "tests/cases/fault_drain_waiting.patch"
+fails = "bench:run/test=reset_all,seed=7"
+
 # Planted faults of the slot bench
 # Each patch holds one survivor of the slot's second mutant draw, which the
 # top cannot show at its ports. The slot bench shows them at the slot's own
 # ports: a coefficient load that ends on word 1, a run whose first entry
 # lacks the specular delay word after a slot reset, and sts_idle while
-# active.
+# active, and a drain word that holds its value through a slot reset.
 [[fault]]
 patch   = "tests/cases/mutant_seed2_slot0_coef_hit.patch"
 command = "make check-slot-bench"
@@ -106,3 +116,8 @@ says    = "record 5 (header 41003002): 128 words differ from the model in all"
 patch   = "tests/cases/mutant_seed2_slot5_idle.patch"
 command = "make check-slot-bench"
 says    = "sts_idle 1 while sts_active has been high for 3 cycles"
+
+[[fault]]
+patch   = "tests/cases/fault_slot17_outdata_hold.patch"
+command = "make check-slot-bench"
+says    = "after a reset and before the first drain word"
