@@ -253,7 +253,7 @@ signoff: handoff
 	status=0; \
 	$(MAKE) signoff-slot || status=1; \
 	$(MAKE) signoff-top || status=1; \
-	$(MAKE) -k checks check-views cell-classes || status=1; \
+	$(MAKE) -k checks check-views cell-classes coverage-toggle || status=1; \
 	exit $$status
 
 # Whole sign-off of each level on its final layout, one level at a time
