@@ -334,11 +334,12 @@ Log, and an open status names what is still to run.
        cannot be caught by any bench.
      - Low
      - No fault of the design. The sign-off replaces such a mutant when
-       its proof shows that no output changes.
-     - Mutants
-     - Covered (s04): one survivor on a gate enable (the held-lag
-       entry enable inverted, which loads the same words in the cycles
-       before the close), argued in run s04
+       its proof shows that no output changes. Enable mutants of the held
+       direct-lag entries do change outputs and are caught.
+     - test=overrun (held-entry enable inverted) and test=allclose
+       (held-entry select stuck high), run b04, and check-direct-close
+     - Covered (b04): both enable mutants of the held entries are caught,
+       and the proof shows that no close follows a direct-lag step
    * - G9
      - The plan's table gave no duty figures, the specification miscounted
        its list, and the 16-flop rule was argued by area.

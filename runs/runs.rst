@@ -192,6 +192,16 @@ markers, and the slack is the worst of every mode and corner.
      - 0
      - 0
      - 354,336, 340,695
+   * - b04
+     - both
+     - function checks
+     - c4cac99
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 The r06, s03, r07, s04 and s05 rows give the slot's figure and then the
 top's, the r06 row from the layout flow's own reports and the r07 row from
@@ -199,6 +209,8 @@ the sign-off's timing group alone. Run r07 was made on the working tree
 over the commit named. Runs p01 and p02 broke down the power of the s03
 and s04 layouts on four threads and timed nothing, and run r08 counted the
 cells of trial slots at other lag counts, so their columns hold dashes.
+Run b04 ran the sign-off's function checks and the own testbench targets
+on the RTL alone.
 
 The RTL was frozen at commit 8478783 for runs r03 to s01. The slot reset
 change of commit f488088, whose reason is the reset-tree finding of run
@@ -278,3 +290,7 @@ The record of each run that decided something is listed below.
      - s05_release.rst
      - Release 1.1: both levels rebuilt from a clean checkout, signed off
        and passed at the release bars
+   * - b04
+     - b04_survivor_tests.rst
+     - Tests for the mutant survivors of two draws, a long run, a slot bench
+       check target and a proof that no close follows a direct-lag step

@@ -139,6 +139,13 @@ Top mutant 105, bit 16 of the sample index stuck at 0.
   The index counts samples within an epoch of 2,048,000 by default, and
   the bench's runs stay far below 65,536 samples an epoch.
 
+Run b04 later showed two of these arguments to be wrong. Top mutant 6
+changes a record after 42,218 samples, not 94,000, because a small error
+only has to carry a truncated product across its rounding boundary. Top
+mutant 17 shows when a third bank closes while the entry at the head of
+the queue still waits, since the next entry to be written is then that
+one. Both are now caught, and mutant 105 as well (run b04).
+
 5. Not run
 ==========
 
