@@ -188,8 +188,9 @@ faults, not as the mutants.
        drain word
    * - mutant_top6_cubic
      - make long-test
-     - slot 3 run 0 record 42 (header 003e82ab): interval 42 word 5 is
-       00c2fe2c, model 00cafe28
+     - slot 2 run 0 record 20 (header 005dc142): interval 20 word 69 is
+       008701b7, model 007d01b8, and slot 3 run 0 record 42 (header
+       003e82ab): interval 42 word 5 is 00c2fe2c, model 00cafe28
    * - mutant_top105_index
      - make long-test
      - long run, index past 65,535: EPOCH_NUM 0 SAMPLE_IDX 464, but 66001
@@ -223,8 +224,11 @@ First output that the cubic fault changes   Doppler words at sample 6,310
 First record that the cubic fault changes   slot 3, record 42 (sample 42,218)
 ==========================================  ==================================
 
-make long-margin finds the last two rows with the Python model, run with
-and without the inverted bit. Run s04 had argued that the fault shows only
+The last two rows are for slot 3, where the drawn mutant sits, and make
+long-margin finds them with the Python model, run with and without the
+inverted bit on slot 3's coefficients. The planted fault inverts the bit
+in every slot, and slot 2's coefficients show it sooner, in its record
+20 (samples 30,000 to 31,499). Run s04 had argued that the fault shows only
 after about 94,000 samples, when a Doppler output moves by a whole bit.
 It shows far sooner, because a small error only has to carry a truncated
 product across its rounding boundary, and the long run of 100,000 samples

@@ -202,8 +202,18 @@ markers, and the slack is the worst of every mode and corner.
      - -
      - -
      - -
+   * - s06
+     - both
+     - release
+     - a66f926
+     - +0.954, +0.712
+     - 0.000
+     - +0.091, +0.105
+     - 0
+     - 0
+     - 354,336, 340,695
 
-The r06, s03, r07, s04 and s05 rows give the slot's figure and then the
+The r06, s03, r07, s04, s05 and s06 rows give the slot's figure and then the
 top's, the r06 row from the layout flow's own reports and the r07 row from
 the sign-off's timing group alone. Run r07 was made on the working tree
 over the commit named. Runs p01 and p02 broke down the power of the s03
@@ -294,3 +304,8 @@ The record of each run that decided something is listed below.
      - b04_survivor_tests.rst
      - Tests for the mutant survivors of two draws, a long run, a slot bench
        check target and a proof that no close follows a direct-lag step
+   * - s06
+     - s06_release.rst
+     - Release 1.2: the stronger testbench on the layouts of release 1.1,
+       rebuilt from a clean checkout, signed off and passed at the release
+       bars
