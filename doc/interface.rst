@@ -486,11 +486,14 @@ The header fields are listed in the following table.
      - first
      - First interval of the run
    * - 31
-     - reserved
-     - Zero
+     - saturated
+     - At least one sum of the record was clamped during its interval (functional specification, section 5.5)
 
 Each direct-lag and map word holds the saturated in-phase sum in bits 15:0
 and the quadrature sum in bits 31:16, both two's complement.
+
+Releases up to 1.2 send 0 in bit 31, which they reserve. A record without
+a clamped sum reads exactly as in those releases.
 
 5.2 Drain handshake inside the block
 ------------------------------------

@@ -24,7 +24,9 @@ model/ is bit-exact to every rule in this document.
 All arithmetic below is two's complement. ``x >>> k`` is an arithmetic
 shift right, which rounds towards minus infinity. ``wrapW(x)`` keeps the
 low W bits of x as a signed number. ``sat16(x)`` limits x to the range
--32768 to 32767.
+-32768 to 32767. An addition into an accumulator clamps when its exact sum
+lies outside that range, so that sat16 returns 32767 or -32768 in place
+of the sum. A sum of exactly 32767 or -32768 does not clamp.
 
 2. Sample Front
 ===============
@@ -348,6 +350,23 @@ tap l and (mI, mQ) the direct mixed sample:
 At the first sample of an interval the sums are loaded with r times mI and
 r times mQ instead.
 
+5.5 Saturation flag
+-------------------
+
+Bit 31 of a record's header (the saturated field of the record format in
+the interface datasheet) is 1 when at least one addition into any word of
+the record clamped during the record's interval, and 0 otherwise. This
+covers the in-phase and the quadrature sum of every direct lag and of every
+map word. The loads of an interval's first sample never clamp, because no
+addend exceeds 256 in magnitude, so no interval of fewer than 128 samples
+can set the flag.
+
+The flag belongs to the interval alone. A clamp in one interval never sets
+the flag of the next, and an interval discarded by an overrun passes its
+flag to no record. A partial interval closed by a stop carries the clamps
+of every sample that it counts, the last one included. Releases up to 1.2
+send 0 in bit 31.
+
 6. Slot Map Stage
 =================
 
@@ -357,7 +376,8 @@ r times mQ instead.
 For each Doppler bin b of 0 to 3 and lag l of 0 to 31, with r the specular
 replica at tap l and (mI, mQ) the mixed sample of bin b, the map word
 (b, l) accumulates exactly as a direct lag does, with its own saturation
-on I and on Q. The first sample of an interval writes without reading.
+on I and on Q, and its clamps count towards the saturation flag of section
+5.5. The first sample of an interval writes without reading.
 
 Bins 0 and 1 lie in macro 0 and bins 2 and 3 in macro 1. Word (b, l) of
 bank k lies at address 64k + 32 (b mod 2) + l. Cycle c of a pass, 0 to 63,
