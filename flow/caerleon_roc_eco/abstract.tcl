@@ -1,0 +1,35 @@
+# ----------------------------------------------------------------------------
+# abstract.tcl
+# Top LEF and timing view for one corner, ECO slot inside
+# ----------------------------------------------------------------------------
+
+source flow/caerleon_roc_eco/setup.tcl
+
+read_db $start_dir/8_final.odb
+
+# The views are written from constraints without the input drivers, which
+# the chip's own cells replace.
+set corner       [lindex $corners 0]
+set abstract_dir $build_dir/abstract
+set view_sdc     $abstract_dir/caerleon_roc.view.sdc
+set source [open $func_sdc]
+set target [open $view_sdc w]
+foreach line [split [read $source] \n] {
+    if {![string match set_driving_cell* $line]} {
+        puts $target $line
+    }
+}
+close $source
+close $target
+read_constraints $view_sdc
+
+read_spef -corner $corner $start_dir/8_final_$corner.spef
+set_propagated_clock [all_clocks]
+write_timing_model -corner $corner -library_name caerleon_roc_$corner \
+    $abstract_dir/caerleon_roc_$corner.lib
+
+# Every layer that the block uses is blocked over the whole die but for its
+# pins.
+if {$corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $abstract_dir/caerleon_roc.lef
+}
