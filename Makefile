@@ -243,17 +243,25 @@ SIGNOFF  ?= signoff
 LEVEL    ?= roc_slot
 SO_CORES ?= 8
 
-.PHONY: bench ci-install ci-signoff-function ci-early signoff-slot signoff-top signoff
+.PHONY: bench ci-install ci-signoff-function ci-signoff-design ci-early signoff-slot signoff-top \
+	signoff-base signoff-base-all
 
-# Every level to GDS and its hand-off views, the sign-off of the slot and
-# then of the top, which reads the slot's verdict, and the own checks.
-# Every part runs even when an earlier one fails, and the target fails at
-# the end if any did.
-signoff: handoff
+# Release 1.2 in full: every level to GDS and its hand-off views, the
+# sign-off of the slot and then of the top, which reads the slot's verdict,
+# and the own checks. Every part runs even when an earlier one fails, and
+# the target fails at the end if any did. The ECO is signed off by the
+# target signoff of scripts/eco_signoff.mk.
+signoff-base-all: handoff
+	status=0; \
+	$(MAKE) signoff-base || status=1; \
+	$(MAKE) -k checks check-views cell-classes coverage-toggle || status=1; \
+	exit $$status
+
+# Both configurations of release 1.2, for the release record
+signoff-base:
 	status=0; \
 	$(MAKE) signoff-slot || status=1; \
 	$(MAKE) signoff-top || status=1; \
-	$(MAKE) -k checks check-views cell-classes coverage-toggle || status=1; \
 	exit $$status
 
 # Whole sign-off of each level on its final layout, one level at a time
@@ -273,6 +281,10 @@ ci-signoff-function:
 	$(SIGNOFF) run signoff/$(LEVEL).toml --only lock,design,bench,mutants,coverage -j $(SO_CORES) \
 		--out build/signoff/$(LEVEL).function
 
+ci-signoff-design:
+	$(SIGNOFF) run signoff/$(LEVEL).toml --only lock,design,bench -j $(SO_CORES) \
+		--out build/signoff/$(LEVEL).design
+
 # The slot is judged on its placed layout, the top on its synthesized netlist.
 EARLY_roc_slot     := $(SLOT)/5_place.def
 EARLY_caerleon_roc := $(TOP)/1_synth.v
@@ -286,3 +298,4 @@ include scripts/power.mk
 include scripts/coverage.mk
 include scripts/long.mk
 include scripts/eco.mk
+include scripts/eco_signoff.mk

@@ -7,6 +7,9 @@ set level    $::env(CLASS_LEVEL)
 set database $::env(CLASS_DB)
 set report   $::env(CLASS_REPORT)
 
+# The level's own setup, unless a variant names another
+set setup [expr {[info exists ::env(CLASS_SETUP)] ? $::env(CLASS_SETUP) : "flow/$level/setup.tcl"}]
+
 source scripts/check_common.tcl
 
 # ----------------------------------------------------------------------------
@@ -193,7 +196,7 @@ check::guarded class $report {
         check::verdict class 0 "no database: $database does not exist"
         check::finish $report
     }
-    source flow/$level/setup.tcl
+    source $setup
     read_db $database
     set block [ord::get_db_block]
 

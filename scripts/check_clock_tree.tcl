@@ -8,6 +8,9 @@ set database $::env(CHECK_DB)
 set spef     $::env(CHECK_SPEF)
 set report   $::env(CHECK_REPORT)
 
+# The level's own setup, unless a variant names another
+set setup [expr {[info exists ::env(CHECK_SETUP)] ? $::env(CHECK_SETUP) : "flow/$level/setup.tcl"}]
+
 source scripts/check_common.tcl
 
 # ----------------------------------------------------------------------------
@@ -110,7 +113,7 @@ check::guarded clock $report {
         check::verdict clock 0 "no clock tree: $database does not exist"
         check::finish $report
     }
-    source flow/$level/setup.tcl
+    source $setup
     read_db $database
     set ::clock_tree_built 1
     check::read_check_modes $func_sdc $shift_sdc $corners

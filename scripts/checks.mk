@@ -35,20 +35,49 @@ COEF_MODELS := $(SRAM_MODELS)/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
 	$(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
 # ----------------------------------------------------------------------------
+# Level inputs
+# ----------------------------------------------------------------------------
+# The checks read each level's layout from SLOT_LAYOUT and TOP_LAYOUT and
+# write their work folders and reports under SLOT_CHECKS and TOP_CHECKS.
+# The defaults are release 1.2's; the ECO targets of eco_signoff.mk call
+# make again with the ECO's folders. The planted faults (targets ending in
+# -bad) keep to release 1.2's folders.
+SLOT_LAYOUT ?= $(SLOT)
+TOP_LAYOUT  ?= $(TOP)
+SLOT_CHECKS ?= $(SLOT_LAYOUT)
+TOP_CHECKS  ?= $(TOP_LAYOUT)
+
+# Setup that the timing checks source for a level's views and constraints
+SLOT_SETUP ?= flow/roc_slot/setup.tcl
+TOP_SETUP  ?= flow/caerleon_roc/setup.tcl
+
+# Stitch logs that give the chain lengths
+SLOT_STITCH ?= $(SLOT)/4_scan.log
+TOP_STITCH  ?= $(TOP)/4_scan.log
+
+# Folder of the RTL and testbench sources, with its slash: empty for the
+# committed sources
+SOURCE_ROOT ?=
+CHECK_RTL_LIB  = $(addprefix $(SOURCE_ROOT),$(RTL_LIB))
+CHECK_RTL_SLOT = $(addprefix $(SOURCE_ROOT),$(RTL_SLOT))
+CHECK_RTL_TOP  = $(addprefix $(SOURCE_ROOT),$(RTL_TOP))
+CHECK_BENCH    = $(SOURCE_ROOT)tb
+
+# ----------------------------------------------------------------------------
 # Scan shift
 # ----------------------------------------------------------------------------
 # The latest netlist of each level, routed or else placed. The top runs
 # with the slots as their own netlists, so chains 0 to 23 are shifted
 # through the top's wiring and the slots together.
-SCAN_SLOT_NETLIST ?= $(firstword $(wildcard $(SLOT)/8_final.v) $(SLOT)/5_place.v)
-SCAN_TOP_NETLIST  ?= $(firstword $(wildcard $(TOP)/8_final.v) $(TOP)/5_place.v)
+SCAN_SLOT_NETLIST ?= $(firstword $(wildcard $(SLOT_LAYOUT)/8_final.v) $(SLOT_LAYOUT)/5_place.v)
+SCAN_TOP_NETLIST  ?= $(firstword $(wildcard $(TOP_LAYOUT)/8_final.v) $(TOP_LAYOUT)/5_place.v)
 
-SCAN_SLOT_BENCH = --top roc_slot --lengths $(SLOT)/4_scan.log --clock clk \
+SCAN_SLOT_BENCH = --top roc_slot --lengths $(SLOT_STITCH) --clock clk \
 	--hold 1:rst_n,test_mode,scan_en --macro-models $(MAP_MODELS)
 
 # Resets are held off at the pins, as the synchronizers' own flops need.
 SCAN_TOP_BENCH = --top caerleon_roc --netlist $(SCAN_TOP_NETLIST) --extra $(SCAN_SLOT_NETLIST) \
-	--lengths $(SLOT)/4_scan.log:0-23 $(TOP)/4_scan.log \
+	--lengths $(SLOT_STITCH):0-23 $(TOP_STITCH) \
 	--flops $(SCAN_SLOT_NETLIST):roc_slot:0-5 $(SCAN_TOP_NETLIST):caerleon_roc:24-29 \
 	--clock test_clk --hold 1:rst_core_n,rst_adc_n,presetn,rst_sys_n,test_mode,scan_en \
 	0:clk_core,clk_adc,pclk,clk_sys --macro-models $(MAP_MODELS) $(COEF_MODELS)
@@ -71,11 +100,11 @@ endef
 check-scan: check-scan-slot check-scan-top
 
 check-scan-slot: scripts/check_scan.py
-	$(call scan_check,roc_slot,$(SLOT)/checks/scan,$(SLOT)/reports/scan.rpt,\
+	$(call scan_check,roc_slot,$(SLOT_CHECKS)/checks/scan,$(SLOT_CHECKS)/reports/scan.rpt,\
 		$(SCAN_SLOT_BENCH) --netlist $(SCAN_SLOT_NETLIST) --flops $(SCAN_SLOT_NETLIST):roc_slot:0-5)
 
 check-scan-top: scripts/check_scan.py
-	$(call scan_check,caerleon_roc,$(TOP)/checks/scan,$(TOP)/reports/scan.rpt,$(SCAN_TOP_BENCH))
+	$(call scan_check,caerleon_roc,$(TOP_CHECKS)/checks/scan,$(TOP_CHECKS)/reports/scan.rpt,$(SCAN_TOP_BENCH))
 
 # Flop 300 of chain 2 bypassed, so that chain comes out one shift early
 SCAN_BAD := $(SLOT)/checks/scan_bad
@@ -108,7 +137,7 @@ check-scan-gate-bad: scripts/check_scan.py tests/cases/tie_instance_pin.py
 # Control outputs known after reset
 # ----------------------------------------------------------------------------
 XRESET_MODELS := $(CELL_MODELS)/sg13g2_udp.v $(CELL_MODELS)/sg13g2_stdcell.v $(MAP_MODELS) $(COEF_MODELS)
-XRESET_RTL    := $(RTL_LIB) $(RTL_SLOT) $(RTL_TOP)
+XRESET_RTL     = $(CHECK_RTL_LIB) $(CHECK_RTL_SLOT) $(CHECK_RTL_TOP)
 
 # $(call xreset_files,WORK_DIR,REPORT,RTL_FILES)
 xreset_files = rm -rf $(1) && mkdir -p $(1) $(dir $(2)) && \
@@ -127,17 +156,17 @@ define xreset_check
 endef
 
 check-xreset: tests/xreset_tb.sv $(XRESET_RTL)
-	$(call xreset_check,$(TOP)/checks/xreset,$(TOP)/reports/xreset.rpt,$(XRESET_RTL))
+	$(call xreset_check,$(TOP_CHECKS)/checks/xreset,$(TOP_CHECKS)/reports/xreset.rpt,$(XRESET_RTL))
 
 # slot_ctrl.sv with the reset of active removed
 XRESET_BAD := $(TOP)/checks/xreset_bad
 
-check-xreset-bad: tests/xreset_tb.sv tests/cases/xreset_no_active_reset.sed $(XRESET_RTL)
+check-xreset-bad: tests/xreset_tb.sv tests/cases/xreset_no_active_reset.sed $(RTL_LIB) $(RTL_SLOT) $(RTL_TOP)
 	mkdir -p $(XRESET_BAD)
 	sed -f tests/cases/xreset_no_active_reset.sed rtl/slot/slot_ctrl.sv > $(XRESET_BAD)/slot_ctrl.sv
 	! cmp -s rtl/slot/slot_ctrl.sv $(XRESET_BAD)/slot_ctrl.sv
 	$(call xreset_files,$(XRESET_BAD)/run,$(XRESET_BAD)/xreset.rpt,\
-		$(filter-out rtl/slot/slot_ctrl.sv,$(XRESET_RTL)) $(XRESET_BAD)/slot_ctrl.sv)
+		$(filter-out rtl/slot/slot_ctrl.sv,$(RTL_LIB) $(RTL_SLOT) $(RTL_TOP)) $(XRESET_BAD)/slot_ctrl.sv)
 	! ( $(call xreset_run,$(XRESET_BAD)/run,$(XRESET_BAD)/xreset.rpt) )
 	$(call caught,$(XRESET_BAD)/xreset.rpt,^FAIL  xreset  after reset: u_slot0 outputs unknown)
 
@@ -146,9 +175,9 @@ check-xreset-bad: tests/xreset_tb.sv tests/cases/xreset_no_active_reset.sed $(XR
 # ----------------------------------------------------------------------------
 # The sign-off runs this bench only inside its coverage and mutant checks,
 # so it is run here on its own as well.
-SLOT_BENCH_DIR   := $(SLOT)/checks/slot_bench
-SLOT_BENCH_FILES := $(CELL_MODELS)/sg13g2_udp.v $(CELL_MODELS)/sg13g2_stdcell.v $(MAP_MODELS) \
-	$(RTL_LIB) $(RTL_SLOT) $(addprefix tb/,roc_ref_pkg.sv roc_tb_pkg.sv roc_slot_tb.sv)
+SLOT_BENCH_DIR    = $(SLOT_CHECKS)/checks/slot_bench
+SLOT_BENCH_FILES  = $(CELL_MODELS)/sg13g2_udp.v $(CELL_MODELS)/sg13g2_stdcell.v $(MAP_MODELS) \
+	$(CHECK_RTL_LIB) $(CHECK_RTL_SLOT) $(addprefix $(CHECK_BENCH)/,roc_ref_pkg.sv roc_tb_pkg.sv roc_slot_tb.sv)
 
 # $(call slot_bench_run,SEED); shows the bench's first verdict lines and
 # fails unless the run ends with BENCH PASS and has no BENCH FAIL
@@ -173,8 +202,8 @@ check-slot-bench: $(SLOT_BENCH_FILES)
 # shows that no close, at the end of a pass or after a stop, comes in the
 # cycle after a direct-lag step, so the copy never misses a last step.
 DIRECT_CLOSE_TASK := tests/formal/direct_close.sby tests/formal/direct_close_check.sv
-DIRECT_CLOSE_RTL  := rtl/slot/slot_ctrl.sv rtl/slot/slot_map.sv
-DIRECT_CLOSE      := $(SLOT)/checks/direct_close
+DIRECT_CLOSE_RTL   = $(addprefix $(SOURCE_ROOT)rtl/slot/,slot_ctrl.sv slot_map.sv)
+DIRECT_CLOSE       = $(SLOT_CHECKS)/checks/direct_close
 
 # $(call direct_close_run,WORK_DIR,REPORT); the task and its RTL are in WORK_DIR
 direct_close_run = (cd $(1) && timeout $(CHECK_TIMEOUT) sby -f -d proof direct_close.sby > sby.log 2>&1); \
@@ -187,14 +216,14 @@ direct_close_run = (cd $(1) && timeout $(CHECK_TIMEOUT) sby -f -d proof direct_c
 	fi
 
 check-direct-close: $(DIRECT_CLOSE_TASK) $(DIRECT_CLOSE_RTL)
-	rm -rf $(DIRECT_CLOSE) && mkdir -p $(DIRECT_CLOSE) $(SLOT)/reports
+	rm -rf $(DIRECT_CLOSE) && mkdir -p $(DIRECT_CLOSE) $(SLOT_CHECKS)/reports
 	cp $(DIRECT_CLOSE_TASK) $(DIRECT_CLOSE_RTL) $(DIRECT_CLOSE)/
-	$(call direct_close_run,$(DIRECT_CLOSE),$(SLOT)/reports/direct_close.rpt)
+	$(call direct_close_run,$(DIRECT_CLOSE),$(SLOT_CHECKS)/reports/direct_close.rpt)
 
 # slot_ctrl.sv whose stop close no longer waits for the map pass
 DIRECT_CLOSE_BAD := $(SLOT)/checks/direct_close_bad
 
-check-direct-close-bad: $(DIRECT_CLOSE_TASK) $(DIRECT_CLOSE_RTL) tests/cases/stop_close_ignores_map.sed
+check-direct-close-bad: $(DIRECT_CLOSE_TASK) rtl/slot/slot_ctrl.sv rtl/slot/slot_map.sv tests/cases/stop_close_ignores_map.sed
 	rm -rf $(DIRECT_CLOSE_BAD) && mkdir -p $(DIRECT_CLOSE_BAD)
 	cp $(DIRECT_CLOSE_TASK) rtl/slot/slot_map.sv $(DIRECT_CLOSE_BAD)/
 	sed -f tests/cases/stop_close_ignores_map.sed rtl/slot/slot_ctrl.sv > $(DIRECT_CLOSE_BAD)/slot_ctrl.sv
@@ -206,10 +235,10 @@ check-direct-close-bad: $(DIRECT_CLOSE_TASK) $(DIRECT_CLOSE_RTL) tests/cases/sto
 # TopMetal2 wide-line spacing
 # ----------------------------------------------------------------------------
 # The top's final DEF once routed, else its power grid
-TM2_DEF ?= $(firstword $(wildcard $(TOP)/8_final.def) $(TOP)/3_pdn.def)
+TM2_DEF ?= $(firstword $(wildcard $(TOP_LAYOUT)/8_final.def) $(TOP_LAYOUT)/3_pdn.def)
 
 check-tm2: scripts/check_tm2.py
-	$(PYTHON) scripts/check_tm2.py $(TM2_DEF) --report $(TOP)/reports/tm2.rpt
+	$(PYTHON) scripts/check_tm2.py $(TM2_DEF) --report $(TOP_CHECKS)/reports/tm2.rpt
 
 # A 10 um strap 4 um from its neighbour over 100 um, and a second such pair
 TM2_BAD := $(TOP)/checks/tm2_bad
@@ -226,26 +255,26 @@ check-tm2-bad: scripts/check_tm2.py tests/cases/tm2_spacing_bad.def
 TIMING_STAGE ?= 8_final
 TIMING_TCL   := scripts/check_common.tcl flow/lib/kit.tcl
 
-# $(call timing_check,SCRIPT,LEVEL_DIR,LEVEL,NAME)
-timing_check = rm -f $(2)/reports/$(4).rpt && mkdir -p $(2)/checks $(2)/reports && \
-	$(call layout_check,$(1),$(2)/checks/$(4).log,CHECK_LEVEL=$(3) CHECK_DB=$(2)/$(TIMING_STAGE).odb \
-		CHECK_SPEF=$(2)/$(TIMING_STAGE) CHECK_REPORT=$(2)/reports/$(4).rpt)
+# $(call timing_check,SCRIPT,LAYOUT_DIR,LEVEL,NAME,CHECKS_DIR,SETUP)
+timing_check = rm -f $(5)/reports/$(4).rpt && mkdir -p $(5)/checks $(5)/reports && \
+	$(call layout_check,$(1),$(5)/checks/$(4).log,CHECK_LEVEL=$(3) CHECK_DB=$(2)/$(TIMING_STAGE).odb \
+		CHECK_SPEF=$(2)/$(TIMING_STAGE) CHECK_REPORT=$(5)/reports/$(4).rpt CHECK_SETUP=$(6))
 
 check-clock-tree: check-clock-tree-slot check-clock-tree-top
 
 check-clock-tree-slot: scripts/check_clock_tree.tcl $(TIMING_TCL)
-	$(call timing_check,scripts/check_clock_tree.tcl,$(SLOT),roc_slot,clock_tree)
+	$(call timing_check,scripts/check_clock_tree.tcl,$(SLOT_LAYOUT),roc_slot,clock_tree,$(SLOT_CHECKS),$(SLOT_SETUP))
 
 check-clock-tree-top: scripts/check_clock_tree.tcl $(TIMING_TCL)
-	$(call timing_check,scripts/check_clock_tree.tcl,$(TOP),caerleon_roc,clock_tree)
+	$(call timing_check,scripts/check_clock_tree.tcl,$(TOP_LAYOUT),caerleon_roc,clock_tree,$(TOP_CHECKS),$(TOP_SETUP))
 
 check-reset-tree: check-reset-tree-slot check-reset-tree-top
 
 check-reset-tree-slot: scripts/check_reset_tree.tcl $(TIMING_TCL)
-	$(call timing_check,scripts/check_reset_tree.tcl,$(SLOT),roc_slot,reset_tree)
+	$(call timing_check,scripts/check_reset_tree.tcl,$(SLOT_LAYOUT),roc_slot,reset_tree,$(SLOT_CHECKS),$(SLOT_SETUP))
 
 check-reset-tree-top: scripts/check_reset_tree.tcl $(TIMING_TCL)
-	$(call timing_check,scripts/check_reset_tree.tcl,$(TOP),caerleon_roc,reset_tree)
+	$(call timing_check,scripts/check_reset_tree.tcl,$(TOP_LAYOUT),caerleon_roc,reset_tree,$(TOP_CHECKS),$(TOP_SETUP))
 
 # $(call planted_check,SCRIPT,DIR,LEVEL,DATABASE); the check on a planted
 # database with the level's own parasitics, which must fail
@@ -283,11 +312,11 @@ check-reset-tree-bad: scripts/check_reset_tree.tcl tests/cases/tie_reset_pin.tcl
 	grep -xF "unreached $$(sed -n 's/^tied //p' $(RESET_BAD)/plant.log)" $(RESET_BAD)/check.log
 
 check-flat-timing: scripts/check_flat_timing.tcl $(TIMING_TCL)
-	rm -f $(TOP)/reports/flat_timing.rpt && mkdir -p $(TOP)/checks $(TOP)/reports
-	$(call layout_check,scripts/check_flat_timing.tcl,$(TOP)/checks/flat_timing.log,\
-		CHECK_TOP_NETLIST=$(TOP)/$(TIMING_STAGE).v CHECK_SLOT_NETLIST=$(SLOT)/$(TIMING_STAGE).v \
-		CHECK_TOP_SPEF=$(TOP)/$(TIMING_STAGE) CHECK_SLOT_SPEF=$(SLOT)/$(TIMING_STAGE) \
-		CHECK_REPORT=$(TOP)/reports/flat_timing.rpt)
+	rm -f $(TOP_CHECKS)/reports/flat_timing.rpt && mkdir -p $(TOP_CHECKS)/checks $(TOP_CHECKS)/reports
+	$(call layout_check,scripts/check_flat_timing.tcl,$(TOP_CHECKS)/checks/flat_timing.log,\
+		CHECK_TOP_NETLIST=$(TOP_LAYOUT)/$(TIMING_STAGE).v CHECK_SLOT_NETLIST=$(SLOT_LAYOUT)/$(TIMING_STAGE).v \
+		CHECK_TOP_SPEF=$(TOP_LAYOUT)/$(TIMING_STAGE) CHECK_SLOT_SPEF=$(SLOT_LAYOUT)/$(TIMING_STAGE) \
+		CHECK_REPORT=$(TOP_CHECKS)/reports/flat_timing.rpt)
 
 # The slot's parasitics with ten times their capacitance
 FLAT_BAD := $(TOP)/checks/flat_timing_bad
@@ -311,7 +340,8 @@ check-flat-timing-bad: scripts/check_flat_timing.tcl tests/cases/scale_spef_cap.
 # Each wire is held at its layer's minimum width and each via at one cut,
 # so a pass is an upper bound on the current density.
 EM_LEF      := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
-EM_CURRENTS := $(foreach level,roc_slot caerleon_roc,$(foreach net,VDD VSS,build/signoff/$(level)/ir/$(net).current.csv))
+EM_RUNS     ?= roc_slot caerleon_roc
+EM_CURRENTS  = $(foreach run,$(EM_RUNS),$(foreach net,VDD VSS,build/signoff/$(run)/ir/$(net).current.csv))
 
 check-em: scripts/check_em.py
 	$(PYTHON) scripts/check_em.py --lef $(EM_LEF) $(EM_CURRENTS)
@@ -330,11 +360,11 @@ check-em-bad: scripts/check_em.py tests/cases/em_current_bad.csv
 # ----------------------------------------------------------------------------
 .PHONY: cell-classes
 
-# $(call cell_classes,LEVEL_DIR,LEVEL)
-cell_classes = rm -f $(1)/reports/cell_classes.rpt && mkdir -p $(1)/checks $(1)/reports && \
-	$(call layout_check,scripts/cell_classes.tcl,$(1)/checks/cell_classes.log,CLASS_LEVEL=$(2) \
-		CLASS_DB=$(1)/8_final.odb CLASS_REPORT=$(1)/reports/cell_classes.rpt)
+# $(call cell_classes,LAYOUT_DIR,LEVEL,CHECKS_DIR,SETUP)
+cell_classes = rm -f $(3)/reports/cell_classes.rpt && mkdir -p $(3)/checks $(3)/reports && \
+	$(call layout_check,scripts/cell_classes.tcl,$(3)/checks/cell_classes.log,CLASS_LEVEL=$(2) \
+		CLASS_DB=$(1)/8_final.odb CLASS_REPORT=$(3)/reports/cell_classes.rpt CLASS_SETUP=$(4))
 
 cell-classes: scripts/cell_classes.tcl scripts/check_common.tcl
-	$(call cell_classes,$(SLOT),roc_slot)
-	$(call cell_classes,$(TOP),caerleon_roc)
+	$(call cell_classes,$(SLOT_LAYOUT),roc_slot,$(SLOT_CHECKS),$(SLOT_SETUP))
+	$(call cell_classes,$(TOP_LAYOUT),caerleon_roc,$(TOP_CHECKS),$(TOP_SETUP))

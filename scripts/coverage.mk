@@ -10,7 +10,11 @@
 TOGGLE_FLOOR_TOP  ?= 89.91
 TOGGLE_FLOOR_SLOT ?= 94.68
 TOGGLE_JOBS       ?= 4
-TOGGLE_DIR        := build/coverage
+TOGGLE_DIR        ?= build/coverage
+
+# Design description and the RTL folder whose bits count
+TOGGLE_DESIGN     ?= designs/caerleon_roc.json
+TOGGLE_RTL_ROOT   ?= rtl
 
 TOGGLE_OPTIONS = --period 7.142 --jobs $(TOGGLE_JOBS) \
 	--models $(CELL_MODELS)/sg13g2_udp.v $(CELL_MODELS)/sg13g2_stdcell.v $(MAP_MODELS) $(COEF_MODELS) \
@@ -20,7 +24,7 @@ TOGGLE_OPTIONS = --period 7.142 --jobs $(TOGGLE_JOBS) \
 
 coverage-toggle:
 	mkdir -p $(TOGGLE_DIR)
-	$(PYTHON) scripts/toggle_coverage.py --design designs/caerleon_roc.json \
+	$(PYTHON) scripts/toggle_coverage.py --design $(TOGGLE_DESIGN) --rtl-root $(TOGGLE_RTL_ROOT) \
 		--work $(TOGGLE_DIR)/toggle $(TOGGLE_OPTIONS) > $(TOGGLE_DIR)/toggle.txt; \
 	status=$$?; \
 	cat $(TOGGLE_DIR)/toggle.txt; \

@@ -122,6 +122,7 @@ def main():
     parser.add_argument("--floor-slot", type=float, required=True)
     parser.add_argument("--bench-binary", help="a bench built by an earlier call, instead of a new build")
     parser.add_argument("--slot-scope", default="caerleon_roc_tb.dut.u_slot*")
+    parser.add_argument("--rtl-root", default="rtl", help="folder of the RTL whose toggles count")
     args = parser.parse_args()
 
     design = json.load(open(args.design))
@@ -146,7 +147,7 @@ def main():
         fail(f"runs without BENCH PASS: {broken}; runs without coverage data: {missing}")
     print(f"PASS  toggles  {len(results)} of {len(runs)} runs passed")
 
-    rtl_root = str(Path("rtl").resolve()) + os.sep
+    rtl_root = str(Path(args.rtl_root).resolve()) + os.sep
     data_files = [data for _, _, data in results]
     top = report("caerleon_roc", count(data_files, rtl_root, ""), args.floor_top)
     slot = report(f"roc_slot ({args.slot_scope})", count(data_files, rtl_root, args.slot_scope),

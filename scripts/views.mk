@@ -16,8 +16,12 @@ check-views: check-view-timing check-lef-pins
 
 check-views-bad: check-view-timing-bad check-lef-pins-bad
 
-VIEW_TOP  = $(HANDOFF)/caerleon_roc
-VIEW_SLOT = $(HANDOFF)/roc_slot
+# Hand-off folder of the views, and the top level's folder for the reports
+VIEW_HANDOFF ?= $(HANDOFF)
+VIEW_CHECKS  ?= $(TOP)
+
+VIEW_TOP  = $(VIEW_HANDOFF)/caerleon_roc
+VIEW_SLOT = $(VIEW_HANDOFF)/roc_slot
 
 # ----------------------------------------------------------------------------
 # Timing view
@@ -42,8 +46,8 @@ VIEW_TIMING := $(addprefix check-view-timing-,$(VIEW_CORNERS))
 check-view-timing: $(VIEW_TIMING)
 
 $(VIEW_TIMING): check-view-timing-%: $(VIEW_TCL)
-	rm -f $(TOP)/reports/views_$*.rpt && mkdir -p $(TOP)/checks $(TOP)/reports
-	$(call view_timing,$*,$(VIEW_TOP)/caerleon_roc_$*.lib,$(TOP)/checks/views_$*.log,$(TOP)/reports/views_$*.rpt)
+	rm -f $(VIEW_CHECKS)/reports/views_$*.rpt && mkdir -p $(VIEW_CHECKS)/checks $(VIEW_CHECKS)/reports
+	$(call view_timing,$*,$(VIEW_TOP)/caerleon_roc_$*.lib,$(VIEW_CHECKS)/checks/views_$*.log,$(VIEW_CHECKS)/reports/views_$*.rpt)
 
 # The setup of apb_sel at the slow corner raised by 100 ps, twice the
 # tolerance. Only that port is compared, so the failure is the edit's.
@@ -68,8 +72,8 @@ lef_pins = test -n "$(PYTHON_EXE)" || { echo "FAIL  pins   PYTHON_EXE is not set
 	$(PYTHON_EXE) scripts/check_lef_pins.py --layers $(VIEW_LAYERS) --report $(1) $(2)
 
 check-lef-pins: scripts/check_lef_pins.py
-	mkdir -p $(TOP)/reports
-	$(call lef_pins,$(TOP)/reports/lef_pins.rpt,$(VIEW_SLOT)/roc_slot.lef $(VIEW_SLOT)/roc_slot.gds \
+	mkdir -p $(VIEW_CHECKS)/reports
+	$(call lef_pins,$(VIEW_CHECKS)/reports/lef_pins.rpt,$(VIEW_SLOT)/roc_slot.lef $(VIEW_SLOT)/roc_slot.gds \
 		$(VIEW_TOP)/caerleon_roc.lef $(VIEW_TOP)/caerleon_roc.gds)
 
 # The top's apb_sel moved 2 um along its edge

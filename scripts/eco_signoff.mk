@@ -1,0 +1,79 @@
+# ----------------------------------------------------------------------------
+# eco_signoff.mk
+# Sign-off and own checks of the saturation-flag ECO
+# ----------------------------------------------------------------------------
+
+ECO_SLOT    := build/roc_slot_eco
+ECO_TOP     := build/caerleon_roc_eco
+ECO_HANDOFF := build/handoff_eco
+
+# Outputs of the ECO's physical stage that the checks read besides its
+# databases: the slot's stitch log, the top's setup with the ECO slot's
+# views, and the constraints that the top's timing views were written from
+ECO_SLOT_STITCH ?= $(ECO_SLOT)/stitch.log
+ECO_TOP_SETUP   ?= flow/caerleon_roc_eco/setup.tcl
+ECO_VIEW_SDC    ?= $(ECO_TOP)/abstract/caerleon_roc.view.sdc
+
+.PHONY: signoff signoff-slot-eco signoff-top-eco model-test-eco
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+# Release 1.2 to GDS at both levels, the ECO and its hand-off views, the
+# sign-off of the ECO slot and then of the ECO top, which reads the slot's
+# verdict, and the own checks on the ECO's layouts. Every part runs even
+# when an earlier one fails, and the target fails at the end if any did.
+signoff: gds-slot gds-top handoff-eco
+	status=0; \
+	$(MAKE) signoff-slot-eco || status=1; \
+	$(MAKE) signoff-top-eco || status=1; \
+	$(MAKE) -k checks-eco check-views-eco cell-classes-eco coverage-toggle-eco || status=1; \
+	exit $$status
+
+# Whole sign-off of each ECO level, one level at a time
+signoff-slot-eco: $(ECO)/applied $(ECO_SLOT)/8_final.gds
+	$(SIGNOFF) run signoff/roc_slot_eco.toml -j $(SO_CORES)
+
+signoff-top-eco: $(ECO)/applied $(ECO_TOP)/8_final.gds $(ECO_SLOT)/abstract/roc_slot.lef
+	$(SIGNOFF) run signoff/caerleon_roc_eco.toml -j $(SO_CORES)
+
+# ----------------------------------------------------------------------------
+# Own checks on the ECO
+# ----------------------------------------------------------------------------
+# Each target NAME-eco runs the target NAME of release 1.2 again, on the ECO
+# slot's layout, release 1.2's top layout and the patched sources. Their
+# reports go to the ECO's folders.
+ECO_CHECK_VARIABLES = \
+	SLOT_LAYOUT=$(ECO_SLOT) SLOT_CHECKS=$(ECO_SLOT) SLOT_STITCH=$(ECO_SLOT_STITCH) \
+	TOP_LAYOUT=$(TOP) TOP_CHECKS=$(ECO_TOP) TOP_SETUP=$(ECO_TOP_SETUP) \
+	SCAN_SLOT_NETLIST=$(ECO_SLOT)/8_final.v SCAN_TOP_NETLIST=$(TOP)/8_final.v TM2_DEF=$(TOP)/8_final.def \
+	SOURCE_ROOT=$(ECO)/ EM_RUNS="roc_slot_eco caerleon_roc_eco" \
+	VIEW_HANDOFF=$(ECO_HANDOFF) VIEW_CHECKS=$(ECO_TOP) VIEW_SDC=$(ECO_VIEW_SDC) \
+	TOGGLE_DESIGN=designs/caerleon_roc_eco.json TOGGLE_RTL_ROOT=$(ECO)/rtl TOGGLE_DIR=build/coverage_eco \
+	POWER_SLOT_DB=$(ECO_SLOT)/8_final.odb POWER_DIR=build/power_eco \
+	POWER_SLOT_TABLE=build/signoff/roc_slot_eco/power/instances.tsv \
+	POWER_TOP_TABLE=build/signoff/caerleon_roc_eco/power/instances.tsv
+
+ECO_CHECKS := checks check-scan check-scan-slot check-scan-top check-xreset check-tm2 \
+	check-clock-tree check-clock-tree-slot check-clock-tree-top check-reset-tree \
+	check-reset-tree-slot check-reset-tree-top check-flat-timing check-em check-direct-close \
+	check-slot-bench check-views check-view-timing check-lef-pins cell-classes coverage-toggle \
+	power-groups enable-duty
+
+.PHONY: $(addsuffix -eco,$(ECO_CHECKS))
+
+$(addsuffix -eco,$(ECO_CHECKS)): %-eco: $(ECO)/applied
+	$(MAKE) $* $(ECO_CHECK_VARIABLES)
+
+# ----------------------------------------------------------------------------
+# Patched model
+# ----------------------------------------------------------------------------
+# The model tests find the model and the vector files from their own place,
+# so they run on a copy beside the patched model.
+ECO_MODEL_TEST := build/eco_model_test
+
+model-test-eco: $(ECO)/applied
+	rm -rf $(ECO_MODEL_TEST) && mkdir -p $(ECO_MODEL_TEST)/tests
+	cp -r $(ECO)/model $(ECO_MODEL_TEST)/
+	cp -r tests/model tests/cases $(ECO_MODEL_TEST)/tests/
+	$(PYTHON) -m pytest -q -p no:cacheprovider $(ECO_MODEL_TEST)/tests/model
