@@ -117,16 +117,18 @@ TOP_ECO      := build/caerleon_roc_eco
 TOP_ECO_FLOW := flow/caerleon_roc_eco/setup.tcl $(FLOW_LIB) $(FLOW_HOOKS) \
 	$(SLOT_ECO)/abstract/roc_slot.lef $(SLOT_ECO)/8_final.odb
 
-$(TOP_ECO)/8_final.gds: $(TOP)/8_final.odb $(SLOT_ECO)/8_final.gds $(SLOT_ECO)/abstract/roc_slot.lef flow/lib/stream.py
+$(TOP_ECO)/8_final.odb: $(TOP)/8_final.odb flow/caerleon_roc_eco/finish.tcl $(TOP_ECO_FLOW)
 	mkdir -p $(TOP_ECO)
-	$(call stream,$(TOP)/8_final.def,$@,$(KIT_LEFS) $(COEF_LEF) $(SLOT_ECO)/abstract/roc_slot.lef,\
+	$(call layout,flow/caerleon_roc_eco/finish.tcl,$(TOP_ECO)/8_final.log)
+
+$(TOP_ECO)/8_final.gds: $(TOP_ECO)/8_final.odb $(SLOT_ECO)/8_final.gds $(SLOT_ECO)/abstract/roc_slot.lef flow/lib/stream.py
+	$(call stream,$(TOP_ECO)/8_final.def,$@,$(KIT_LEFS) $(COEF_LEF) $(SLOT_ECO)/abstract/roc_slot.lef,\
 		$(KIT_GDS) $(COEF_GDS) $(SLOT_ECO)/8_final.gds)
 
-$(TOP_ECO)/8_final.png: $(TOP)/8_final.odb $(SLOT_ECO)/abstract/roc_slot.lef flow/lib/picture.tcl
-	mkdir -p $(TOP_ECO)
-	$(call picture,$(TOP)/8_final.def,$@,$(KIT_LEFS) $(MAP_LEF) $(COEF_LEF) $(SLOT_ECO)/abstract/roc_slot.lef)
+$(TOP_ECO)/8_final.png: $(TOP_ECO)/8_final.odb flow/lib/picture.tcl
+	$(call picture,$(TOP_ECO)/8_final.def,$@,$(KIT_LEFS) $(MAP_LEF) $(COEF_LEF) $(SLOT_ECO)/abstract/roc_slot.lef)
 
-$(TOP_ECO)/abstract/caerleon_roc.lef: $(TOP)/8_final.odb flow/caerleon_roc_eco/abstract.tcl $(TOP_ECO_FLOW)
+$(TOP_ECO)/abstract/caerleon_roc.lef: $(TOP_ECO)/8_final.odb flow/caerleon_roc_eco/abstract.tcl $(TOP_ECO_FLOW)
 	mkdir -p $(TOP_ECO)/abstract
 	$(call layout,flow/caerleon_roc_eco/abstract.tcl,$(TOP_ECO)/abstract/slow.log,FLOW_CORNERS=slow)
 	$(call layout,flow/caerleon_roc_eco/abstract.tcl,$(TOP_ECO)/abstract/fast.log,FLOW_CORNERS=fast)
@@ -166,22 +168,11 @@ handoff-eco: $(SLOT_ECO)/1_synth_cones.txt $(SLOT_ECO)/8_final.gds $(SLOT_ECO)/a
 # ----------------------------------------------------------------------------
 # Own checks of the ECO slot
 # ----------------------------------------------------------------------------
-# The frozen slot's clock, reset and scan checks on the ECO's final layout.
-# The chain lengths come from the ECO's scan step.
-.PHONY: checks-slot-eco check-clock-tree-slot-eco check-reset-tree-slot-eco check-scan-slot-eco
+# The frozen slot's clock, reset and scan checks on the ECO's final layout,
+# as scripts/eco_signoff.mk runs them
+.PHONY: checks-slot-eco
 
 checks-slot-eco: check-clock-tree-slot-eco check-reset-tree-slot-eco check-scan-slot-eco
-
-check-clock-tree-slot-eco: $(SLOT_ECO)/8_final.odb scripts/check_clock_tree.tcl $(TIMING_TCL)
-	$(call timing_check,scripts/check_clock_tree.tcl,$(SLOT_ECO),roc_slot,clock_tree)
-
-check-reset-tree-slot-eco: $(SLOT_ECO)/8_final.odb scripts/check_reset_tree.tcl $(TIMING_TCL)
-	$(call timing_check,scripts/check_reset_tree.tcl,$(SLOT_ECO),roc_slot,reset_tree)
-
-check-scan-slot-eco: $(SLOT_ECO)/8_final.odb scripts/check_scan.py
-	$(call scan_check,roc_slot,$(SLOT_ECO)/checks/scan,$(SLOT_ECO)/reports/scan.rpt,\
-		$(subst $(SLOT)/4_scan.log,$(SLOT_ECO)/5_scan.log,$(SCAN_SLOT_BENCH)) --netlist $(SLOT_ECO)/8_final.v \
-		--flops $(SLOT_ECO)/8_final.v:roc_slot:0-5)
 
 # ----------------------------------------------------------------------------
 # Run record figures

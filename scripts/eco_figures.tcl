@@ -123,7 +123,7 @@ close $source
 
 # New registers and the ECO's own cells, where they exist
 set flags [lmap inst [$block getInsts] {
-    expr {[string match *saturated* [$inst getName]] ? [sta::db_to_sta_pin [$inst findITerm D]] : [continue]}
+    expr {[string match *saturated* [$inst getName]] && [$inst findITerm D] ne "NULL" ? [sta::db_to_sta_pin [$inst findITerm D]] : [continue]}
 }]
 if {[llength $flags]} {
     figure setup_slow_to_flags [format %.3f [get_property [lindex [find_timing_paths -to $flags \

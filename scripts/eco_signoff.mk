@@ -10,7 +10,7 @@ ECO_HANDOFF := build/handoff_eco
 # Outputs of the ECO's physical stage that the checks read besides its
 # databases: the slot's stitch log, the top's setup with the ECO slot's
 # views, and the constraints that the top's timing views were written from
-ECO_SLOT_STITCH ?= $(ECO_SLOT)/stitch.log
+ECO_SLOT_STITCH ?= $(ECO_SLOT)/5_scan.log
 ECO_TOP_SETUP   ?= flow/caerleon_roc_eco/setup.tcl
 ECO_VIEW_SDC    ?= $(ECO_TOP)/abstract/caerleon_roc.view.sdc
 

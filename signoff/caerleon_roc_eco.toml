@@ -6,11 +6,12 @@
 include = "signoff/caerleon_roc_eco.limits.toml"
 design  = "designs/caerleon_roc_eco.json"
 
-# The top keeps release 1.2's netlist and layout. Only its GDS is new, with
-# the ECO slot's layout in place of the old one.
+# The top keeps release 1.2's netlist and layout. Its final layout is that
+# database written again with the ECO slot's views, and its GDS holds the
+# ECO slot's layout in place of the old one.
 [files]
 synth = "build/caerleon_roc/1_synth.v"
-def   = "build/caerleon_roc/8_final.def"
+def   = "build/caerleon_roc_eco/8_final.def"
 gds   = "build/caerleon_roc_eco/8_final.gds"
 
 # Coefficient SRAMs and the hardened slot
@@ -125,10 +126,8 @@ reason = "scan flops are swapped in after the floorplan and chains stitched afte
 # ----------------------------------------------------------------------------
 # Release 1.2 layout kept by the ECO
 # ----------------------------------------------------------------------------
-# The final DEF is release 1.2's own file, so this start is the final layout
-# itself. The check refuses such a pair and judges nothing here, and the
-# change figures (cells added, removed and moved, nets rerouted) are not
-# measured at this level.
+# Nothing at the top may change: its netlist, cells, trees, ports and
+# every layer are compared with release 1.2's final layout.
 [frozen]
 start  = "build/caerleon_roc/8_final.def"
 keep   = ["netlist", "placement", "clock_tree", "ports", "pins", "pin_order", "outline", "base_layers"]

@@ -77,52 +77,59 @@ reason = "scan flops are swapped in after the floorplan and chains stitched afte
 # The grid on Metal5 and TopMetal1, with the vias that reach it, stays as it
 # is. Signal routing ends at Metal4.
 #
-# The eight flops of the flag are new sinks of the existing clock nets,
-# which the clock-tree comparison lists as added. Filler cells are taken
-# out and put back around the new cells, but the comparison of placement
-# counts only cells with signal pins, so they are not listed: an entry that
-# matches no change fails the check.
+# The eight flops of the flag are new sinks of the existing clock nets, and
+# each held copy has a leaf driver of its own on its entry gate's tree,
+# because every leaf there already drives eight flops. The clock-tree
+# comparison lists both as added. Filler cells are taken out and put back
+# around the new cells, but the comparison of placement counts only cells
+# with signal pins, so they are not listed: an entry that matches no change
+# fails the check.
 [frozen]
 start  = "build/roc_slot/8_final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["Via4", "Metal5", "TopVia1", "TopMetal1"]
-except = ["u_map.saturated*", "u_direct.saturated*", "u_direct.held_saturated*"]
-reason = "the flag's new flops join the tree: four bank flags on clk, the direct flag on the step clock and its three held copies on the entry clocks"
+except = ["u_map.saturated*", "u_direct.saturated*", "u_direct.held_saturated*",
+          "eco_sat_u_direct_held_saturated_*_clock_leaf"]
+reason = "new sinks and leaf drivers of the clock trees: four bank flags on clk, the direct flag on the step clock, and its three held copies on new leaves of the entry clocks"
 
 # ----------------------------------------------------------------------------
 # ECO size and timing
 # ----------------------------------------------------------------------------
-# Provisional bounds, counted on a synthesis of the patched RTL with the
-# flow's own script. The eight flops of the flag and the 48 gates that only
-# they, or the header's bit 31, need make 56 cells. The 12 gates that only
-# release 1.2's bit 31 of the FIFO word needed may go.
+# The patch joined to the frozen netlist is 41 cells: the eight flops and
+# 33 gates, of which six tap the adders' saturation selects. Three leaf
+# drivers for the held copies and at most 20 buffers of the ECO's repair
+# on the flag paths come on top.
 [[goal]]
 figure = "cells_added"
-max    = 56
+max    = 64
 
+# Bit 31 of the header joins the FIFO's input by a gate after the frozen
+# one, so nothing of the frozen netlist is taken out.
 [[goal]]
 figure = "cells_removed"
-max    = 12
+max    = 0
 
 # New cells take only the sites of fillers, so no start cell moves.
 [[goal]]
 figure = "cells_moved"
 max    = 0
 
-# Provisional, from the same synthesis: 148 nets that the added and removed
-# cells drive or read, the clock and reset nets of the new flops among them,
-# and 16 scan nets for the new flops in the chains.
+# About 80 nets are new or gain a pin: the patch's own nets, the tapped
+# selects and controls, the clock, reset and scan nets of the new flops and
+# bit 31 of the FIFO input. The router also moves about 150 neighbours out
+# of the way of the new wires.
 [[goal]]
 figure = "nets_rerouted"
-max    = 164
+max    = 250
 
-# The new loads on the map and direct-lag sums may take at most 0.05 ns of
-# release 1.2's setup slack of 0.954 ns, and at most 0.02 ns of its hold
-# slack of 0.0906 ns.
+# The flag paths end three gates after the adders' selects, and each select
+# gains one load, so setup may lose at most 0.1 ns of release 1.2's 0.954
+# ns at the slow corner. The new paths are long, so hold may lose at most
+# 0.02 ns of its 0.0906 ns.
 [[goal]]
 figure = "setup_slack_loss_ns"
 value  = "0.954 - setup_slack_ns"
-max    = 0.05
+max    = 0.1
 
 [[goal]]
 figure = "hold_slack_loss_ns"

@@ -5,7 +5,7 @@
 
 source flow/caerleon_roc_eco/setup.tcl
 
-read_db $start_dir/8_final.odb
+read_db $build_dir/8_final.odb
 
 # The views are written from constraints without the input drivers, which
 # the chip's own cells replace.

@@ -138,16 +138,14 @@ proc net_point {net sinks} {
 # more of the named pin: the nearest leaf, whose loads are all that pin of
 # scan flops, or where every leaf is full the deepest net of the trunk,
 # which reaches the pin one or two tree cells early
-proc nearest_leaf {root inst pin {limit 8}} {
+proc nearest_leaf {root inst pin {limit 8} {leaves_only 0}} {
     lassign [inst_point $inst] x y
     set best ""
     foreach entry [tree_nets $root] {
         lassign $entry net depth sinks
         if {[load_count $net] >= $limit || [llength [$net getBTerms]]} continue
-        set flops [lmap iterm $sinks {
-            expr {[[$iterm getMTerm] getName] eq $pin && [[[$iterm getInst] getMaster] findMTerm SCD] ne "NULL" ? $iterm : [continue]}
-        }]
-        set leaf [expr {[llength $sinks] && [llength $flops] == [llength $sinks]}]
+        set leaf [flop_leaf $sinks $pin]
+        if {$leaves_only && !$leaf} continue
         lassign [net_point $net $sinks] net_x net_y
         set cost [list $leaf [expr {$leaf ? 0 : $depth}] [expr {-abs($net_x - $x) - abs($net_y - $y)}]]
         if {$best eq "" || [lcompare $cost [lindex $best 1]] > 0} {
@@ -158,6 +156,51 @@ proc nearest_leaf {root inst pin {limit 8}} {
         utl::error FLW 82 "no net below [$root getName] has room for [$inst getName]/$pin"
     }
     return [lindex $best 0]
+}
+
+# True when every sink is the named pin of a scan flop
+proc flop_leaf {sinks pin} {
+    if {![llength $sinks]} {
+        return 0
+    }
+    foreach iterm $sinks {
+        set master [[$iterm getInst] getMaster]
+        if {[[$iterm getMTerm] getName] ne $pin || [$master findMTerm SCD] eq "NULL"} {
+            return 0
+        }
+    }
+    return 1
+}
+
+proc sinks_of {net} {
+    return [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}]
+}
+
+# A copy of the driver of a leaf, on the same branch, that drives the
+# register alone; returns the new leaf net
+proc new_leaf {leaf inst output} {
+    set block [ord::get_db_block]
+    set driver [[net_driver $leaf] getInst]
+    set input [[$driver findITerm A] getNet]
+    set base [string map {\\ {} [ _ ] {} . _} $output]
+    set cell [odb::dbInst_create $block [$driver getMaster] "${::eco_prefix}${base}_clock_leaf"]
+    set net [odb::dbNet_create $block "${::eco_prefix}${base}_clock"]
+    $net setSigType CLOCK
+    if {[$leaf getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule [$leaf getNonDefaultRule]
+    }
+    connect_pin [$cell findITerm A] $input
+    foreach iterm [$cell getITerms] {
+        if {[$iterm isOutputSignal]} {
+            connect_pin $iterm $net
+        }
+    }
+    connect_pin [$inst findITerm CLK] $net
+    set master [$cell getMaster]
+    lassign [inst_point $inst] x y
+    $cell setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    $cell setPlacementStatus PLACED
+    return $net
 }
 
 # Order of two lists of numbers, the first element first
