@@ -18,7 +18,10 @@ R1 to R9 come from the first review and C1 to C5 from the second. D1 to
 D7 come from a third review, of the change that puts every slot flop on
 the slot reset, held with the specification and the plan alone. G1 to G9
 come from a fourth review, of the register clock gating of release 1.1,
-held with the specification, the plan and the requirements alone.
+held with the specification, the plan and the requirements alone. E1 to
+E4 come from a fifth review, of the plan of the saturation-flag ECO of
+release 1.3 (Caerleon-ROC Implementation Plan, section 15), held with the
+requirements and the plan alone.
 
 The first review also recomputed and found sound the restart count, the
 read-modify-write spacing, the bank sizes, the coefficient ring and its
@@ -348,3 +351,52 @@ Log, and an open status names what is still to run.
        counted again and the rule rests on power alone.
      - None needed
      - Fixed
+   * - E1
+     - A single capture point for both flags after the map's last write.
+       The direct-lag steps of the next interval's first sample run before
+       that write and clear the direct flag first, so a record whose only
+       clamp is in a direct lag reads bit 31 as 0.
+     - High
+     - The direct flag is copied into the held entry with the lags, a bit
+       for each of the three entries. The map flag is kept for each bank
+       and read with the header, after the interval's last write. Bit 31 is
+       their OR.
+     - test=cubic (a clamp in a direct lag only, then a clean record) and
+       test=frontoff (a clamp only in the map's last word of the last
+       sample), on the RTL and both ECO netlists, run b05
+     - Covered (b05)
+   * - E2
+     - A stop soon after an interval end takes the previous or a discarded
+       interval's flag, and a stop while the last counted sample's write is
+       in flight misses a clamp that lands in the closed bank.
+     - Medium
+     - The steps and writes of an interval's first sample clear its unit's
+       flag, and a stop closes only after both units have finished the
+       last sample that it counts.
+     - test=stopmid, a stop swept over every cycle from the start of an
+       interval's last pass to the next interval's second pass, with a
+       clamp only in the last word, kept and discarded, run b05
+     - Covered (b05)
+   * - E3
+     - Copying the new registers' fan-in cones from a fresh synthesis
+       rebuilds each lane's adder and comparison, hundreds of cells with
+       new loads on the full-cycle read-modify-write path.
+     - Medium
+     - The ECO taps the saturation selects of the frozen netlist, found by
+       query, with one gate for each of the six lanes, and the final
+       netlist is proven equal to the patched RTL. The cells-added goal
+       follows from that count.
+     - ECO run e01: 41 cells joined, one load added on each of twelve
+       select nets, none on the read-data and addend nets, and the slow
+       setup slack before and after
+     - Covered (e01)
+   * - E4
+     - Every free site of the slot holds a filler, so new cells with every
+       start cell locked have no legal site.
+     - Medium
+     - The fillers are removed, the new cells legalized with every start
+       cell locked, and the rows filled again. The frozen placement
+       comparison counts only cells with signal pins, so the fillers need
+       no entry under except, and an entry that matches nothing fails.
+     - ECO run e01 legalization log and the frozen check of roc_slot_eco
+     - Covered (e01)

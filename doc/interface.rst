@@ -487,7 +487,7 @@ The header fields are listed in the following table.
      - First interval of the run
    * - 31
      - saturated
-     - At least one sum of the record was clamped during its interval (functional specification, section 5.5)
+     - At least one sum of the record was clamped during its interval (Caerleon-ROC Functional Specification, section 5.5)
 
 Each direct-lag and map word holds the saturated in-phase sum in bits 15:0
 and the quadrature sum in bits 31:16, both two's complement.
@@ -531,6 +531,23 @@ through the top's clk_core registers, chain 27 through clk_adc, chain 28
 through pclk and chain 29 through clk_sys registers. No chain is longer
 than 1,000 flops. In the RTL scan_out is tied low, and chains are stitched
 after placement.
+
+The chain lengths of release 1.3 are listed in the following table. A
+slot's chains are the same in every slot. The saturation-flag ECO added
+four flops to each of slot chains 1 and 2, which held 621 flops in
+release 1.2.
+
+==========================  =================  ===========
+Chains                      Clock domain       Flops
+==========================  =================  ===========
+6n, 6n+3, 6n+4 (slot n)     clk_core           621 each
+6n+1, 6n+2 (slot n)         clk_core           625 each
+6n+5 (slot n)               clk_core           622
+24, 25, 26                  clk_core           942, 949, 940
+27                          clk_adc            341
+28                          pclk               91
+29                          clk_sys            292
+==========================  =================  ===========
 
 7. Ordering Where Requests Meet
 ===============================

@@ -793,3 +793,83 @@ a worst setup slack of +0.509 ns at slow and a worst hold slack of
 +0.072 ns at fast. The ECO stage that each level runs after routing is
 recorded in runs/r07_eco_stage.rst, and the workload power of the gated
 layouts by group in runs/p02_gated_power.rst.
+
+15. Saturation-Flag ECO
+=======================
+
+Release 1.3 is a functional ECO on release 1.2. Header bit 31, reserved
+until then, becomes the saturation flag of the Caerleon-ROC Functional
+Specification, section 5.5. The change is confined to the slot, and the
+slot's ports, the top's RTL, netlist and layout do not change.
+
+15.1 Logic
+----------
+
+slot_map keeps one flag for each of the four banks. Every write of a pass
+(the cycles with write_load) updates the flag of the pass's bank: a write
+of an interval's first sample clears it, and any later write whose
+in-phase or quadrature sum clamps in either macro sets it. slot_direct
+keeps one flag for the accumulating interval on the step clock, cleared
+by the steps of the first sample and set by a step that clamps lag 0's
+sum, and copies it with the lags into the held entry at the close.
+slot_drain puts the OR of the held entry's flag and the bank's flag into
+bit 31 when it builds the header.
+
+The bank flag is read with the header. The close comes at cycle 64 of
+the last pass and the last sum at cycle 66, and the drain builds the
+header at cycle 69 at the earliest, so every clamp of the interval is in
+the flag by then. Because the flag stays with its
+bank, it is cleared by the first write of the interval that next uses the
+bank, rather than when it is read. A bank is used again only after its
+record has been read, or after its interval was discarded, so no record
+reads a flag of another interval. A stop closes only after the front and
+map stages are idle, so both flags hold the last counted sample.
+
+The flag logic adds eight flops to the slot, as listed in the following
+table.
+
+===================================  =====  ===============================
+Register                             Bits   Clock
+===================================  =====  ===============================
+u_map.saturated                      4      clk_core
+u_direct.saturated                   1      direct step gate
+u_direct.held_saturated              3      held-entry gates
+===================================  =====  ===============================
+
+15.2 ECO stage
+--------------
+
+The frozen design is release 1.2. Its RTL and testbench are locked, and
+its constraints, flow and scripts are unchanged, so make rebuilds its
+databases. eco/ holds the RTL, testbench and model changes as patches,
+which make applies to copies under build/eco. The ECO stage runs on the
+slot's final database in the steps listed in the following table, each of
+which saves a database.
+
+===========  ==================================================================
+Step         Action
+===========  ==================================================================
+logic        The patched RTL is synthesized with the frozen settings, which
+             names the new registers. The new logic is built in the database
+             and joined to the frozen netlist: the saturation selects of the
+             six clamping adders, write_load, first, the pass bank, the bank
+             and waiting counts and the header's word kind are found by query
+             and tapped, so no adder is copied
+place        Fillers are removed, the new cells placed at the mean of their
+             pins and legalized with every start cell locked
+trees        The new flops join the nearest leaf with room of their clock and
+             of the slot reset. Each held copy gets a leaf driver of its own,
+             because every leaf of an entry gate already drives eight flops
+scan         The new flops are stitched into the nearest chains
+route        The touched nets are routed incrementally on Metal1 to Metal4
+repair       Timing repair limited to the new cells and nets
+finish       Fill, antenna check, extraction at each corner, final views
+===========  ==================================================================
+
+Metal5, TopMetal1 and their vias, which hold the slot's grid, are not
+touched. The top keeps its database, written again with the new slot's
+views as the ECO's final layout, and takes the new slot's GDS, LEF and
+timing views. The ECO is judged by its own sign-off configurations,
+signoff/roc_slot_eco.toml and signoff/caerleon_roc_eco.toml, with the
+same limits as release 1.2 and a comparison with release 1.2's final
+layout. Its run record is runs/e01_saturation_eco.rst.
