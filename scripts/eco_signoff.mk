@@ -69,13 +69,13 @@ $(addsuffix -eco,$(ECO_CHECKS)): %-eco: $(ECO)/applied
 # Patched model
 # ----------------------------------------------------------------------------
 # The model tests find the model and the vector files from their own place,
-# so they run on a copy beside the patched model.
+# so they run on a copy of the patched model and tests beside the vectors.
 ECO_MODEL_TEST := build/eco_model_test
 
 model-test-eco: $(ECO)/applied
 	rm -rf $(ECO_MODEL_TEST) && mkdir -p $(ECO_MODEL_TEST)/tests
 	cp -r $(ECO)/model $(ECO_MODEL_TEST)/
-	cp -r tests/model tests/cases $(ECO_MODEL_TEST)/tests/
+	cp -r $(ECO)/tests/model tests/cases $(ECO_MODEL_TEST)/tests/
 	$(PYTHON) -m pytest -q -p no:cacheprovider $(ECO_MODEL_TEST)/tests/model
 
 # ----------------------------------------------------------------------------

@@ -139,6 +139,16 @@ max    = 0.02
 # ----------------------------------------------------------------------------
 # Planted faults
 # ----------------------------------------------------------------------------
+# The saturation flag: a flag that the next interval's first sample never
+# clears, and a header that takes the flags of the interval before its own
+[[fault]]
+patch = "tests/cases/fault_saturation_never_clears.patch"
+fails = "bench:run/test=allclose"
+
+[[fault]]
+patch = "tests/cases/fault_saturation_next_interval.patch"
+fails = "bench:run/test=stopmid"
+
 # Release 1.2's faults, each patch rewritten for the ECO's copies of the
 # sources under build/eco
 #
