@@ -105,3 +105,26 @@ check-top-kept-bad: $(ECO_TOP)/8_final.odb
 	! ( $(call same_layout,$(TOP)/8_final.def,$(TOP_KEPT_BAD)/planted.def) ) > $(TOP_KEPT_BAD)/check.log
 	cat $(TOP_KEPT_BAD)/check.log
 	$(call caught,$(TOP_KEPT_BAD)/check.log,^FAIL  top layout  .* differs from)
+
+# ----------------------------------------------------------------------------
+# Full stop sweep with a discarded interval
+# ----------------------------------------------------------------------------
+# The sign-off's slot bench sweeps a stop over every tenth cycle around a
+# discarded clamped interval, to stay within its time. This run of the same
+# bench sweeps every cycle.
+SWEEP_DIR   := $(ECO_SLOT)/checks/discard_sweep
+SWEEP_FILES := $(CELL_MODELS)/sg13g2_udp.v $(CELL_MODELS)/sg13g2_stdcell.v $(MAP_MODELS) \
+	$(addprefix $(ECO)/rtl/lib/,$(notdir $(RTL_LIB))) $(addprefix $(ECO)/rtl/slot/,$(notdir $(RTL_SLOT))) \
+	$(addprefix $(ECO)/tb/,roc_ref_pkg.sv roc_tb_pkg.sv roc_slot_tb.sv)
+
+.PHONY: check-discard-sweep-eco
+
+check-discard-sweep-eco: $(ECO)/applied
+	rm -rf $(SWEEP_DIR) && mkdir -p $(SWEEP_DIR)
+	printf '%s\n' $(abspath $(SWEEP_FILES)) > $(SWEEP_DIR)/files.f
+	$(call simulate,$(SWEEP_DIR)/files.f,roc_slot_tb,$(SWEEP_DIR)/sim.log,\
+		$(SIM_RTL_OPTIONS) +seed=2 +discard_step=1 +watchdog_ms=150 +period_ns=7.142); status=$$?; \
+	grep "BENCH" $(SWEEP_DIR)/sim.log | head -n 6; \
+	if [ $$status -ne 0 ] || grep -q "BENCH FAIL" $(SWEEP_DIR)/sim.log || ! grep -q "^BENCH PASS" $(SWEEP_DIR)/sim.log; then \
+		echo "FAIL  discard-sweep  status $$status, log $(SWEEP_DIR)/sim.log"; exit 1; fi; \
+	echo "PASS  discard-sweep  every cycle, seed 2"
