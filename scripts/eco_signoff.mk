@@ -21,21 +21,26 @@ ECO_VIEW_SDC    ?= $(ECO_TOP)/abstract/caerleon_roc.view.sdc
 # ----------------------------------------------------------------------------
 # Release 1.2 to GDS at both levels, the ECO and its hand-off views, the
 # sign-off of the ECO slot and then of the ECO top, which reads the slot's
-# verdict, and the own checks on the ECO's layouts. Every part runs even
-# when an earlier one fails, and the target fails at the end if any did.
+# verdict, the ECO's proof and figures, and the own checks on its layouts,
+# the full stop sweep among them. Every part runs even when an earlier one
+# fails, and the target fails at the end if any did.
 signoff: gds-slot gds-top handoff-eco
 	status=0; \
 	$(MAKE) signoff-slot-eco || status=1; \
 	$(MAKE) signoff-top-eco || status=1; \
-	$(MAKE) -k checks-eco check-views-eco cell-classes-eco coverage-toggle-eco check-top-kept || status=1; \
+	$(MAKE) -k eq-slot-eco $(ECO_SLOT)/eco_summary.txt checks-eco check-views-eco cell-classes-eco \
+		coverage-toggle-eco check-top-kept check-discard-sweep-eco || status=1; \
 	exit $$status
 
-# Whole sign-off of each ECO level, one level at a time
+# Whole sign-off of each ECO level, one level at a time. SO_OPTIONS adds
+# options of the command, such as --record for a release.
+SO_OPTIONS ?=
+
 signoff-slot-eco: $(ECO)/applied $(ECO_SLOT)/8_final.gds
-	$(SIGNOFF) run signoff/roc_slot_eco.toml -j $(SO_CORES)
+	$(SIGNOFF) run signoff/roc_slot_eco.toml -j $(SO_CORES) $(SO_OPTIONS)
 
 signoff-top-eco: $(ECO)/applied $(ECO_TOP)/8_final.gds $(ECO_SLOT)/abstract/roc_slot.lef
-	$(SIGNOFF) run signoff/caerleon_roc_eco.toml -j $(SO_CORES)
+	$(SIGNOFF) run signoff/caerleon_roc_eco.toml -j $(SO_CORES) $(SO_OPTIONS)
 
 # ----------------------------------------------------------------------------
 # Own checks on the ECO
@@ -128,3 +133,17 @@ check-discard-sweep-eco: $(ECO)/applied
 	if [ $$status -ne 0 ] || grep -q "BENCH FAIL" $(SWEEP_DIR)/sim.log || ! grep -q "^BENCH PASS" $(SWEEP_DIR)/sim.log; then \
 		echo "FAIL  discard-sweep  status $$status, log $(SWEEP_DIR)/sim.log"; exit 1; fi; \
 	echo "PASS  discard-sweep  every cycle, seed 2"
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+# The function checks of both ECO levels, side by side under make -j 2 with
+# seven cores each
+ECO_LEVELS := roc_slot_eco caerleon_roc_eco
+
+.PHONY: ci-signoff-function-eco $(addprefix ci-function-,$(ECO_LEVELS))
+
+ci-signoff-function-eco: $(addprefix ci-function-,$(ECO_LEVELS))
+
+$(addprefix ci-function-,$(ECO_LEVELS)): ci-function-%:
+	$(MAKE) ci-signoff-function LEVEL=$*
