@@ -40,6 +40,11 @@ picture = PICTURE_DEF=$(1) PICTURE_PNG=$(2) PICTURE_LEFS="$(3)" QT_QPA_PLATFORM=
 	$(OPENROAD) -no_init -no_splash -exit flow/lib/picture.tcl > $(2:.png=_picture.log) 2>&1 \
 	|| { tail -20 $(2:.png=_picture.log); exit 1; }
 
+# $(call open_layout,SCRIPT,LOG[,VARIABLES]); OpenROAD itself, for a
+# database that the sign-off can read
+open_layout = $(3) $(OPENROAD) -no_init -no_splash -exit $(1) > $(2) 2>&1 \
+	|| { tail -20 $(2); exit 1; }
+
 # $(call stream,DEF,GDS,LEF_FILES,GDS_FILES)
 STREAM_TECH := $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt
 stream = $(KLAYOUT) -b -rd tech=$(STREAM_TECH) -rd design=$(1) -rd output=$(2) \
