@@ -123,6 +123,13 @@ $(TOP_ECO)/8_final.odb: $(TOP)/8_final.odb flow/caerleon_roc_eco/finish.tcl $(TO
 	mkdir -p $(TOP_ECO)
 	$(call layout,flow/caerleon_roc_eco/finish.tcl,$(TOP_ECO)/8_final.log)
 
+# Release 1.2's top layout, the start of the ECO's comparison, in the
+# database form that the sign-off reads
+$(TOP_ECO)/start.odb: $(TOP)/8_final.odb $(SLOT)/abstract/roc_slot.lef flow/caerleon_roc_eco/start.tcl
+	mkdir -p $(TOP_ECO)
+	$(call open_layout,flow/caerleon_roc_eco/start.tcl,$(TOP_ECO)/start.log,\
+		START_DEF=$(TOP)/8_final.def START_ODB=$@ START_LEFS="$(KIT_LEFS) $(COEF_LEF) $(SLOT)/abstract/roc_slot.lef")
+
 $(TOP_ECO)/8_final.gds: $(TOP_ECO)/8_final.odb $(SLOT_ECO)/8_final.gds $(SLOT_ECO)/abstract/roc_slot.lef flow/lib/stream.py
 	$(call stream,$(TOP_ECO)/8_final.def,$@,$(KIT_LEFS) $(COEF_LEF) $(SLOT_ECO)/abstract/roc_slot.lef,\
 		$(KIT_GDS) $(COEF_GDS) $(SLOT_ECO)/8_final.gds)
@@ -207,5 +214,5 @@ $(SLOT_ECO)/eco_summary.txt: $(SLOT_ECO)/figures_before.tsv $(SLOT_ECO)/figures_
 .PHONY: eco
 
 eco: $(SLOT_ECO)/1_synth_cones.txt $(SLOT_ECO)/8_final.gds $(SLOT_ECO)/8_final.png $(SLOT_ECO)/abstract/roc_slot.lef eq-slot-eco \
-		checks-slot-eco $(TOP_ECO)/8_final.gds $(TOP_ECO)/8_final.png $(TOP_ECO)/abstract/caerleon_roc.lef \
+		checks-slot-eco $(TOP_ECO)/8_final.gds $(TOP_ECO)/8_final.png $(TOP_ECO)/abstract/caerleon_roc.lef $(TOP_ECO)/start.odb \
 		$(SLOT_ECO)/eco_summary.txt handoff-eco

@@ -29,7 +29,7 @@ signoff: gds-slot gds-top handoff-eco
 	$(MAKE) signoff-slot-eco || status=1; \
 	$(MAKE) signoff-top-eco || status=1; \
 	$(MAKE) -k eq-slot-eco $(ECO_SLOT)/eco_summary.txt checks-eco check-views-eco cell-classes-eco \
-		coverage-toggle-eco check-top-kept check-discard-sweep-eco || status=1; \
+		coverage-toggle-eco check-discard-sweep-eco || status=1; \
 	exit $$status
 
 # Whole sign-off of each ECO level, one level at a time. SO_OPTIONS adds
@@ -39,7 +39,7 @@ SO_OPTIONS ?=
 signoff-slot-eco: $(ECO)/applied $(ECO_SLOT)/8_final.gds
 	$(SIGNOFF) run signoff/roc_slot_eco.toml -j $(SO_CORES) $(SO_OPTIONS)
 
-signoff-top-eco: $(ECO)/applied $(ECO_TOP)/8_final.gds $(ECO_SLOT)/abstract/roc_slot.lef
+signoff-top-eco: $(ECO)/applied $(ECO_TOP)/8_final.gds $(ECO_TOP)/start.odb $(ECO_SLOT)/abstract/roc_slot.lef
 	$(SIGNOFF) run signoff/caerleon_roc_eco.toml -j $(SO_CORES) $(SO_OPTIONS)
 
 # ----------------------------------------------------------------------------
@@ -82,34 +82,6 @@ model-test-eco: $(ECO)/applied
 	cp -r $(ECO)/model $(ECO_MODEL_TEST)/
 	cp -r $(ECO)/tests/model tests/cases $(ECO_MODEL_TEST)/tests/
 	$(PYTHON) -m pytest -q -p no:cacheprovider $(ECO_MODEL_TEST)/tests/model
-
-# ----------------------------------------------------------------------------
-# Top layout kept
-# ----------------------------------------------------------------------------
-# The top's ECO layout is release 1.2's database written again, so its DEF
-# must equal release 1.2's byte for byte. The sign-off's comparison with a
-# start refuses a final layout that equals its start, so this check stands
-# in for it. The planted case moves one of the top's cells by one site.
-TOP_KEPT_BAD := $(ECO_TOP)/checks/kept_bad
-
-.PHONY: check-top-kept check-top-kept-bad
-
-# $(call same_layout,START_DEF,FINAL_DEF)
-same_layout = test -s $(1) && test -s $(2) || { echo "FAIL  top layout  $(1) or $(2) is missing"; exit 1; }; \
-	if cmp -s $(1) $(2); then echo "PASS  top layout  $(2) equals $(1)"; \
-	else echo "FAIL  top layout  $(2) differs from $(1) at $$(cmp $(1) $(2) | sed 's/.*: //')"; exit 1; fi
-
-check-top-kept: $(ECO_TOP)/8_final.odb
-	@$(call same_layout,$(TOP)/8_final.def,$(ECO_TOP)/8_final.def)
-
-check-top-kept-bad: $(ECO_TOP)/8_final.odb
-	rm -rf $(TOP_KEPT_BAD) && mkdir -p $(TOP_KEPT_BAD)
-	awk '!moved && /^ *- .* \+ PLACED \( [0-9]+ [0-9]+ \)/ { match($$0, /\( [0-9]+ /); x = substr($$0, RSTART + 2, RLENGTH - 3); \
-		sub(/\( [0-9]+ /, "( " x + 480 " "); moved = 1 } { print }' \
-		$(ECO_TOP)/8_final.def > $(TOP_KEPT_BAD)/planted.def
-	! ( $(call same_layout,$(TOP)/8_final.def,$(TOP_KEPT_BAD)/planted.def) ) > $(TOP_KEPT_BAD)/check.log
-	cat $(TOP_KEPT_BAD)/check.log
-	$(call caught,$(TOP_KEPT_BAD)/check.log,^FAIL  top layout  .* differs from)
 
 # ----------------------------------------------------------------------------
 # Full stop sweep with a discarded interval
