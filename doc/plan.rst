@@ -247,9 +247,10 @@ for release 1.1. A slot's rows hold its scan-inserted netlist of
 the top's 293,700 um2 at 54.3% of 540,699 um2 of free rows (run s04).
 The first-cut estimate of this plan, made from assumed cell areas before
 synthesis, was a slot of about 1,450 x 620 um and a die of about 3,020 x
-1,420 um. The die areas of release 1.0 remain the limits, 975,700 um2 for
-a slot and 4,826,500 um2 for the top. The refitted outlines take
-877,008 um2 and 4,360,221 um2 (run s04).
+1,420 um. The specification's die-area limits now follow the refitted
+outlines, 877,100 um2 for a slot and 4,360,300 um2 for the top, in place
+of release 1.0's 975,700 um2 and 4,826,500 um2. The refitted outlines
+take 877,008 um2 and 4,360,221 um2 (run s04).
 
 The floorplan is shown below (north up, coordinates in um).
 
