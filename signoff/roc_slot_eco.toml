@@ -149,6 +149,12 @@ fails = "bench:run/test=allclose"
 patch = "tests/cases/fault_saturation_next_interval.patch"
 fails = "bench:run/test=stopmid"
 
+# A clamp test whose quadrature addend of macro 1 reads bit 0 as 1, so
+# that sums landing exactly on a limit with an even addend are misjudged
+[[fault]]
+patch = "tests/cases/fault_saturation_clamp_boundary.patch"
+fails = "bench:run/test=allclose"
+
 # Release 1.2's faults, each patch rewritten for the ECO's copies of the
 # sources under build/eco
 #
