@@ -40,6 +40,12 @@ picture = PICTURE_DEF=$(1) PICTURE_PNG=$(2) PICTURE_LEFS="$(3)" QT_QPA_PLATFORM=
 	$(OPENROAD) -no_init -no_splash -exit flow/lib/picture.tcl > $(2:.png=_picture.log) 2>&1 \
 	|| { tail -20 $(2:.png=_picture.log); exit 1; }
 
+# $(call picture_of,SCRIPT,DEF,PNG,LEF_FILES,AREA); a picture by a script
+# that sets the viewer's display controls, which need its window
+picture_of = PICTURE_DEF=$(2) PICTURE_PNG=$(3) PICTURE_LEFS="$(4)" PICTURE_AREA="$(5)" QT_QPA_PLATFORM=offscreen \
+	$(OPENROAD) -no_init -no_splash -gui -exit $(1) > $(3:.png=_picture.log) 2>&1 \
+	|| { tail -20 $(3:.png=_picture.log); exit 1; }
+
 # $(call open_layout,SCRIPT,LOG[,VARIABLES]); OpenROAD itself, for a
 # database that the sign-off can read
 open_layout = $(3) $(OPENROAD) -no_init -no_splash -exit $(1) > $(2) 2>&1 \
