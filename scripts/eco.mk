@@ -84,6 +84,10 @@ $(SLOT_ECO)/8_final.gds: $(SLOT_ECO)/8_final.odb flow/lib/stream.py
 $(SLOT_ECO)/8_final.png: $(SLOT_ECO)/8_final.odb flow/lib/picture.tcl
 	$(call picture,$(SLOT_ECO)/8_final.def,$@,$(KIT_LEFS) $(MAP_LEF))
 
+# The new cells, highlighted over the part of the slot that holds them
+$(SLOT_ECO)/8_final_cells.png: $(SLOT_ECO)/8_final.odb flow/roc_slot_eco/picture.tcl
+	$(call picture_of,flow/roc_slot_eco/picture.tcl,$(SLOT_ECO)/8_final.def,$@,$(KIT_LEFS) $(MAP_LEF),150 170 900 440)
+
 # One session for each corner, from constraints without the input drivers
 $(SLOT_ECO)/abstract/roc_slot.lef: $(SLOT_ECO)/8_final.odb flow/roc_slot_eco/abstract.tcl $(ECO_FLOW)
 	mkdir -p $(SLOT_ECO)/abstract
@@ -213,6 +217,6 @@ $(SLOT_ECO)/eco_summary.txt: $(SLOT_ECO)/figures_before.tsv $(SLOT_ECO)/figures_
 # proven ECO slot, its checks, the top's views and the hand-off.
 .PHONY: eco
 
-eco: $(SLOT_ECO)/1_synth_cones.txt $(SLOT_ECO)/8_final.gds $(SLOT_ECO)/8_final.png $(SLOT_ECO)/abstract/roc_slot.lef eq-slot-eco \
+eco: $(SLOT_ECO)/1_synth_cones.txt $(SLOT_ECO)/8_final.gds $(SLOT_ECO)/8_final.png $(SLOT_ECO)/8_final_cells.png $(SLOT_ECO)/abstract/roc_slot.lef eq-slot-eco \
 		checks-slot-eco $(TOP_ECO)/8_final.gds $(TOP_ECO)/8_final.png $(TOP_ECO)/abstract/caerleon_roc.lef $(TOP_ECO)/start.odb \
 		$(SLOT_ECO)/eco_summary.txt handoff-eco
