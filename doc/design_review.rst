@@ -361,10 +361,11 @@ Log, and an open status names what is still to run.
        for each of the three entries. The map flag is kept for each bank
        and read with the header, after the interval's last write. Bit 31 is
        their OR.
-     - test=cubic (a clamp in a direct lag only, then a clean record) and
-       test=frontoff (a clamp only in the map's last word of the last
-       sample), on the RTL and both ECO netlists, run b05
-     - Covered (b05)
+     - test=allclose (slot 0 clamps in a direct lag only, and its next
+       record reads 0) and test=stopmid (a clamp only in the map's last
+       word of the last sample reads 1), on the RTL and both ECO
+       netlists, runs b05 and s07
+     - Covered (b05, s07)
    * - E2
      - A stop soon after an interval end takes the previous or a discarded
        interval's flag, and a stop while the last counted sample's write is
@@ -373,9 +374,12 @@ Log, and an open status names what is still to run.
      - The steps and writes of an interval's first sample clear its unit's
        flag, and a stop closes only after both units have finished the
        last sample that it counts.
-     - test=stopmid, a stop swept over every cycle from the start of an
+     - The slot bench sweeps a stop over every cycle from the start of an
        interval's last pass to the next interval's second pass, with a
-       clamp only in the last word, kept and discarded, run b05
+       clamp only in the last word (seed 1), and over the clamping pass
+       (seed 2). check-discard-sweep-eco sweeps every cycle again with
+       that interval discarded by an overrun. test=stopmid stops at nine
+       points of that span, run b05
      - Covered (b05)
    * - E3
      - Copying the new registers' fan-in cones from a fresh synthesis
