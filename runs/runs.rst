@@ -212,6 +212,26 @@ markers, and the slack is the worst of every mode and corner.
      - 0
      - 0
      - 354,336, 340,695
+   * - e01
+     - slot
+     - ECO, extracted
+     - 73b7d88
+     - +0.871
+     - 0.000
+     - +0.090
+     - 0
+     - 0
+     - 355,468
+   * - b05
+     - both
+     - function checks
+     - 4db9045
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 The r06, s03, r07, s04, s05 and s06 rows give the slot's figure and then the
 top's, the r06 row from the layout flow's own reports and the r07 row from
@@ -220,7 +240,9 @@ over the commit named. Runs p01 and p02 broke down the power of the s03
 and s04 layouts on four threads and timed nothing, and run r08 counted the
 cells of trial slots at other lag counts, so their columns hold dashes.
 Run b04 ran the sign-off's function checks and the own testbench targets
-on the RTL alone.
+on the RTL alone, and run b05 the same on the ECO's patched RTL. The e01
+row gives the slot's sign-off figures on the ECO layout, from partial
+runs of its ECO configuration.
 
 The RTL was frozen at commit 8478783 for runs r03 to s01. The slot reset
 change of commit f488088, whose reason is the reset-tree finding of run
@@ -309,3 +331,12 @@ The record of each run that decided something is listed below.
      - Release 1.2: the stronger testbench on the layouts of release 1.1,
        rebuilt from a clean checkout, signed off and passed at the release
        bars
+   * - e01
+     - e01_saturation_eco.rst
+     - Saturation-flag ECO on the release 1.2 slot: 41 cells joined to the
+       frozen adders' selects, leaf drivers for the held flags, the top's
+       layout kept
+   * - b05
+     - b05_saturation_bench.rst
+     - Testbench phases for header bit 31 and their planted faults; the
+       slot's own testbench back above the mutant bar with exact sums
