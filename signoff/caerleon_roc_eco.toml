@@ -171,6 +171,11 @@ fails = "bench:run/test=stopmid"
 patch = "tests/cases/fault_saturation_clamp_boundary.patch"
 fails = "bench:run/test=allclose"
 
+# A record of held entry 0 that takes the direct flag of entry 2
+[[fault]]
+patch = "tests/cases/fault_saturation_held_entry.patch"
+fails = "bench:run/test=allclose"
+
 # Release 1.2's faults, each patch rewritten for the ECO's copies of the
 # sources under build/eco. Most are survivors of a mutant draw, which a
 # phase of the named run must catch.
