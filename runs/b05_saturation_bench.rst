@@ -58,6 +58,13 @@ bit 31 stays 0.
        while the others run clean, then a clean partial interval
      - 5.5, E1
    * - test=allclose
+     - After a core reset, four intervals of 336 samples in every slot
+       clamp a direct lag, run clean, clamp, and run clean, with no map
+       clamp, so that a record of held entry 0 is built while entry 2
+       holds the other direct flag. A check that each interval made its
+       planned clamps keeps the phase from passing vacuously
+     - 5.5, 6.2
+   * - test=allclose
      - Sums of all four map bins, in-phase and quadrature, and of the direct
        lags end exactly on +32,767 and -32,768 (bit 31 must be 0), and one
        step beyond in one bin alone (bit 31 must be 1). A check that each
@@ -111,6 +118,9 @@ flags)                                     bench seeds
 fault_saturation_clamp_boundary.patch      test=allclose, at the +32,767
 (bit 0 of macro 1's quadrature addend      and -32,769 landings
 read as 1 in the clamp test)
+fault_saturation_held_entry.patch          test=allclose, in the held-entry
+(a record of held entry 0 takes entry      phase and the clamp-kind phase
+2's direct flag)
 =========================================  ===============================
 
 5. Mutants and Coverage
@@ -125,12 +135,13 @@ every slot module.
 Level            Mutants caught  Control logic   Lines        Branches
 ===============  ==============  ==============  ===========  ===========
 Bar              85%             70%             90%          90%
-caerleon_roc     26 of 30        18 of 20        99.2%        99.2%
+caerleon_roc     27 of 30        18 of 20        99.2%        99.2%
 roc_slot         26 of 30        18 of 20        100%         100%
 ===============  ==============  ==============  ===========  ===========
 
-The slot's figures are those of the design's own testbench, which bind at
-a release. With the slot bench it catches 28 of 30 and 19 of 20. Before
+The figures are those of release run s07. The slot's are those of the
+design's own testbench, which bind at a release. With the slot bench it
+catches 28 of 30 and 19 of 20. Before
 the boundary phase of test=allclose, the slot's own testbench caught 25
 of 30, below the bar, with survivor 22 (bit 0 of macro 1's quadrature
 addend stuck at 1 in the clamp test) among them. The boundary phase
@@ -152,7 +163,7 @@ Each survivor is answered in the following list.
 - Top 12 (slot 1's read of held entry 0 takes entry 2's flag) needs a
   record of entry 0 built while entry 2 holds another direct flag, which
   no run made. The phase of section 3 that alternates direct clamps over
-  the held entries catches it.
+  the held entries catches it, and run s07 counts it caught.
 - Top 17 (bit 6 of channel 0's comb5_prev inverted). In the mutated
   netlist the register's hold path feeds back the inverted bit, so the
   bit turns over at every clk_adc edge without a decimation, and the comb
@@ -167,10 +178,12 @@ Each survivor is answered in the following list.
 6. Run Time and Weak Points
 ===========================
 
-The twelve runs take 24.2 s in the sign-off's bench build, against 18.7 s
-for release 1.2's testbench measured the same way. test=allclose grows
-from 0.8 to 2.5 s, test=backpressure from 1.3 to 3.1 s and test=stopmid
-from 1.4 to 2.6 s.
+The sign-off's bench check of release run s07 gives 25.58 s for the
+twelve runs at the top (28.23 s for release 1.2's testbench in run s06,
+on a busier machine). Run one at a time in the sign-off's bench build,
+the twelve runs take 26.3 s, against 18.7 s for release 1.2's testbench
+measured the same way. test=allclose grows from 0.8 to 3.7 s,
+test=backpressure from 1.3 to 3.1 s and test=stopmid from 1.4 to 2.6 s.
 
 - The stop timing of test=stopmid rests on the testbench's existing
   constants for the front-stage and pass delays, which the specification
@@ -183,6 +196,13 @@ from 1.4 to 2.6 s.
   drain. A scenario check fails the run if that does not hold.
 - Every exact landing ends on an even addend, so a fault that shows only
   with an odd last addend is not covered.
+- The held-entry phase alternates clamped and clean intervals, so it
+  cannot show entry 2 read in place of entry 0's other neighbour, entry
+  1, and its case of a clamped entry 0 after a clean entry 2 rests on
+  entry 2's reset value. The planted wrong entry read is also caught by
+  the clamp-kind phase, so its entry alone does not prove the new phase;
+  with the fault in slot 1 only, as the mutant has it, only the new phase
+  fails.
 - In Verilator's two-state simulation the check that every slot output is
   known after a restart is weak. The records after the restart, which are
   compared bit-exact, cover it.

@@ -65,6 +65,14 @@ inverter on the same branch, placed beside it, and the spread is 0.175
 ns. The new flops join the slot reset at the nearest reset leaves, and
 scan chains 1 and 2 at the nearest links, four flops each.
 
+The picture below shows the new cells highlighted over the part of the
+slot that holds them (x 150 to 900 um, y 170 to 440 um), drawn by make eco
+as build/roc_slot_eco/8_final_cells.png. Each new cell stands at most
+31 um from the place that the placement step aimed at (3_place.log).
+
+.. image:: pictures/roc_slot_eco_cells.png
+   :width: 600
+
 The touched nets are routed incrementally on Metal1 to Metal4. The
 repair step works only on the paths through new cells, which the stage's
 timer read at +0.181 ns after routing. Two rounds added 18 buffers and
