@@ -874,3 +874,18 @@ timing views. The ECO is judged by its own sign-off configurations,
 signoff/roc_slot_eco.toml and signoff/caerleon_roc_eco.toml, with the
 same limits as release 1.2 and a comparison with release 1.2's final
 layout. Its run record is runs/e01_saturation_eco.rst.
+
+15.3 Verification
+-----------------
+
+The ECO's testbench is release 1.2's with the patch of eco/, and every
+run compares bit 31 of every header with the model. Phases of
+test=allclose, test=backpressure and test=stopmid and of the slot bench
+make each case of the flag happen: a clamp in each lane and direction, in
+a direct lag only and in a map word only, sums that end exactly on a
+limit, a clamp in an interval's last sample and a clean interval after
+it, stops around a clamped interval's end, a discarded clamped interval,
+a slot restart after a clamp, and direct flags that differ between the
+held entries. They are listed in runs/b05_saturation_bench.rst.
+check-discard-sweep-eco sweeps a stop over every cycle around a
+discarded clamped interval, outside the sign-off's time budget.
