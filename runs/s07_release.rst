@@ -30,10 +30,10 @@ listed below.
 
   make signoff   SIGNOFF PASS roc_slot_eco: 30 passed; not applicable: lock, rebuilt, levels, record
   make signoff   SIGNOFF PASS caerleon_roc_eco: 31 passed; not applicable: lock, rebuilt, record
-  signoff-base   BASE_SLOT
-  signoff-base   BASE_TOP
-  --release      RELEASE_SLOT
-  --release      RELEASE_TOP
+  signoff-base   SIGNOFF PASS roc_slot: 31 passed; not applicable: frozen, rebuilt, levels
+  signoff-base   SIGNOFF PASS caerleon_roc: 32 passed; not applicable: frozen, rebuilt
+  --release      SIGNOFF PASS roc_slot_eco: 32 passed; not applicable: rebuilt, levels
+  --release      SIGNOFF PASS caerleon_roc_eco: 33 passed; not applicable: rebuilt
 
 The lock check had nothing to judge in the runs of make signoff, because
 the clone had no copy of the specification's lock beside it. The lock
