@@ -542,6 +542,12 @@ clock slew of 58.6 ps at typical. The slot's tree therefore uses about
 1.47 ns of its 2.7 ns and 0.155 ns of its 0.2 ns of skew, and the macro
 lead stays within its 0.1 ns.
 
+The saturation-flag ECO of release 1.3 adds eight flops and three leaf
+drivers to the slot's trees. On its layout the insertion is 1.311 to
+1.486 ns at slow, a spread of 0.175 ns within the 0.2 ns share, 0.080 ns
+at fast, and the reset reaches all 3,733 flops with a release skew of
+0.236 ns (run s07).
+
 The top's trees were measured on its final layout in the same run, as
 listed in the following table. The flat figures come from the flat timing
 check, which times every sink of the top and the four slots together.
