@@ -232,8 +232,18 @@ markers, and the slack is the worst of every mode and corner.
      - -
      - -
      - -
+   * - s07
+     - both
+     - release, ECO
+     - 16103e2
+     - +0.871, +0.712
+     - 0.000
+     - +0.090, +0.105
+     - 0
+     - 0
+     - 355,468, 340,695
 
-The r06, s03, r07, s04, s05 and s06 rows give the slot's figure and then the
+The r06, s03, r07, s04, s05, s06 and s07 rows give the slot's figure and then the
 top's, the r06 row from the layout flow's own reports and the r07 row from
 the sign-off's timing group alone. Run r07 was made on the working tree
 over the commit named. Runs p01 and p02 broke down the power of the s03
@@ -340,3 +350,8 @@ The record of each run that decided something is listed below.
      - b05_saturation_bench.rst
      - Testbench phases for header bit 31 and their planted faults; the
        slot's own testbench back above the mutant bar with exact sums
+   * - s07
+     - s07_release.rst
+     - Release 1.3: release 1.2 and the saturation-flag ECO rebuilt from a
+       clean checkout, both ECO levels signed off and passed at the
+       release bars, release 1.2's configurations passed again
