@@ -243,9 +243,10 @@ markers, and the slack is the worst of every mode and corner.
      - 0
      - 355,468, 340,695
 
-The r06, s03, r07, s04, s05, s06 and s07 rows give the slot's figure and then the
-top's, the r06 row from the layout flow's own reports and the r07 row from
-the sign-off's timing group alone. Run r07 was made on the working tree
+The r06, s03, r07, s04, s05, s06 and s07 rows give the slot's figure and
+then the top's, the r06 row from the layout flow's own reports and the r07
+row from the sign-off's timing group alone. The s07 row gives the ECO
+levels. Run r07 was made on the working tree
 over the commit named. Runs p01 and p02 broke down the power of the s03
 and s04 layouts on four threads and timed nothing, and run r08 counted the
 cells of trial slots at other lag counts, so their columns hold dashes.
