@@ -243,33 +243,30 @@ SIGNOFF  ?= signoff
 LEVEL    ?= roc_slot
 SO_CORES ?= 8
 
-.PHONY: bench ci-install ci-signoff-function ci-signoff-design ci-early signoff-slot signoff-top \
-	signoff-base signoff-base-all
+.PHONY: signoff bench ci-install ci-signoff-function ci-signoff-function-both ci-signoff-design ci-early \
+	signoff-slot signoff-top
 
-# Release 1.2 in full: every level to GDS and its hand-off views, the
-# sign-off of the slot and then of the top, which reads the slot's verdict,
+# Every level to GDS and its hand-off views, the sign-off of the slot and
+# then of the top, which reads the slot's verdict, the placed slot's proof
 # and the own checks. Every part runs even when an earlier one fails, and
-# the target fails at the end if any did. The ECO is signed off by the
-# target signoff of scripts/eco_signoff.mk.
-signoff-base-all: handoff
-	status=0; \
-	$(MAKE) signoff-base || status=1; \
-	$(MAKE) -k checks check-views cell-classes coverage-toggle || status=1; \
-	exit $$status
+# the target fails at the end if any did. SO_OPTIONS adds options of the
+# command, such as --record for a release.
+SO_OPTIONS ?=
 
-# Both configurations of release 1.2, for the release record
-signoff-base:
+signoff: handoff
 	status=0; \
 	$(MAKE) signoff-slot || status=1; \
 	$(MAKE) signoff-top || status=1; \
+	$(MAKE) -k eq-slot checks check-floorplan check-views cell-classes coverage-toggle \
+		|| status=1; \
 	exit $$status
 
 # Whole sign-off of each level on its final layout, one level at a time
 signoff-slot: $(SLOT)/8_final.gds
-	$(SIGNOFF) run signoff/roc_slot.toml -j $(SO_CORES)
+	$(SIGNOFF) run signoff/roc_slot.toml -j $(SO_CORES) $(SO_OPTIONS)
 
 signoff-top: $(TOP)/8_final.gds $(SLOT)/abstract/roc_slot.lef
-	$(SIGNOFF) run signoff/caerleon_roc.toml -j $(SO_CORES)
+	$(SIGNOFF) run signoff/caerleon_roc.toml -j $(SO_CORES) $(SO_OPTIONS)
 
 bench:
 	$(SIGNOFF) run signoff/caerleon_roc.toml --only bench -j $(SO_CORES) --out build/signoff/bench
@@ -280,6 +277,16 @@ ci-install:
 ci-signoff-function:
 	$(SIGNOFF) run signoff/$(LEVEL).toml --only lock,design,bench,mutants,coverage -j $(SO_CORES) \
 		--out build/signoff/$(LEVEL).function
+
+# The function checks of both levels, side by side under make -j 2
+LEVELS := roc_slot caerleon_roc
+
+.PHONY: $(addprefix ci-function-,$(LEVELS))
+
+ci-signoff-function-both: $(addprefix ci-function-,$(LEVELS))
+
+$(addprefix ci-function-,$(LEVELS)): ci-function-%:
+	$(MAKE) ci-signoff-function LEVEL=$*
 
 ci-signoff-design:
 	$(SIGNOFF) run signoff/$(LEVEL).toml --only lock,design,bench -j $(SO_CORES) \
@@ -297,5 +304,3 @@ include scripts/views.mk
 include scripts/power.mk
 include scripts/coverage.mk
 include scripts/long.mk
-include scripts/eco.mk
-include scripts/eco_signoff.mk

@@ -15,10 +15,10 @@
 	check-clock-tree check-clock-tree-slot check-clock-tree-top check-clock-tree-bad \
 	check-clock-edge-bad check-reset-tree check-reset-tree-slot check-reset-tree-top \
 	check-reset-tree-bad check-flat-timing check-flat-timing-bad check-em check-em-bad \
-	check-slot-bench check-direct-close check-direct-close-bad
+	check-slot-bench check-discard-sweep check-direct-close check-direct-close-bad
 
 checks: check-scan check-xreset check-tm2 check-clock-tree check-reset-tree check-flat-timing check-em \
-	check-direct-close check-slot-bench
+	check-direct-close check-slot-bench check-discard-sweep
 
 checks-bad: check-floorplan-bad check-scan-bad check-scan-gate-bad check-xreset-bad check-tm2-bad \
 	check-clock-tree-bad check-clock-edge-bad check-reset-tree-bad check-flat-timing-bad check-em-bad \
@@ -39,9 +39,9 @@ COEF_MODELS := $(SRAM_MODELS)/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
 # ----------------------------------------------------------------------------
 # The checks read each level's layout from SLOT_LAYOUT and TOP_LAYOUT and
 # write their work folders and reports under SLOT_CHECKS and TOP_CHECKS.
-# The defaults are release 1.2's; the ECO targets of eco_signoff.mk call
-# make again with the ECO's folders. The planted faults (targets ending in
-# -bad) keep to release 1.2's folders.
+# The defaults are the build's own folders; a run on other layouts names
+# them on make's command line. The planted faults (targets ending in -bad)
+# keep to the build's folders.
 SLOT_LAYOUT ?= $(SLOT)
 TOP_LAYOUT  ?= $(TOP)
 SLOT_CHECKS ?= $(SLOT_LAYOUT)
@@ -194,6 +194,23 @@ check-slot-bench: $(SLOT_BENCH_FILES)
 	printf '%s\n' $(abspath $(SLOT_BENCH_FILES)) > $(SLOT_BENCH_DIR)/files.f
 	$(call slot_bench_run,1)
 	$(call slot_bench_run,2)
+
+# The sign-off's slot bench sweeps a stop over every tenth cycle around a
+# discarded interval that clamps, to stay within its time. This run of the
+# same bench sweeps every cycle (specification 5.5: a discarded interval's
+# saturation flags are dropped with it).
+DISCARD_SWEEP_DIR = $(SLOT_CHECKS)/checks/discard_sweep
+
+check-discard-sweep: $(SLOT_BENCH_FILES)
+	rm -rf $(DISCARD_SWEEP_DIR) && mkdir -p $(DISCARD_SWEEP_DIR)
+	printf '%s\n' $(abspath $(SLOT_BENCH_FILES)) > $(DISCARD_SWEEP_DIR)/files.f
+	$(call simulate,$(DISCARD_SWEEP_DIR)/files.f,roc_slot_tb,$(DISCARD_SWEEP_DIR)/sim.log,\
+		$(SIM_RTL_OPTIONS) +seed=2 +discard_step=1 +watchdog_ms=150 +period_ns=7.142); status=$$?; \
+	grep "BENCH" $(DISCARD_SWEEP_DIR)/sim.log | head -n 6; \
+	if [ $$status -ne 0 ] || grep -q "BENCH FAIL" $(DISCARD_SWEEP_DIR)/sim.log || \
+		! grep -q "^BENCH PASS" $(DISCARD_SWEEP_DIR)/sim.log; then \
+		echo "FAIL  discard-sweep  status $$status, log $(DISCARD_SWEEP_DIR)/sim.log"; exit 1; fi; \
+	echo "PASS  discard-sweep  every cycle, seed 2"
 
 # ----------------------------------------------------------------------------
 # Direct-lag step against an interval close

@@ -75,6 +75,27 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and chains stitched after placement"
 
+# Planted faults of the saturation flag (header bit 31): a flag that the next interval's first
+# sample never clears, a header that takes the flags of the interval before
+# its own, a clamp test whose quadrature addend of macro 1 reads bit 0 as 1
+# (sums landing exactly on a limit with an even addend are misjudged), and a
+# record of held entry 0 that takes the direct flag of entry 2
+[[fault]]
+patch = "tests/cases/fault_saturation_never_clears.patch"
+fails = "bench:run/test=allclose"
+
+[[fault]]
+patch = "tests/cases/fault_saturation_next_interval.patch"
+fails = "bench:run/test=stopmid"
+
+[[fault]]
+patch = "tests/cases/fault_saturation_clamp_boundary.patch"
+fails = "bench:run/test=allclose"
+
+[[fault]]
+patch = "tests/cases/fault_saturation_held_entry.patch"
+fails = "bench:run/test=allclose"
+
 # Planted faults of the design's bench
 # The slot's direct lags through a stop that meets a step, and through a
 # third bank that closes while a record waits with its header unsent.

@@ -29,6 +29,7 @@ HEADER_COUNT = 12
 HEADER_PARTIAL = 28
 HEADER_OVERRUN = 29
 HEADER_FIRST = 30
+HEADER_SATURATED = 31
 
 
 # ----------------------------------------------------------------------------
@@ -92,14 +93,16 @@ def mix(i, q, phase):
 # Records
 # ----------------------------------------------------------------------------
 
-def header_word(slot, bank, sequence, count, partial, overrun, first):
+def header_word(slot, bank, sequence, count, partial, overrun, first,
+                saturated=False):
     return ((slot & 0x3)
             | (bank & 0x3) << HEADER_BANK
             | (sequence & 0xFF) << HEADER_SEQUENCE
             | (count & 0xFFFF) << HEADER_COUNT
             | int(partial) << HEADER_PARTIAL
             | int(overrun) << HEADER_OVERRUN
-            | int(first) << HEADER_FIRST)
+            | int(first) << HEADER_FIRST
+            | int(saturated) << HEADER_SATURATED)
 
 
 def header_fields(word):
@@ -111,7 +114,7 @@ def header_fields(word):
         "partial": (word >> HEADER_PARTIAL) & 1,
         "overrun": (word >> HEADER_OVERRUN) & 1,
         "first": (word >> HEADER_FIRST) & 1,
-        "reserved": word >> 31,
+        "saturated": (word >> HEADER_SATURATED) & 1,
     }
 
 
@@ -186,6 +189,7 @@ class SlotRun:
         self.bank = 0
         self.waiting = deque()
         self.overrun_pending = False
+        self.saturated = False
 
         # results
         self.records = []
@@ -242,11 +246,15 @@ class SlotRun:
 
         # direct lags and map
         load = self.interval_count == 0
-        self.direct_sums = self._accumulate(
+        if load:
+            self.saturated = False
+        self.direct_sums, clamped = self._accumulate(
             self.direct_sums, self.direct_line, direct_mixed, load)
+        self.saturated |= clamped
         for b in range(BINS):
-            self.map_sums[b] = self._accumulate(
+            self.map_sums[b], clamped = self._accumulate(
                 self.map_sums[b], self.specular_line, bin_mixed[b], load)
+            self.saturated |= clamped
 
         for polynomial in self.polynomials:
             polynomial.step()
@@ -259,11 +267,14 @@ class SlotRun:
 
     @staticmethod
     def _accumulate(sums, replicas, mixed, load):
+        """New sums, and whether any addition clamped."""
         mixed_i, mixed_q = mixed
         if load:
-            return [(r * mixed_i, r * mixed_q) for r in replicas]
-        return [(sat16(sum_i + r * mixed_i), sat16(sum_q + r * mixed_q))
-                for (sum_i, sum_q), r in zip(sums, replicas)]
+            return [(r * mixed_i, r * mixed_q) for r in replicas], False
+        exact = [(sum_i + r * mixed_i, sum_q + r * mixed_q)
+                 for (sum_i, sum_q), r in zip(sums, replicas)]
+        result = [(sat16(sum_i), sat16(sum_q)) for sum_i, sum_q in exact]
+        return result, result != exact
 
     # ------------------------------------------------------------------
     def stop(self):
@@ -291,7 +302,8 @@ class SlotRun:
             return []
 
         header = header_word(self.config.slot, self.bank, sequence, count,
-                             partial, self.overrun_pending, first)
+                             partial, self.overrun_pending, first,
+                             self.saturated)
         record = [header]
         record += [pack_iq(*pair) for pair in self.direct_sums]
         for b in range(BINS):

@@ -71,4 +71,4 @@ def test_records_are_basic_scenario():
             assert fields == {"slot": slot, "bank": number,
                               "sequence": number, "count": 32, "partial": 0,
                               "overrun": 0, "first": int(number == 0),
-                              "reserved": 0}
+                              "saturated": 0}

@@ -1,234 +1,0 @@
-# ----------------------------------------------------------------------------
-# caerleon_roc_eco.toml
-# Sign-off configuration of the top level with the ECO slot
-# ----------------------------------------------------------------------------
-
-include = "signoff/caerleon_roc_eco.limits.toml"
-design  = "designs/caerleon_roc_eco.json"
-
-# The top keeps release 1.2's netlist and layout. Its final layout is that
-# database written again with the ECO slot's views, and its GDS holds the
-# ECO slot's layout in place of the old one.
-[files]
-synth = "build/caerleon_roc/1_synth.v"
-def   = "build/caerleon_roc_eco/8_final.def"
-gds   = "build/caerleon_roc_eco/8_final.gds"
-
-# Coefficient SRAMs and the hardened slot
-[[macro]]
-name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
-
-[[macro]]
-name   = "roc_slot"
-lef    = "build/roc_slot_eco/abstract/roc_slot.lef"
-gds    = "build/roc_slot_eco/8_final.gds"
-lib    = { slow = "build/roc_slot_eco/abstract/roc_slot_slow.lib", typical = "build/roc_slot_eco/abstract/roc_slot_typ.lib", fast = "build/roc_slot_eco/abstract/roc_slot_fast.lib" }
-report = "build/signoff/roc_slot_eco/report.json"
-
-# Reset inputs
-# Each reset port is asserted asynchronously and released through its
-# domain's own two-flop synchronizer, which is all that it reaches.
-[[crossing]]
-scheme = "reset"
-from   = ["rst_core_n", "rst_adc_n", "presetn", "rst_sys_n"]
-modes  = ["func"]
-reason = "reset ports, each released by the synchronizer of its own domain"
-
-# Toggle handshakes
-# The sample crossing's request and the register bridge's request and
-# acknowledge change once per transfer and pass a three-flop synchronizer.
-# The synchronized reset of one half enters the other half through a
-# two-flop synchronizer.
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_sample_cdc.request_toggle", "u_reg_bridge.request_toggle", "u_reg_bridge.ack_toggle",
-          "u_clk_rst.u_rst_core_sync.stage2", "u_clk_rst.u_rst_adc_sync.stage2",
-          "u_clk_rst.u_rst_apb_sync.stage2"]
-modes  = ["func"]
-reason = "toggle requests and acknowledges, and the reset copy of each crossing half"
-
-# Held data
-# Sample, command and response words are held steady from before their
-# toggle changes until the far side has taken them, and the far side loads
-# them only on the synchronized toggle.
-[[crossing]]
-scheme = "qualified"
-from   = ["u_sample_cdc.held_i", "u_sample_cdc.held_q", "u_reg_bridge.held_addr",
-          "u_reg_bridge.held_wdata", "u_reg_bridge.held_write", "u_regs.rsp_rdata",
-          "u_regs.rsp_slverr"]
-modes  = ["func"]
-reason = "words held until the synchronized toggle loads them"
-
-# Unread inputs
-# The registers are word aligned, so the two low address bits are ignored,
-# as Caerleon-ROC Ports and Registers states for apb_addr.
-[[allow]]
-what   = "unread_input"
-names  = ["apb_addr[0]", "apb_addr[1]"]
-reason = "byte address bits below the word, ignored by the register map"
-
-# The slave starts each access in its setup phase and raises apb_ready no
-# sooner than the next cycle, which the APB protocol makes the access phase.
-# The cycle after apb_ready is again idle or a setup phase, so the slave
-# keeps the phase itself and needs no enable.
-[[allow]]
-what   = "unread_input"
-names  = ["apb_enable"]
-reason = "the access phase follows from the protocol, so the enable carries no information"
-
-# Modes
-[[mode]]
-name = "func"
-sdc  = ["constraints/caerleon_roc.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/caerleon_roc.shift.sdc"]
-
-# Ports without a budget of the specification
-# Scan ports have no function in func mode and get half of the clk_core
-# period outside the block, as a slot port does. Clock, reset and test ports
-# carry the drive and load of every port.
-[[timing.port]]
-name      = "scan_*"
-modes     = ["func"]
-input_ns  = [0.0, 3.571]
-output_ns = [0.0, 3.571]
-driver    = "sg13g2_buf_4"
-load_ff   = 10
-
-[[timing.port]]
-name    = "*"
-modes   = ["func"]
-driver  = "sg13g2_buf_4"
-load_ff = 10
-
-# In shift mode every data port has a quarter of the test clock's period
-# outside the block, as the scan chains do.
-[[timing.port]]
-name      = "*"
-modes     = ["shift"]
-input_ns  = [0.0, 10.0]
-output_ns = [0.0, 10.0]
-driver    = "sg13g2_buf_4"
-load_ff   = 10
-
-# Scan
-[[inserted]]
-hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "scan flops are swapped in after the floorplan and chains stitched after placement"
-
-# ----------------------------------------------------------------------------
-# Release 1.2 layout kept by the ECO
-# ----------------------------------------------------------------------------
-# Nothing at the top may change: its netlist, cells, trees, ports and
-# every layer are compared with release 1.2's final layout. That DEF equals
-# the ECO's byte for byte, and a DEF start equal to the final layout is
-# refused, so the start is release 1.2's layout in database form.
-[frozen]
-start  = "build/caerleon_roc_eco/start.odb"
-keep   = ["netlist", "placement", "clock_tree", "ports", "pins", "pin_order", "outline", "base_layers"]
-layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5",
-          "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-
-# ----------------------------------------------------------------------------
-# ECO timing
-# ----------------------------------------------------------------------------
-# Only the slot's timing view changes here. The top may give up at most
-# 0.05 ns of release 1.2's setup slack of 0.712 ns, and at most 0.02 ns of
-# its hold slack of 0.105 ns.
-[[goal]]
-figure = "setup_slack_loss_ns"
-value  = "0.712 - setup_slack_ns"
-max    = 0.05
-
-[[goal]]
-figure = "hold_slack_loss_ns"
-value  = "0.105 - hold_slack_ns"
-max    = 0.02
-
-# ----------------------------------------------------------------------------
-# Planted faults
-# ----------------------------------------------------------------------------
-# The saturation flag: a flag that the next interval's first sample never
-# clears, and a header that takes the flags of the interval before its own
-[[fault]]
-patch = "tests/cases/fault_saturation_never_clears.patch"
-fails = "bench:run/test=allclose"
-
-[[fault]]
-patch = "tests/cases/fault_saturation_next_interval.patch"
-fails = "bench:run/test=stopmid"
-
-# A clamp test whose quadrature addend of macro 1 reads bit 0 as 1, so
-# that sums landing exactly on a limit with an even addend are misjudged
-[[fault]]
-patch = "tests/cases/fault_saturation_clamp_boundary.patch"
-fails = "bench:run/test=allclose"
-
-# A record of held entry 0 that takes the direct flag of entry 2
-[[fault]]
-patch = "tests/cases/fault_saturation_held_entry.patch"
-fails = "bench:run/test=allclose"
-
-# Release 1.2's faults, each patch rewritten for the ECO's copies of the
-# sources under build/eco. Most are survivors of a mutant draw, which a
-# phase of the named run must catch.
-[[fault]]
-patch = "tests/cases/eco/mutant_top105_index.patch"
-fails = "bench:run/test=overrun"
-
-[[fault]]
-patch = "tests/cases/eco/mutant_seed2_top6_burst_bit2.patch"
-fails = "bench:run/test=allclose"
-
-[[fault]]
-patch = "tests/cases/eco/mutant_seed2_top107_burst_kept.patch"
-fails = "bench:run/test=allclose"
-
-[[fault]]
-patch = "tests/cases/eco/mutant_seed2_top90_held_entry.patch"
-fails = "bench:run/test=allclose"
-
-[[fault]]
-patch = "tests/cases/eco/mutant_seed2_top16_start_epoch.patch"
-fails = "bench:run/test=allclose"
-
-[[fault]]
-patch = "tests/cases/eco/mutant_seed2_top13_interval_bit14.patch"
-fails = "bench:run/test=regs,seed=5"
-
-[[fault]]
-patch = "tests/cases/eco/mutant_seed2_top108_reset_read.patch"
-fails = "bench:run/test=regs,seed=5"
-
-[[fault]]
-patch = "tests/cases/eco/fault_adc_sync_no_bypass.patch"
-fails = "bench:run/test=regs,seed=5"
-
-[[fault]]
-patch = "tests/cases/eco/mutant_top17_hold.patch"
-fails = "bench:run/test=overrun"
-
-[[fault]]
-patch = "tests/cases/eco/fault_stop_drops_direct_step.patch"
-fails = "bench:run/test=stopmid"
-
-# A flop whose reset assignment is taken out holds its value through a
-# reset. The bench run named must fail on the copy.
-[[fault]]
-patch = "tests/cases/eco/fault_slot7_foldstep_hold.patch"
-fails = "bench:run/test=reset_all,seed=7"
-
-[[fault]]
-patch = "tests/cases/eco/fault_drain_waiting.patch"
-fails = "bench:run/test=reset_all,seed=7"
-
-[[fault]]
-patch = "tests/cases/eco/fault_top5_outvalid_hold.patch"
-fails = "bench:run/test=resets"
