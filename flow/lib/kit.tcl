@@ -24,14 +24,16 @@ proc read_kit_views {macros {blocks {}}} {
     }
 }
 
-# Timing views at the corners named
+# Timing views at the corners named. The cell views are the flow
+# platform's, which the sign-off's timer reads, one revision older than the
+# kit's own; the SRAM views are the kit's, equal to the sign-off's.
 proc read_kit_timing {corners macros {blocks {}}} {
-    global kit_ref
+    global kit_ref kit_platform
     define_corners {*}$corners
     set cell_views  {slow sg13g2_stdcell_slow_1p08V_125C typ sg13g2_stdcell_typ_1p20V_25C fast sg13g2_stdcell_fast_1p32V_m40C}
     set macro_views {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C}
     foreach corner $corners {
-        read_liberty -corner $corner $kit_ref/sg13g2_stdcell/lib/[dict get $cell_views $corner].lib
+        read_liberty -corner $corner $kit_platform/lib/[dict get $cell_views $corner].lib
         foreach macro $macros {
             read_liberty -corner $corner \
                 $kit_ref/sg13g2_sram/lib/${macro}_[dict get $macro_views $corner].lib
