@@ -13,8 +13,9 @@ set macros    {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
 
 set_thread_count $env(SYNTH_THREADS)
 
-# Libraries: the cells first, as they set the units, then the macros
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+# Libraries: the cells first, as they set the units, then the macros. The
+# cells' view is the flow platform's, which the sign-off's timer reads.
+read_liberty $env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 foreach macro $macros {
     read_liberty $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
 }

@@ -65,7 +65,7 @@ stream = $(KLAYOUT) -b -rd tech=$(STREAM_TECH) -rd design=$(1) -rd output=$(2) \
 # are x in the RTL, so such an x may take any value in the netlist. The checker refuses linked paths
 # and inputs in its working folder, so it runs in the real folder with the
 # inputs one level down.
-EQUIV_LIBS := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+EQUIV_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
 
 # The report's verdict and the checker's exit status of a proof that holds
