@@ -32,7 +32,7 @@ place-slot:     $(SLOT)/5_place.odb $(SLOT)/5_place.png
 cts-slot:       $(SLOT)/6_cts.odb
 route-slot:     $(SLOT)/7_route.odb
 eco-slot:       $(SLOT)/7_eco.odb
-gds-slot:       $(SLOT)/8_final.gds $(SLOT)/8_final.png
+gds-slot:       $(SLOT)/8_final.gds $(SLOT)/8_final.png $(SLOT)/8_final.insertion
 abstract-slot:  $(SLOT)/abstract/roc_slot.lef
 eq-slot:        $(SLOT)/eq/report.json
 synth-top:      $(TOP)/1_synth.v
@@ -41,7 +41,7 @@ place-top:      $(TOP)/5_place.odb $(TOP)/5_place.png
 cts-top:        $(TOP)/6_cts.odb
 route-top:      $(TOP)/7_route.odb
 eco-top:        $(TOP)/7_eco.odb
-gds-top:        $(TOP)/8_final.gds $(TOP)/8_final.png
+gds-top:        $(TOP)/8_final.gds $(TOP)/8_final.png $(TOP)/8_final.insertion
 
 ci-flow: $(SLOT)/5_place.odb eq-slot check-floorplan
 
@@ -83,6 +83,13 @@ $(SLOT)/7_eco.odb: $(SLOT)/7_route.odb flow/roc_slot/eco.tcl $(SLOT_FLOW)
 $(SLOT)/8_final.odb: $(SLOT)/7_eco.odb flow/roc_slot/finish.tcl $(SLOT_FLOW)
 	$(call layout,flow/roc_slot/finish.tcl,$(SLOT)/8_final.log)
 
+$(SLOT)/8_final_slow.spef $(SLOT)/8_final_typ.spef $(SLOT)/8_final_fast.spef &: $(SLOT)/8_final.odb flow/lib/extract.tcl flow/lib/kit.tcl
+	$(call open_layout,flow/lib/extract.tcl,$(SLOT)/8_extract.log,\
+		EXTRACT_DEF=$(SLOT)/8_final.def EXTRACT_PREFIX=$(SLOT)/8_final EXTRACT_LEFS="$(KIT_LEFS) $(MAP_LEF)")
+
+$(SLOT)/8_final.insertion: $(SLOT)/8_final_slow.spef flow/roc_slot/report.tcl $(SLOT_FLOW)
+	$(call layout,flow/roc_slot/report.tcl,$(SLOT)/8_report.log)
+
 $(SLOT)/8_final.gds: $(SLOT)/8_final.odb flow/lib/stream.py
 	$(call stream,$(SLOT)/8_final.def,$@,$(KIT_LEFS) $(MAP_LEF),$(KIT_GDS) $(MAP_GDS))
 
@@ -91,7 +98,7 @@ $(SLOT)/8_final.png: $(SLOT)/8_final.odb flow/lib/picture.tcl
 
 # The top is built against the routed slot. One session for each corner,
 # from constraints without the input drivers.
-$(SLOT)/abstract/roc_slot.lef: $(SLOT)/8_final.odb flow/roc_slot/abstract.tcl $(SLOT_FLOW)
+$(SLOT)/abstract/roc_slot.lef: $(SLOT)/8_final.insertion flow/roc_slot/abstract.tcl $(SLOT_FLOW)
 	mkdir -p $(SLOT)/abstract
 	$(call layout,flow/roc_slot/abstract.tcl,$(SLOT)/abstract/slow.log,FLOW_CORNERS=slow)
 	$(call layout,flow/roc_slot/abstract.tcl,$(SLOT)/abstract/fast.log,FLOW_CORNERS=fast)
@@ -149,6 +156,14 @@ $(TOP)/7_eco.odb: $(TOP)/7_route.odb flow/caerleon_roc/eco.tcl $(TOP_FLOW)
 $(TOP)/8_final.odb: $(TOP)/7_eco.odb flow/caerleon_roc/finish.tcl $(TOP_FLOW)
 	$(call layout,flow/caerleon_roc/finish.tcl,$(TOP)/8_final.log)
 
+$(TOP)/8_final_slow.spef $(TOP)/8_final_typ.spef $(TOP)/8_final_fast.spef &: $(TOP)/8_final.odb flow/lib/extract.tcl flow/lib/kit.tcl
+	$(call open_layout,flow/lib/extract.tcl,$(TOP)/8_extract.log,\
+		EXTRACT_DEF=$(TOP)/8_final.def EXTRACT_PREFIX=$(TOP)/8_final \
+		EXTRACT_LEFS="$(KIT_LEFS) $(COEF_LEF) $(SLOT)/abstract/roc_slot.lef")
+
+$(TOP)/8_final.insertion: $(TOP)/8_final_slow.spef flow/caerleon_roc/report.tcl $(TOP_FLOW)
+	$(call layout,flow/caerleon_roc/report.tcl,$(TOP)/8_report.log)
+
 # The slot's own layout, with its map macros, goes in whole.
 $(TOP)/8_final.gds: $(TOP)/8_final.odb $(SLOT)/8_final.gds flow/lib/stream.py
 	$(call stream,$(TOP)/8_final.def,$@,$(KIT_LEFS) $(COEF_LEF) $(SLOT)/abstract/roc_slot.lef,\
@@ -158,7 +173,7 @@ $(TOP)/8_final.png: $(TOP)/8_final.odb flow/lib/picture.tcl
 	$(call picture,$(TOP)/8_final.def,$@,$(KIT_LEFS) $(MAP_LEF) $(COEF_LEF) $(SLOT)/abstract/roc_slot.lef)
 
 # One session for each corner, from constraints without the input drivers
-$(TOP)/abstract/caerleon_roc.lef: $(TOP)/8_final.odb flow/caerleon_roc/abstract.tcl $(TOP_FLOW)
+$(TOP)/abstract/caerleon_roc.lef: $(TOP)/8_final.insertion flow/caerleon_roc/abstract.tcl $(TOP_FLOW)
 	mkdir -p $(TOP)/abstract
 	$(call layout,flow/caerleon_roc/abstract.tcl,$(TOP)/abstract/slow.log,FLOW_CORNERS=slow)
 	$(call layout,flow/caerleon_roc/abstract.tcl,$(TOP)/abstract/fast.log,FLOW_CORNERS=fast)
@@ -300,6 +315,7 @@ ci-early: $(EARLY_$(LEVEL))
 	$(SIGNOFF) run signoff/$(LEVEL).toml --early $(EARLY_$(LEVEL)) -j $(SO_CORES)
 
 include scripts/checks.mk
+include scripts/timing.mk
 include scripts/views.mk
 include scripts/power.mk
 include scripts/coverage.mk

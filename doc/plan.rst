@@ -795,13 +795,14 @@ a worst setup slack of +0.509 ns at slow and a worst hold slack of
 recorded in runs/r07_eco_stage.rst, and the workload power of the gated
 layouts by group in runs/p02_gated_power.rst.
 
-15. Saturation-Flag ECO
-=======================
+15. Saturation Flag
+===================
 
-Release 1.3 is a functional ECO on release 1.2. Header bit 31, reserved
-until then, becomes the saturation flag of the Caerleon-ROC Functional
-Specification, section 5.5. The change is confined to the slot, and the
-slot's ports, the top's RTL, netlist and layout do not change.
+Header bit 31 is the saturation flag of the Caerleon-ROC Functional
+Specification, section 5.5. It came into release 1.3 as a functional ECO
+on release 1.2's layout, and release 1.4 has it in the RTL, so both
+levels are built with it from synthesis. The change is confined to the
+slot, and the slot's ports do not change.
 
 15.1 Logic
 ----------
@@ -837,55 +838,29 @@ u_direct.saturated                   1      direct step gate
 u_direct.held_saturated              3      held-entry gates
 ===================================  =====  ===============================
 
-15.2 ECO stage
---------------
+15.2 Release 1.3
+----------------
 
-The frozen design is release 1.2. Its RTL and testbench are locked, and
-its constraints, flow and scripts are unchanged, so make rebuilds its
-databases. eco/ holds the RTL, testbench and model changes as patches,
-which make applies to copies under build/eco. The ECO stage runs on the
-slot's final database in the steps listed in the following table, each of
-which saves a database.
-
-===========  ==================================================================
-Step         Action
-===========  ==================================================================
-logic        The patched RTL is synthesized with the frozen settings, which
-             names the new registers. The new logic is built in the database
-             and joined to the frozen netlist: the saturation selects of the
-             six clamping adders, write_load, first, the pass bank, the bank
-             and waiting counts and the header's word kind are found by query
-             and tapped, so no adder is copied
-place        Fillers are removed, the new cells placed at the mean of their
-             pins and legalized with every start cell locked
-trees        The new flops join the nearest leaf with room of their clock and
-             of the slot reset. Each held copy gets a leaf driver of its own,
-             because every leaf of an entry gate already drives eight flops
-scan         The new flops are stitched into the nearest chains
-route        The touched nets are routed incrementally on Metal1 to Metal4
-repair       Timing repair limited to the new cells and nets
-finish       Fill, antenna check, extraction at each corner, final views
-===========  ==================================================================
-
-Metal5, TopMetal1 and their vias, which hold the slot's grid, are not
-touched. The top keeps its database, written again with the new slot's
-views as the ECO's final layout, and takes the new slot's GDS, LEF and
-timing views. The ECO is judged by its own sign-off configurations,
-signoff/roc_slot_eco.toml and signoff/caerleon_roc_eco.toml, with the
-same limits as release 1.2 and a comparison with release 1.2's final
-layout. Its run record is runs/e01_saturation_eco.rst.
+Release 1.3 (commit 16103e2) added the flag by a scripted stage on
+release 1.2's final slot database, which joined 41 new cells to the
+adders' existing saturation selects and routed them on Metal1 to Metal4,
+with its own sign-off configurations (run e01). Its patches, stage and
+configurations are kept only in that commit. Release 1.3 is rebuilt by
+checking out that commit and running make signoff there.
 
 15.3 Verification
 -----------------
 
-The ECO's testbench is release 1.2's with the patch of eco/, and every
-run compares bit 31 of every header with the model. Phases of
-test=allclose, test=backpressure and test=stopmid and of the slot bench
-make each case of the flag happen: a clamp in each lane and direction, in
-a direct lag only and in a map word only, sums that end exactly on a
-limit, a clamp in an interval's last sample and a clean interval after
-it, stops around a clamped interval's end, a discarded clamped interval,
-a slot restart after a clamp, and direct flags that differ between the
-held entries. They are listed in runs/b05_saturation_bench.rst.
-check-discard-sweep-eco sweeps a stop over every cycle around a
-discarded clamped interval, outside the sign-off's time budget.
+Every testbench run compares bit 31 of every header with the model.
+Phases of test=allclose, test=backpressure and test=stopmid and of the
+slot bench make each case of the flag happen: a clamp in each lane and
+direction, in a direct lag only and in a map word only, sums that end
+exactly on a limit, a clamp in an interval's last sample and a clean
+interval after it, stops around a clamped interval's end, a discarded
+clamped interval, a slot restart after a clamp, and direct flags that
+differ between the held entries. They are listed in
+runs/b05_saturation_bench.rst. check-discard-sweep sweeps a stop over
+every cycle around a discarded clamped interval, outside the sign-off's
+time budget. Four planted faults of the flag (a flag that never clears,
+a flag given to the next interval, a misjudged clamp boundary and a
+wrong held-entry read) are in both sign-off configurations.

@@ -21,9 +21,8 @@ foreach line [split [read $source] \n] {
 }
 close $source
 close $target
-read_constraints $view_sdc
-
 read_spef -corner $corner $build_dir/8_final_$corner.spef
+read_constraints $view_sdc
 set_propagated_clock [all_clocks]
 write_timing_model -corner $corner -library_name caerleon_roc_$corner \
     $abstract_dir/caerleon_roc_$corner.lib

@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
 # finish.tcl
-# Top fill, final database and extracted timing
+# Top fill and final database
 # ----------------------------------------------------------------------------
 
 source flow/caerleon_roc/setup.tcl
@@ -30,23 +30,3 @@ write_def     $build_dir/8_final.def
 write_verilog $build_dir/8_final.v
 write_sdc -mode func  $build_dir/8_final.func.sdc
 write_sdc -mode shift $build_dir/8_final.shift.sdc
-
-# ----------------------------------------------------------------------------
-# Extracted timing
-# ----------------------------------------------------------------------------
-write_corner_spefs $build_dir/8_final
-read_corner_spefs $build_dir/8_final $corners
-set_propagated_clock [all_clocks]
-
-foreach clock {clk_core clk_adc pclk clk_sys} {
-    report_clock_arrivals $clock {slow fast} $slot_insertion
-}
-set_mode shift
-report_clock_arrivals test_clk {shift_slow shift_fast} $slot_insertion
-set_mode func
-report_slack_table "caerleon_roc func, extracted" func {slow fast}
-report_worst_paths 10 func {slow fast}
-report_slack_table "caerleon_roc shift, extracted" shift {shift_slow shift_fast}
-report_worst_paths 3 shift {shift_slow shift_fast}
-report_check_types -max_slew -max_capacitance -max_fanout
-report_design_area

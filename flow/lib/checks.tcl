@@ -124,6 +124,15 @@ proc read_modes {func_sdc shift_sdc corners} {
     set_mode func
     read_constraints $func_sdc
     check_constrained
+    define_shift_scenes $corners
+    read_constraints $shift_sdc
+    check_constrained
+    set_mode func
+}
+
+# The shift mode's scenes alone, so that parasitics can be read into them
+# before the constraints. Leaves the session in shift.
+proc define_shift_scenes {corners} {
     set_mode shift
     set scenes [lmap scene [sta::scenes] {$scene name}]
     foreach corner $corners {
@@ -131,7 +140,4 @@ proc read_modes {func_sdc shift_sdc corners} {
         define_scene shift_$corner -mode shift \
             -liberty [lmap lib [get_libs *$corner*] {get_name $lib}]
     }
-    read_constraints $shift_sdc
-    check_constrained
-    set_mode func
 }

@@ -21,9 +21,8 @@ foreach line [split [read $source] \n] {
 }
 close $source
 close $target
-read_constraints $view_sdc
-
 read_spef -corner $corner $build_dir/8_final_$corner.spef
+read_constraints $view_sdc
 set_propagated_clock [all_clocks]
 write_timing_model -corner $corner -library_name roc_slot_$corner \
     $abstract_dir/roc_slot_$corner.lib

@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
 # finish.tcl
-# Slot fill, final database and extracted timing
+# Slot fill and final database
 # ----------------------------------------------------------------------------
 
 source flow/roc_slot/setup.tcl
@@ -30,23 +30,3 @@ write_def     $build_dir/8_final.def
 write_verilog $build_dir/8_final.v
 write_sdc -mode func  $build_dir/8_final.func.sdc
 write_sdc -mode shift $build_dir/8_final.shift.sdc
-
-# ----------------------------------------------------------------------------
-# Extracted timing
-# ----------------------------------------------------------------------------
-write_corner_spefs $build_dir/8_final
-read_corner_spefs $build_dir/8_final $corners
-set_propagated_clock [all_clocks]
-
-# The slot's own insertion, which the top adds to the arrival at each clk pin
-set insertion [report_clock_arrivals clk_core {slow fast}]
-set target [open $build_dir/8_final.insertion w]
-puts $target [list roc_slot $insertion]
-close $target
-report_reset_release slot [slot_reset_net] {slow fast}
-report_slack_table "roc_slot func, extracted" func {slow fast}
-report_worst_paths 10 func {slow fast}
-report_slack_table "roc_slot shift, extracted" shift {shift_slow shift_fast}
-report_worst_paths 3 shift {shift_slow shift_fast}
-report_check_types -max_slew -max_capacitance -max_fanout
-report_design_area
