@@ -21,7 +21,10 @@ come from a fourth review, of the register clock gating of release 1.1,
 held with the specification, the plan and the requirements alone. E1 to
 E4 come from a fifth review, of the plan of the saturation-flag ECO of
 release 1.3 (Caerleon-ROC Implementation Plan, section 15), held with the
-requirements and the plan alone.
+requirements and the plan alone. S1 to S5 come from a sixth review, of
+the plan of release 1.4 (sections 16 and 17), which looked for failures
+between the flow with spare cells, the mode changes, the ties and the
+budgets.
 
 The first review also recomputed and found sound the restart count, the
 read-modify-write spacing, the bank sizes, the coefficient ring and its
@@ -377,7 +380,8 @@ Log, and an open status names what is still to run.
      - The slot bench sweeps a stop over every cycle from the start of an
        interval's last pass to the next interval's second pass, with a
        clamp only in the last word (seed 1), and over the clamping pass
-       (seed 2). check-discard-sweep-eco sweeps every cycle again with
+       (seed 2). check-discard-sweep (check-discard-sweep-eco in release
+       1.3) sweeps every cycle again with
        that interval discarded by an overrun. test=stopmid stops at nine
        points of that span, run b05
      - Covered (b05)

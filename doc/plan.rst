@@ -864,3 +864,65 @@ every cycle around a discarded clamped interval, outside the sign-off's
 time budget. Four planted faults of the flag (a flag that never clears,
 a flag given to the next interval, a misjudged clamp boundary and a
 wrong held-entry read) are in both sign-off configurations.
+
+16. Spare Cells
+===============
+
+Release 1.4 is the base from which later metal-only ECOs start, so each
+level carries groups of spare cells. A group holds the 16 cells listed in
+the following table and the ties that hold their inputs.
+
+==============================  =====  =========================================
+Cell                            Count  Use
+==============================  =====  =========================================
+sg13g2_sdfrbp_1                 2      Scan flop with reset, as the design's
+LEAF_CELL                       1      Clock leaf driver, the tree's leaf type
+sg13g2_nand2_1, sg13g2_nor2_1   2, 2   Two-input gates
+sg13g2_inv_1                    2      Inverters
+sg13g2_and2_1, sg13g2_or2_1     1, 1   Two-input gates
+sg13g2_xor2_1, sg13g2_mux2_1    1, 1   Parity and select
+sg13g2_a21oi_1, sg13g2_o21ai_1  1, 1   Complex gates
+sg13g2_buf_4                    1      Driver for a long net
+sg13g2_tielo, sg13g2_tiehi      TIES   At most 8 loads a tie
+==============================  =====  =========================================
+
+The 37 inputs of a group are tied and its outputs are open. The ties and
+their nets are set do-not-touch, because repair otherwise merges ties
+across groups. The spare flops are ordinary sinks of an ungated leaf of
+clk_core, with the reset pin tied active and D, scan data and scan enable
+tied, so they hold 0, meet every clock check and are on no scan chain. A
+later ECO that uses one adds no sink to a tree. The flops themselves are
+not do-not-touch, because the tree builder must connect them.
+
+The groups are placed as fixed cells after the macros and the grid and
+before global placement, on a regular grid over the standard-cell area
+and outside the macros' halos, so that every standard-cell site lies
+within about 150 um of a group. The spare step reports the groups, cells,
+ties and their loads, the spares' area and the largest distance from a
+site to a group, and the floorplan check holds these. Every spare cell's
+name begins with spare\_.
+
+The start utilization that the floorplan check holds (52% in the slot and
+54% at the top, within half a point) counts the design's cells without the
+spares, and the spares' area is reported beside it. The placed figure
+counts every cell. The scan, reset-tree and power-group checks leave the
+spare flops out of the chains, the reset tree and the workload groups, for
+the reasons above. The sign-off allows the spares' constant outputs and
+unread inputs by name.
+
+17. Timing Views
+================
+
+Every timing step of the flow reads at each corner the same cell and SRAM
+Liberty files and the same extraction rules as the sign-off's timer. The
+cell views are the flow platform's, one revision older than the kit's own.
+The kit's newer revision gives each input pin a capacitance range whose
+upper end is 10 to 13% above the pin's capacitance, and setup analysis
+loads each stage with that upper end, so a deep path read up to 0.28 ns
+worse in the flow than in the sign-off. The SRAM views are the kit's,
+byte for byte the sign-off's run-time copies. The final parasitics of
+each level are extracted from the written DEF by the open timer's own
+extractor with the kit's rules, as the sign-off extracts them, and the
+final timing reads them before the constraints, because the port budgets
+take their reference register from the clock arrivals. compare-timing
+holds the flow's final slack to the sign-off's (run r09).

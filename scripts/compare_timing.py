@@ -223,9 +223,11 @@ class Table:
 # reference's clock with the early derate and credits reconvergence
 # pessimism, where the sign-off's timer takes its late arrival, so the flow
 # reads a port's setup slack lower than the sign-off by up to the derate
-# span of that latency. At a port, the flow may therefore be lower by up to
-# PORT_SPAN, never higher than the tolerance.
-PORT_SPAN = 0.150
+# span of that latency, 10% of it (5% late and 5% early). The largest
+# insertion of either level is 2.8 ns, at the top's slow corner, so at a
+# port the flow may be lower by up to PORT_SPAN, never higher than the
+# tolerance.
+PORT_SPAN = 0.300
 
 
 def is_port(pin):

@@ -74,8 +74,12 @@ foreach corner $corners {
 utl::teeStringBegin
 read_corner_spefs $parasitics $corners
 set spef_log [utl::teeStringEnd]
-if {[regexp -line {^\[(?:WARNING|ERROR) (?:ORD|STA|ODB)-\d+\].*$} $spef_log fault]} {
-    error "parasitics $parasitics: $fault"
+# Tied pins of the slot views (STA-3793) are reported while the parasitics
+# are read, and are harmless here as in read_constraints.
+foreach fault [regexp -all -inline -line {^\[(?:WARNING|ERROR) (?:ORD|STA|ODB)-\d+\].*$} $spef_log] {
+    if {![string match {\[WARNING STA-3793\]*} $fault]} {
+        error "parasitics $parasitics: $fault"
+    }
 }
 read_modes $func_sdc $shift_sdc $corners
 set_propagated_clock [all_clocks]
