@@ -24,7 +24,7 @@ COEF_GDS := $(KIT_REF)/sg13g2_sram/gds/RM_IHPSG13_1P_256x64_c2_bm_bist.gds
 
 .PHONY: synth-slot floorplan-slot place-slot cts-slot route-slot eco-slot gds-slot abstract-slot \
 	eq-slot eq-slot-bad synth-top floorplan-top place-top cts-top route-top eco-top gds-top \
-	check-floorplan check-floorplan-bad ci-flow
+	check-floorplan check-floorplan-routed check-floorplan-bad check-spares-bad ci-flow
 
 synth-slot:     $(SLOT)/1_synth.v
 floorplan-slot: $(SLOT)/3_pdn.odb
@@ -222,6 +222,14 @@ check-floorplan: $(SLOT)/4_scan.odb $(SLOT)/5_place.odb $(TOP)/4_scan.odb script
 		CHECK_LEVEL=caerleon_roc CHECK_DB=$(TOP)/4_scan.odb CHECK_STAGE=start)
 	grep -h "^PASS\|^FAIL" $(SLOT)/check_start.log $(SLOT)/check_placed.log $(TOP)/check_start.log
 
+# The routed databases show the spare flops on the leaves of the built tree.
+check-floorplan-routed: $(SLOT)/8_final.odb $(TOP)/8_final.odb scripts/check_floorplan.tcl
+	$(call layout,scripts/check_floorplan.tcl,$(SLOT)/check_routed.log,\
+		CHECK_LEVEL=roc_slot CHECK_DB=$(SLOT)/8_final.odb CHECK_STAGE=routed)
+	$(call layout,scripts/check_floorplan.tcl,$(TOP)/check_routed.log,\
+		CHECK_LEVEL=caerleon_roc CHECK_DB=$(TOP)/8_final.odb CHECK_STAGE=routed)
+	grep -h "^PASS\|^FAIL" $(SLOT)/check_routed.log $(TOP)/check_routed.log
+
 # The placed slot with its first map macro mirrored, so that its pins face
 # north, away from the slot's logic
 FLOORPLAN_BAD := $(SLOT)/checks/floorplan_bad
@@ -233,6 +241,34 @@ check-floorplan-bad: scripts/check_floorplan.tcl tests/cases/turn_map_macro.tcl
 	! ( $(call layout_check,scripts/check_floorplan.tcl,$(FLOORPLAN_BAD)/check.log,\
 		CHECK_LEVEL=roc_slot CHECK_DB=$(FLOORPLAN_BAD)/planted.odb CHECK_STAGE=placed) )
 	$(call caught,$(FLOORPLAN_BAD)/check.log,^FAIL  orientation  *u_map[0-9].u_macro [A-Z0-9]*$(comma) pins face north$(comma) want south)
+
+# The placed slot with spare group 5 deleted, which leaves one group short
+# and the rows below it more than 150 um from the nearest group
+SPARES_BAD := $(SLOT)/checks/spares_bad
+
+check-spares-bad: scripts/check_floorplan.tcl tests/cases/remove_spare_group.tcl
+	rm -rf $(SPARES_BAD) && mkdir -p $(SPARES_BAD)
+	$(call layout,tests/cases/remove_spare_group.tcl,$(SPARES_BAD)/plant.log,\
+		BAD_IN=$(SLOT)/5_place.odb BAD_OUT=$(SPARES_BAD)/planted.odb BAD_GROUP=5)
+	! ( $(call layout_check,scripts/check_floorplan.tcl,$(SPARES_BAD)/check.log,\
+		CHECK_LEVEL=roc_slot CHECK_DB=$(SPARES_BAD)/planted.odb CHECK_STAGE=placed) )
+	$(call caught,$(SPARES_BAD)/check.log,^FAIL  spare groups  *15 groups$(comma) want 16$(comma) 0 without)
+	$(call caught,$(SPARES_BAD)/check.log,^FAIL  spare reach  *[0-9]* open row sites$(comma) farthest [0-9.]* um from a group at)
+
+# ----------------------------------------------------------------------------
+# Spare cells pictured
+# ----------------------------------------------------------------------------
+# The final layout of each level with every spare group highlighted
+.PHONY: spare-pictures
+
+spare-pictures: $(SLOT)/8_final_spares.png $(TOP)/8_final_spares.png
+
+$(SLOT)/8_final_spares.png: $(SLOT)/8_final.odb scripts/spare_picture.tcl
+	$(call picture_of,scripts/spare_picture.tcl,$(SLOT)/8_final.def,$@,$(KIT_LEFS) $(MAP_LEF))
+
+$(TOP)/8_final_spares.png: $(TOP)/8_final.odb scripts/spare_picture.tcl
+	$(call picture_of,scripts/spare_picture.tcl,$(TOP)/8_final.def,$@,\
+		$(KIT_LEFS) $(MAP_LEF) $(COEF_LEF) $(SLOT)/abstract/roc_slot.lef)
 
 # ----------------------------------------------------------------------------
 # Reference model and vectors
@@ -272,7 +308,8 @@ signoff: handoff
 	status=0; \
 	$(MAKE) signoff-slot || status=1; \
 	$(MAKE) signoff-top || status=1; \
-	$(MAKE) -k eq-slot checks check-floorplan check-views cell-classes coverage-toggle \
+	$(MAKE) -k eq-slot checks check-floorplan check-floorplan-routed check-views cell-classes \
+		coverage-toggle compare-timing spare-pictures \
 		|| status=1; \
 	exit $$status
 

@@ -22,7 +22,7 @@ held with the specification, the plan and the requirements alone. E1 to
 E4 come from a fifth review, of the plan of the saturation-flag ECO of
 release 1.3 (Caerleon-ROC Implementation Plan, section 15), held with the
 requirements and the plan alone. S1 to S5 come from a sixth review, of
-the plan of release 1.4 (sections 16 and 17), which looked for failures
+the plan of release 1.4 (sections 7.4 and 16), which looked for failures
 between the flow with spare cells, the mode changes, the ties and the
 budgets.
 

@@ -305,6 +305,68 @@ West   Through bus in, clk_sys, rst_sys_n                         147
 East   Through bus out                                            145
 =====  =========================================================  =====
 
+7.4 Spare cells
+---------------
+
+Both levels carry groups of spare cells for metal-only ECOs. Each group
+holds the cells listed in the following table in three abutting rows,
+with the flops in the middle row.
+
+=========================  ======================================  =====
+Cell                       Kit cell                                Count
+=========================  ======================================  =====
+Scan flop with reset       sg13g2_sdfrbp_1                         2
+Clock leaf driver          sg13g2_buf_4 (slot), sg13g2_inv_4       1
+                           (top)
+NAND2, NOR2, inverter      sg13g2_nand2_1, sg13g2_nor2_1,          2 each
+                           sg13g2_inv_1
+AND2, OR2, XOR2, MUX2,     sg13g2_and2_1, sg13g2_or2_1,            1 each
+A21OI, O21AI               sg13g2_xor2_1, sg13g2_mux2_1,
+                           sg13g2_a21oi_1, sg13g2_o21ai_1
+Buffer                     sg13g2_buf_4                            1
+Ties                       sg13g2_tielo, sg13g2_tiehi              4, 1
+=========================  ======================================  =====
+
+The clock leaf driver is the master that the tree builder gives most
+leaves at each level. Every signal input of a group is tied and every
+output is open. The flops' reset, data and scan inputs take a low tie, so
+the flops are held in reset and stand on no scan chain. The NAND and AND
+inputs take the high tie and all other inputs a low one, so each group
+offers both constants. A tie drives at most eight inputs, the kit's
+fanout limit. Ties, tie nets and the spare gates are held against repair.
+The flops are not held, because the tree builder stops on a held flop.
+
+The flops' clock pins join the ungated clk_core net when the groups are
+placed: the slot's clk port net, and at the top the output of the
+clk_core test mux, ahead of every clock gate. The tree builder then makes
+them sinks of ungated leaves, like the level's own ungated registers. In
+shift mode test_clk reaches them through the same mux.
+
+The power-grid step places the groups, after the macros and the grid and
+before scan and placement, as fixed cells. Groups lie on lanes spaced
+evenly over the rows, each at the free place for three rows nearest its
+point, clear of placement blockages, fences and fixed cells. The lanes of
+each level are listed in the following table, with the largest distance
+from a row site outside a blockage to the nearest group's centre, which
+must not exceed 150 um.
+
+=====  ==========================================================  ======  ========
+Level  Lanes                                                       Groups  Farthest
+=====  ==========================================================  ======  ========
+Slot   Two lanes of eight along the rows, one in each half         16      139.2 um
+Top    One in the row column at each end of the spine, three in    22      140.3 um
+       the rows under each coefficient SRAM's keep-out, eight
+       across the middle of the spine and three up each stub
+=====  ==========================================================  ======  ========
+
+A group of 16 spares and 5 ties takes 312 um2 in a slot and 308 um2 at
+the top. The starting utilization of section 7.1 counts the design's
+cells alone, and the spares add 4,993 um2 (0.8 points) in a slot and
+6,786 um2 (1.3 points) at the top. Spare cells are named
+spare_gNN_KIND_K, ties spare_gNN_tie_K and tie nets spare_gNN_tie_net_K,
+and the flow and the own checks find them by this prefix. The power-grid
+step writes spares.rpt beside each level's databases.
+
 8. Power Grid
 =============
 
@@ -723,7 +785,7 @@ They are listed in the following table.
 =================================================  ========================
 Script                                             Runs in
 =================================================  ========================
-Floorplan and scan targets (check_floorplan.tcl)   CI, on the placed design
+Floorplan and scan targets (check_floorplan.tcl)   CI (placed), make signoff
 Scan shift simulation through every chain          make signoff
 Four-state reset check of the control outputs      make signoff
 Flat timing across the hierarchy                   make signoff
@@ -744,7 +806,11 @@ The floorplan check holds the placed design and the flow's settings to the
 utilization, keep-outs, pin sides, macro orientations, scan chains and
 routing layers of this plan. It also checks that no slot pin lies within a
 coefficient SRAM's x-span, halo included, and that the grid reaches every
-SRAM supply pin through Metal5.
+SRAM supply pin through Metal5. On the spare groups of section 7.4 it
+holds the group count, the full set and ties of each group, the distance
+to the nearest group, the flops' clocks and that no spare flop is on a
+chain. make signoff runs it on the routed layouts too, where each spare
+flop must hang from an ungated leaf.
 
 14.4 Sign-off
 -------------
@@ -865,52 +931,7 @@ time budget. Four planted faults of the flag (a flag that never clears,
 a flag given to the next interval, a misjudged clamp boundary and a
 wrong held-entry read) are in both sign-off configurations.
 
-16. Spare Cells
-===============
-
-Release 1.4 is the base from which later metal-only ECOs start, so each
-level carries groups of spare cells. A group holds the 16 cells listed in
-the following table and the ties that hold their inputs.
-
-==============================  =====  =========================================
-Cell                            Count  Use
-==============================  =====  =========================================
-sg13g2_sdfrbp_1                 2      Scan flop with reset, as the design's
-LEAF_CELL                       1      Clock leaf driver, the tree's leaf type
-sg13g2_nand2_1, sg13g2_nor2_1   2, 2   Two-input gates
-sg13g2_inv_1                    2      Inverters
-sg13g2_and2_1, sg13g2_or2_1     1, 1   Two-input gates
-sg13g2_xor2_1, sg13g2_mux2_1    1, 1   Parity and select
-sg13g2_a21oi_1, sg13g2_o21ai_1  1, 1   Complex gates
-sg13g2_buf_4                    1      Driver for a long net
-sg13g2_tielo, sg13g2_tiehi      TIES   At most 8 loads a tie
-==============================  =====  =========================================
-
-The 37 inputs of a group are tied and its outputs are open. The ties and
-their nets are set do-not-touch, because repair otherwise merges ties
-across groups. The spare flops are ordinary sinks of an ungated leaf of
-clk_core, with the reset pin tied active and D, scan data and scan enable
-tied, so they hold 0, meet every clock check and are on no scan chain. A
-later ECO that uses one adds no sink to a tree. The flops themselves are
-not do-not-touch, because the tree builder must connect them.
-
-The groups are placed as fixed cells after the macros and the grid and
-before global placement, on a regular grid over the standard-cell area
-and outside the macros' halos, so that every standard-cell site lies
-within about 150 um of a group. The spare step reports the groups, cells,
-ties and their loads, the spares' area and the largest distance from a
-site to a group, and the floorplan check holds these. Every spare cell's
-name begins with spare\_.
-
-The start utilization that the floorplan check holds (52% in the slot and
-54% at the top, within half a point) counts the design's cells without the
-spares, and the spares' area is reported beside it. The placed figure
-counts every cell. The scan, reset-tree and power-group checks leave the
-spare flops out of the chains, the reset tree and the workload groups, for
-the reasons above. The sign-off allows the spares' constant outputs and
-unread inputs by name.
-
-17. Timing Views
+16. Timing Views
 ================
 
 Every timing step of the flow reads at each corner the same cell and SRAM

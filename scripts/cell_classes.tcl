@@ -30,20 +30,23 @@ source scripts/check_common.tcl
 #             clock gates and cells whose output the tree builder marked clock
 #   reset     drives a net reached from the slot reset root (slot_reset_net)
 #             through repeaters
+#   spare     spare cell or tie for metal-only ECOs, by its name (spare_gNN_*),
+#             counted apart from the logic that it would otherwise join
 # Port buffers that hold repair resized to delay cells keep the name, and
 # so the class, of a port buffer. The top builds no reset tree, so that row
 # stays empty there.
 set placed_classes {
-    logic                       {$core && !$added && !$sequential && !$repeater && !$tie && !$gate}
-    flops                       {$core && $sequential && !$gate}
-    {synthesis buffers}         {$core && !$added && $repeater}
+    logic                       {$core && !$added && !$sequential && !$repeater && !$tie && !$gate && !$spare}
+    flops                       {$core && $sequential && !$gate && !$spare}
+    {synthesis buffers}         {$core && !$added && $repeater && !$spare}
     {placement repair buffers}  {$added && $named eq "repair"}
     {remapped logic}            {$added && $named eq "remap"}
     {clock tree}                {$core && ($gate || ($repeater && $named eq "tree" && $clock))}
     {reset tree}                {$core && $repeater && $named eq "tree" && $reset}
     {hold cells}                {$added && $named eq "hold"}
     {antenna diodes}            {$type eq "CORE_ANTENNACELL"}
-    {tie cells}                 {$core && $tie}
+    {tie cells}                 {$core && $tie && !$spare}
+    {spare cells}               {$core && $spare}
 }
 set apart_classes {
     {fill and decap}            {$type eq "CORE_SPACER"}
@@ -251,6 +254,7 @@ check::guarded class $report {
             core   [expr {[dict get $master type] eq "CORE"}] \
             added  [expr {[$inst getSourceType] eq "TIMING"}] \
             named  [name_family $name] \
+            spare  [string match spare_g* $name] \
             clock  $clock \
             reset  $reset]]
         set found [classes_of $facts $rules]

@@ -182,25 +182,51 @@ proc trace_chain {port} {
 # Utilization
 # ----------------------------------------------------------------------------
 # The start figure is taken when the scan flops are in and nothing has been
-# repaired, and must lie within half a point of the target. Repair adds
-# buffers, so the placed figure may rise up to 8 points above it.
+# repaired, and must lie within half a point of the target. It leaves out
+# the spare cells, which the target's outline did not count, and gives
+# their area beside it. Repair adds buffers, so the placed figure, which
+# counts every cell, may rise up to 8 points above it. The trees and
+# routing add more, so the routed figure is given without fill and not
+# held.
 set target [dict get {roc_slot 52.0 caerleon_roc 54.0} $level]
-set cell_area 0.0
+set cell_area  0.0
+set spare_area 0.0
+set fill_area  0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock]} continue
-    set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    set cell_area [expr {$cell_area + $area}]
+    if {[is_spare $inst]} {
+        set spare_area [expr {$spare_area + $area}]
+    }
+    if {[$master getType] eq "CORE_SPACER"} {
+        set fill_area [expr {$fill_area + $area}]
+    }
 }
 set free [open_row_area {*}[box_um $die]]
-set utilization [expr {100.0 * $cell_area / $free}]
-if {$stage eq "start"} {
-    set ok [expr {abs($utilization - $target) <= 0.5}]
-    set bound "target $target +- 0.5"
-} else {
-    set ok [expr {$utilization >= $target - 2.0 && $utilization <= $target + 8.0}]
-    set bound "target $target, -2 to +8 after repair"
+set spare_share [expr {100.0 * $spare_area / $free}]
+switch $stage {
+    start {
+        set utilization [expr {100.0 * ($cell_area - $spare_area) / $free}]
+        verdict utilization [expr {abs($utilization - $target) <= 0.5}] \
+            [format "%.1f%% of %.0f um2 free without the spares, which take %.0f um2 (%.1f%%) more, target %.1f +- 0.5" \
+                $utilization $free $spare_area $spare_share $target]
+    }
+    placed {
+        set utilization [expr {100.0 * $cell_area / $free}]
+        verdict utilization [expr {$utilization >= $target - 2.0 && $utilization <= $target + 8.0}] \
+            [format "%.1f%% of %.0f um2 free, spares' %.0f um2 included, target %.1f, -2 to +8 after repair" \
+                $utilization $free $spare_area $target]
+    }
+    routed {
+        puts [format "      utilization %.1f%% of %.0f um2 free without fill, spares' %.0f um2 included, held before routing only" \
+            [expr {100.0 * ($cell_area - $fill_area) / $free}] $free $spare_area]
+    }
+    default {
+        utl::error FLW 86 "no stage $stage"
+    }
 }
-verdict utilization $ok [format "%.1f%% of %.0f um2 free, %s" $utilization $free $bound]
 
 # ----------------------------------------------------------------------------
 # Macros: keep-outs and orientation
@@ -239,7 +265,7 @@ foreach inst [macros] {
     foreach box $boxes {
         set open [open_row_area {*}$box]
         set intruders 0
-        if {$stage eq "placed"} {
+        if {$stage ne "start"} {
             foreach cell [$block getInsts] {
                 if {[[$cell getMaster] isBlock]} continue
                 lassign [box_um [$cell getBBox]] cx0 cy0 cx1 cy1
@@ -398,8 +424,12 @@ verdict "routing layers" [expr {$low eq "Metal1" && $high eq $top_layer}] \
 set own [dict get {roc_slot {0 clk_core 1 clk_core 2 clk_core 3 clk_core 4 clk_core 5 clk_core}
     caerleon_roc {24 clk_core 25 clk_core 26 clk_core 27 clk_adc 28 pclk 29 clk_sys}} $level]
 set on_chains 0
+set chained {}
 foreach {k clock} $own {
     lassign [trace_chain "scan_in\[$k\]"] flops end
+    foreach inst $flops {
+        dict set chained [$inst getName] $k
+    }
     set clocks [lsort -unique [concat {*}[lmap inst $flops {clock_of $inst}]]]
     set last [lindex $flops end]
     set bad_sync 0
@@ -419,10 +449,19 @@ foreach {k clock} $own {
         "[llength $flops] flops to $end, clocks [join $clocks ,], [expr {$last eq "" ? "-" : [$last getName]}] last, $bad_sync synchronizer stages not followed by their next"
     incr on_chains [llength $flops]
 }
-set scan_flops [llength [lmap inst [$block getInsts] {
-    expr {[[$inst getMaster] findMTerm SCD] ne "NULL" ? $inst : [continue]}
-}]]
-verdict "scan coverage" [expr {$on_chains == $scan_flops}] "$on_chains of $scan_flops scan flops on the chains"
+# Spare flops are scan flops on no chain, and are judged with the spares below.
+set scan_flops 0
+set spare_flops 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] findMTerm SCD] eq "NULL"} continue
+    if {[is_spare $inst]} {
+        incr spare_flops
+    } else {
+        incr scan_flops
+    }
+}
+verdict "scan coverage" [expr {$on_chains == $scan_flops}] \
+    "$on_chains of $scan_flops scan flops on the chains, $spare_flops spare flops apart"
 
 if {$level eq "caerleon_roc"} {
     for {set slot 0} {$slot < 4} {incr slot} {
@@ -444,6 +483,242 @@ if {$level eq "caerleon_roc"} {
         verdict "scan through u_slot$slot" [expr {$joined == 12}] "$joined of 12 ports joined"
     }
 }
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# Groups are found by their name prefix (spare_gNN_). Each holds the full
+# set of spares, fixed, with every signal input but a flop's clock on a tie
+# of its own group and every output open. The ties, tie nets and gates are
+# held against repair. A tie drives at most the kit's fanout limit of 8,
+# and a group has at least five. Every row site outside a placement
+# blockage lies within 150 um of a group's centre.
+set spare_groups [dict get {roc_slot 16 caerleon_roc 22} $level]
+set spare_reach_limit 150.0
+
+proc first_of {items} {
+    expr {[llength $items] ? " ([join [lrange $items 0 2] {, }])" : ""}
+}
+
+proc tie_of {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        return ""
+    }
+    foreach other [$net getITerms] {
+        if {[$other isOutputSignal] && [[[$other getInst] getMaster] getName] in {sg13g2_tielo sg13g2_tiehi}} {
+            return [$other getInst]
+        }
+    }
+    return ""
+}
+
+set members {}
+foreach inst [$block getInsts] {
+    if {[regexp {^spare_g(\d+)_(.+)_\d+$} [$inst getName] -> number kind]} {
+        dict lappend members $number [list $kind [[$inst getMaster] getName] $inst]
+    }
+}
+
+# Set of each group against the flow's own list
+set wanted {}
+foreach {kind master count} [spare_group] {
+    dict set wanted [list $kind $master] $count
+}
+set short {}
+set loose {}
+set driving {}
+set tie_counts {}
+set tie_loads {}
+set unheld 0
+set unfixed {}
+dict for {number cells} $members {
+    set found {}
+    set ties 0
+    foreach cell $cells {
+        lassign $cell kind master inst
+        if {[$inst getPlacementStatus] ne "FIRM" || ($kind ni {tie flop} && ![$inst isDoNotTouch])} {
+            lappend unfixed [$inst getName]
+        }
+        if {$kind eq "tie"} {
+            incr ties
+            set net [[$inst findITerm [expr {$master eq "sg13g2_tiehi" ? "L_HI" : "L_LO"}]] getNet]
+            set loads [expr {$net eq "NULL" ? 0 : [llength [$net getITerms]] - 1}]
+            lappend tie_loads $loads
+            if {![$inst isDoNotTouch] || $net eq "NULL" || ![$net isDoNotTouch]} {
+                incr unheld
+            }
+            continue
+        }
+        dict incr found [list $kind $master]
+        foreach iterm [$inst getITerms] {
+            set mterm [$iterm getMTerm]
+            if {[$mterm getSigType] ne "SIGNAL" || [$mterm getName] eq "CLK"} continue
+            if {[$mterm getIoType] eq "INPUT"} {
+                set tie [tie_of $iterm]
+                if {$tie eq "" || ![string match spare_g${number}_tie_* [$tie getName]]} {
+                    lappend loose "[$inst getName]/[$mterm getName]"
+                }
+            } elseif {[$iterm getNet] ne "NULL" &&
+                      [llength [[$iterm getNet] getITerms]] + [llength [[$iterm getNet] getBTerms]] > 1} {
+                lappend driving "[$inst getName]/[$mterm getName]"
+            }
+        }
+    }
+    if {[lsort -stride 2 -index 0 $found] ne [lsort -stride 2 -index 0 $wanted]} {
+        lappend short g$number
+    }
+    lappend tie_counts $ties
+}
+verdict "spare groups" [expr {[dict size $members] == $spare_groups && ![llength $short] && ![llength $unfixed]}] \
+    "[dict size $members] groups, want $spare_groups, [llength $short] without the full set[first_of $short], [llength $unfixed] cells not fixed or held[first_of $unfixed]"
+verdict "spare pins" [expr {[dict size $members] && ![llength $loose] && ![llength $driving]}] \
+    "[llength $loose] inputs not on a tie of their group[first_of $loose], [llength $driving] outputs that drive a net[first_of $driving]"
+set fewest [expr {[llength $tie_counts] ? [tcl::mathfunc::min {*}$tie_counts] : 0}]
+set most   [expr {[llength $tie_loads] ? [tcl::mathfunc::max {*}$tie_loads] : 0}]
+verdict "spare ties" [expr {[llength $tie_loads] && $fewest >= 5 && $most <= 8 && !$unheld}] \
+    "[llength $tie_loads] ties, at least $fewest a group (5 wanted), at most $most loads a tie (8 allowed), $unheld ties or tie nets not held"
+
+# Reach, measured at the centre of every open row site
+set centres {}
+dict for {number cells} $members {
+    set boxes [lmap cell $cells {box_um [[lindex $cell 2] getBBox]}]
+    lappend centres [expr {([tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 0}]] +
+                            [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 2}]]) / 2}] \
+                    [expr {([tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 1}]] +
+                            [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 3}]]) / 2}]
+}
+set blocked [lmap blockage [$block getBlockages] {box_um [$blockage getBBox]}]
+set reach 0.0
+set far {- -}
+set sites 0
+if {[llength $centres]} {
+    foreach row [$block getRows] {
+        lassign [box_um [$row getBBox]] x0 y0 x1 y1
+        set step [um [[$row getSite] getWidth]]
+        set y [expr {($y0 + $y1) / 2}]
+        set cuts [lmap box $blocked {
+            expr {[lindex $box 1] < $y && [lindex $box 3] > $y ? [list [lindex $box 0] [lindex $box 2]] : [continue]}
+        }]
+        set rises {}
+        foreach {cx cy} $centres {
+            lappend rises $cx [expr {($cy - $y) * ($cy - $y)}]
+        }
+        for {set x [expr {$x0 + $step / 2}]} {$x < $x1} {set x [expr {$x + $step}]} {
+            set open 1
+            foreach cut $cuts {
+                if {$x > [lindex $cut 0] && $x < [lindex $cut 1]} {
+                    set open 0
+                    break
+                }
+            }
+            if {!$open} continue
+            incr sites
+            set nearest Inf
+            foreach {cx rise} $rises {
+                set d [expr {($cx - $x) * ($cx - $x) + $rise}]
+                if {$d < $nearest} {
+                    set nearest $d
+                }
+            }
+            if {$nearest > $reach * $reach} {
+                set reach [expr {sqrt($nearest)}]
+                set far [list $x $y]
+            }
+        }
+    }
+}
+verdict "spare reach" [expr {$sites > 0 && [llength $centres] && $reach <= $spare_reach_limit}] \
+    [format "%d open row sites, farthest %.1f um from a group at (%s, %s), limit %.0f um" \
+        $sites $reach {*}[lmap value $far {expr {$value eq "-" ? "-" : [format %.2f $value]}}] $spare_reach_limit]
+
+# Clocks. Until the tree is built a spare flop's clock pin is on the
+# ungated clock net itself; once built, its leaf must lead back to that net
+# through buffers and inverters alone, past no clock gate.
+set root_pin [dict get {roc_slot "" caerleon_roc u_clk_rst.u_clk_core_mux.u_mux/X} $level]
+if {$root_pin eq ""} {
+    set root [[$block findBTerm clk] getNet]
+} else {
+    lassign [split $root_pin /] root_inst root_term
+    set root [[[$block findInst $root_inst] findITerm $root_term] getNet]
+}
+proc clock_path {net root} {
+    set path {}
+    while {$net ne $root} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq ""} {
+            return [list 0 "[$net getName] has no driver"]
+        }
+        set inst [$driver getInst]
+        set cell [lindex [get_lib_cells -quiet */[[$inst getMaster] getName]] 0]
+        if {$cell eq "" || !([get_property $cell is_buffer] || [get_property $cell is_inverter])} {
+            return [list 0 "[$inst getName] ([[$inst getMaster] getName]) on the way"]
+        }
+        lappend path [$inst getName]
+        set inputs [lmap iterm [$inst getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+        set net [[lindex $inputs 0] getNet]
+        if {$net eq "NULL" || [llength $path] > 64} {
+            return [list 0 "no way back from [$inst getName]"]
+        }
+    }
+    list 1 [llength $path]
+}
+set flops 0
+set faults_clock {}
+set depths {}
+dict for {number cells} $members {
+    foreach cell $cells {
+        lassign $cell kind master inst
+        if {$kind ne "flop"} continue
+        incr flops
+        set net [[$inst findITerm CLK] getNet]
+        if {$net eq "NULL"} {
+            lappend faults_clock "[$inst getName] unclocked"
+        } elseif {$stage ne "routed"} {
+            if {$net ne $root} {
+                lappend faults_clock "[$inst getName] on [$net getName]"
+            }
+        } else {
+            lassign [clock_path $net $root] ok found
+            if {!$ok || $found == 0} {
+                lappend faults_clock "[$inst getName]: [expr {$ok ? "no leaf" : $found}]"
+            } else {
+                lappend depths $found
+            }
+        }
+    }
+}
+if {$stage ne "routed"} {
+    verdict "spare clocks" [expr {$flops && ![llength $faults_clock]}] \
+        "$flops spare flops, [llength $faults_clock] not on the ungated net [$root getName][first_of $faults_clock]"
+} else {
+    set levels [expr {[llength $depths] ? ", [tcl::mathfunc::min {*}$depths] to [tcl::mathfunc::max {*}$depths] repeaters deep" : ""}]
+    verdict "spare clocks" [expr {$flops && ![llength $faults_clock]}] \
+        "$flops spare flops, [llength $faults_clock] not on an ungated leaf of [$root getName][first_of $faults_clock]$levels"
+}
+
+# Scan: the spare flops' scan pins are tied (spare pins above) and none is
+# on a chain traced from scan_in.
+set on_chain [lmap name [dict keys $chained] {expr {[string match spare_* $name] ? $name : [continue]}}]
+set untied {}
+dict for {number cells} $members {
+    foreach cell $cells {
+        lassign $cell kind master inst
+        if {$kind ne "flop"} continue
+        foreach pin {SCD SCE} {
+            if {[tie_of [$inst findITerm $pin]] eq ""} {
+                lappend untied "[$inst getName]/$pin"
+            }
+        }
+    }
+}
+verdict "spare scan" [expr {$spare_flops == $flops && $flops && ![llength $on_chain] && ![llength $untied]}] \
+    "$spare_flops spare scan flops, [llength $untied] scan pins untied[first_of $untied], [llength $on_chain] on a chain[first_of $on_chain]"
 
 puts ""
 if {$faults} {

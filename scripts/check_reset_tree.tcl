@@ -134,7 +134,8 @@ proc check::reached_flops {stage} {
 }
 
 # Every edge-triggered standard cell of the level, less the synchronizer's
-# own two stages, which take the level's reset port.
+# own two stages, which take the level's reset port, and less the spare
+# flops, which hold their reset on a tie (check::spare_resets).
 proc check::coverage {domain sync} {
     set cells [get_cells -quiet ${sync}.stage2*]
     if {[llength $cells] != 1} {
@@ -145,7 +146,7 @@ proc check::coverage {domain sync} {
     set flops {}
     foreach cell [all_registers -edge_triggered -cells] {
         set inst [sta::sta_to_db_inst $cell]
-        if {[[$inst getMaster] isBlock] || [string match ${sync}.* [$inst getName]]} continue
+        if {[[$inst getMaster] isBlock] || [string match ${sync}.* [$inst getName]] || [spare $inst]} continue
         lappend flops [$inst getName]
     }
     set known [dict create {*}[concat {*}[lmap name $reached {list $name 1}]]]
@@ -157,6 +158,34 @@ proc check::coverage {domain sync} {
     verdict reset [expr {[llength $flops] > 0 && ![llength $missed]}] \
         [format "%-5s %d of %d flops reached from %s" \
             $domain [expr {[llength $flops] - [llength $missed]}] [llength $flops] $sync]
+}
+
+# ----------------------------------------------------------------------------
+# Spare flops
+# ----------------------------------------------------------------------------
+# A spare flop is held in reset by a low tie of its group, apart from every
+# reset tree, until an ECO gives it a reset of its own.
+proc check::spare {inst} {
+    string match spare_* [$inst getName]
+}
+
+proc check::spare_resets {} {
+    set spares {}
+    set loose {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![spare $inst] || ![cell_is [$inst getMaster] is_sequential]} continue
+        lappend spares $inst
+        set net [[$inst findITerm RESET_B] getNet]
+        set drivers [expr {$net eq "NULL" ? {} : [lmap iterm [$net getITerms] {
+            expr {[$iterm isOutputSignal] ? [[[$iterm getInst] getMaster] getName] : [continue]}
+        }]}]
+        if {$drivers ne "sg13g2_tielo"} {
+            lappend loose [$inst getName]
+        }
+    }
+    verdict reset [expr {[llength $spares] && ![llength $loose]}] \
+        [format "spare %d flops held in reset by a low tie, %d not%s" [llength $spares] [llength $loose] \
+            [expr {[llength $loose] ? " ([join [lrange $loose 0 2] {, }])" : ""}]]
 }
 
 # ----------------------------------------------------------------------------
@@ -264,4 +293,5 @@ check::guarded reset $report {
         }
         check::measure $domain [dict get $facts sync] [dict get $facts clock] [dict get $facts skew] $corners
     }
+    check::spare_resets
 }

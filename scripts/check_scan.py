@@ -14,6 +14,10 @@ from pathlib import Path
 CHAIN_LINE = re.compile(r"chain scan_in\[(\d+)\] to scan_out\[(\d+)\]: (\d+) flops")
 PORT_LINE  = re.compile(r"^\s*(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s+)?(\w+)\s*;")
 SCAN_FLOP  = re.compile(r"^\s*sg13g2_sdf\w+\s")
+FLOP_CELL  = re.compile(r"^\s*sg13g2_sdf\w+\s+(\\\S+|\S+)\s*\((.*?)\);", re.M | re.S)
+PIN_NET    = re.compile(r"\.(\w+)\s*\(\s*([^)]*?)\s*\)")
+SPARE      = re.compile(r"spare_g\d+_")
+SPARE_TIE  = re.compile(r"spare_g\d+_tie_net_\d+$")
 DONE_LINE  = "scan shift done"
 PAD_CYCLES = 100
 HALF_NS    = 20
@@ -60,8 +64,24 @@ def module_ports(netlist, module):
     return ports
 
 
-def count_scan_flops(netlist, module):
-    return sum(1 for line in module_text(netlist, module).splitlines() if SCAN_FLOP.match(line))
+def scan_flops(netlist, module):
+    """Scan flops of a module as {instance: {pin: net}}."""
+    text = module_text(netlist, module)
+    flops = {match.group(1): dict(PIN_NET.findall(match.group(2))) for match in FLOP_CELL.finditer(text)}
+    lines = sum(1 for line in text.splitlines() if SCAN_FLOP.match(line))
+    if len(flops) != lines:
+        fail(f"{module} in {netlist}: {lines} scan flop lines, {len(flops)} read")
+    return flops
+
+
+# Spare flops for metal-only ECOs stand on no chain. Their scan pins stay on
+# their group's ties and their outputs open, so they are counted apart.
+def spare_faults(spares):
+    faults = [f"{name}/{pin}" for name, pins in sorted(spares.items()) for pin in ("SCD", "SCE")
+              if not SPARE_TIE.match(pins.get(pin, ""))]
+    faults += [f"{name}/{pin}" for name, pins in sorted(spares.items()) for pin in ("Q", "Q_N")
+               if pins.get(pin)]
+    return faults
 
 
 # ----------------------------------------------------------------------------
@@ -118,11 +138,17 @@ def write_bench(args):
     for spec in args.flops:
         netlist, module, chains = spec.split(":")
         first, last = (int(n) for n in chains.split("-"))
-        counted = count_scan_flops(netlist, module)
+        flops = scan_flops(netlist, module)
+        spares = {name: pins for name, pins in flops.items() if SPARE.match(name)}
+        counted = len(flops) - len(spares)
         stitched = sum(lengths[chain] for chain in range(first, last + 1))
         if counted != stitched:
             fail(f"{module} holds {counted} scan flops, chains {first} to {last} stitch {stitched}")
         print(f"PASS  scan  {module}: all {counted} scan flops on chains {first} to {last}")
+        faults = spare_faults(spares)
+        if faults:
+            fail(f"{module}: {len(faults)} spare flop pins off their ties or driving a net, first {', '.join(faults[:3])}")
+        print(f"PASS  scan  {module}: {len(spares)} spare flops on no chain, scan pins tied and outputs open")
 
     holds = {}
     for spec in args.hold:

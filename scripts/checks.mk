@@ -14,15 +14,15 @@
 	check-scan-gate-bad check-xreset check-xreset-bad check-tm2 check-tm2-bad \
 	check-clock-tree check-clock-tree-slot check-clock-tree-top check-clock-tree-bad \
 	check-clock-edge-bad check-reset-tree check-reset-tree-slot check-reset-tree-top \
-	check-reset-tree-bad check-flat-timing check-flat-timing-bad check-em check-em-bad \
+	check-reset-tree-bad check-spare-flop-bad check-flat-timing check-flat-timing-bad check-em check-em-bad \
 	check-slot-bench check-discard-sweep check-direct-close check-direct-close-bad
 
 checks: check-scan check-xreset check-tm2 check-clock-tree check-reset-tree check-flat-timing check-em \
 	check-direct-close check-slot-bench check-discard-sweep
 
-checks-bad: check-floorplan-bad check-scan-bad check-scan-gate-bad check-xreset-bad check-tm2-bad \
-	check-clock-tree-bad check-clock-edge-bad check-reset-tree-bad check-flat-timing-bad check-em-bad \
-	eq-slot-bad check-direct-close-bad compare-timing-bad
+checks-bad: check-floorplan-bad check-spares-bad check-scan-bad check-scan-gate-bad check-xreset-bad check-tm2-bad \
+	check-clock-tree-bad check-clock-edge-bad check-reset-tree-bad check-spare-flop-bad check-flat-timing-bad \
+	check-em-bad eq-slot-bad check-direct-close-bad compare-timing-bad
 
 # $(call caught,LOG,PATTERN); the planted fault's FAIL line, shown
 caught = grep -e '$(2)' $(1) || { echo "FAIL  the log $(1) has no line $(2)"; exit 1; }
@@ -327,6 +327,21 @@ check-reset-tree-bad: scripts/check_reset_tree.tcl tests/cases/tie_reset_pin.tcl
 	$(call planted_check,scripts/check_reset_tree.tcl,$(RESET_BAD),roc_slot,$(RESET_BAD)/planted.odb)
 	$(call caught,$(RESET_BAD)/check.log,^FAIL  reset  slot  [0-9]* of [0-9]* flops reached from u_reset_sync)
 	grep -xF "unreached $$(sed -n 's/^tied //p' $(RESET_BAD)/plant.log)" $(RESET_BAD)/check.log
+
+# Spare flop 0 of group 0 with its reset on the slot's synchronizer output
+# and its scan input on scan_in[0], in place of its ties. The reset-tree
+# check and the scan bench must each refuse it.
+SPARE_FLOP_BAD := $(SLOT)/checks/spare_flop_bad
+
+check-spare-flop-bad: scripts/check_reset_tree.tcl scripts/check_scan.py tests/cases/untie_spare_flop.tcl $(TIMING_TCL)
+	rm -rf $(SPARE_FLOP_BAD) && mkdir -p $(SPARE_FLOP_BAD)
+	$(call layout,tests/cases/untie_spare_flop.tcl,$(SPARE_FLOP_BAD)/plant.log,BAD_IN=$(SLOT)/$(TIMING_STAGE).odb \
+		BAD_OUT=$(SPARE_FLOP_BAD)/planted.odb BAD_VERILOG=$(SPARE_FLOP_BAD)/roc_slot.v)
+	$(call planted_check,scripts/check_reset_tree.tcl,$(SPARE_FLOP_BAD),roc_slot,$(SPARE_FLOP_BAD)/planted.odb)
+	$(call caught,$(SPARE_FLOP_BAD)/check.log,^FAIL  reset  spare 32 flops held in reset by a low tie$(comma) 1 not (spare_g00_flop_0))
+	! ( $(call scan_bench,$(SPARE_FLOP_BAD)/scan,$(SPARE_FLOP_BAD)/scan.rpt,$(SCAN_SLOT_BENCH) \
+		--netlist $(SPARE_FLOP_BAD)/roc_slot.v --flops $(SPARE_FLOP_BAD)/roc_slot.v:roc_slot:0-5) > $(SPARE_FLOP_BAD)/scan.log )
+	$(call caught,$(SPARE_FLOP_BAD)/scan.log,^FAIL  scan  roc_slot: 1 spare flop pins off their ties or driving a net$(comma) first spare_g00_flop_0/SCD)
 
 check-flat-timing: scripts/check_flat_timing.tcl $(TIMING_TCL)
 	rm -f $(TOP_CHECKS)/reports/flat_timing.rpt && mkdir -p $(TOP_CHECKS)/checks $(TOP_CHECKS)/reports

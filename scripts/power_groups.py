@@ -125,10 +125,18 @@ def dynamic(entry):
     return entry['internal'] + entry['switching']
 
 
+# Spare cells for metal-only ECOs (spare_gNN_*) form a group of their own.
+# Their inputs are tied and outputs open, so they switch nothing but the
+# spare flops' clock pins, and the flops belong to no register path or
+# enable group of the design.
+def is_spare(name):
+    return name.startswith('spare_g')
+
+
 def power_groups(cells, power, blocks):
     groups = {name: {'cells': 0, 'internal': 0.0, 'switching': 0.0}
               for name in ('clock tree', 'registers', 'combinational logic', 'SRAMs',
-                           'fill, taps and diodes')}
+                           'fill, taps and diodes', 'spare cells')}
     label = {'clock': 'clock tree', 'register': 'registers', 'logic': 'combinational logic',
              'macro': 'SRAMs', 'physical': 'fill, taps and diodes'}
     leakage = 0.0
@@ -144,7 +152,7 @@ def power_groups(cells, power, blocks):
             continue
         if cell['class'] == 'macro' and entry['total'] == 0.0:
             raise InputError(f'{name} of {cell["cell"]} has no power in the table and no block table')
-        group = groups[label[cell['class']]]
+        group = groups['spare cells' if is_spare(name) else label[cell['class']]]
         group['cells'] += 1
         group['internal'] += entry['internal']
         group['switching'] += entry['switching']
@@ -162,7 +170,7 @@ def module_path(name, depth=None):
 def register_paths(cells, power):
     paths = defaultdict(lambda: {'flops': 0, 'power': 0.0})
     for name, cell in cells.items():
-        if cell['class'] == 'register':
+        if cell['class'] == 'register' and not is_spare(name):
             row = paths[module_path(name, 2)]
             row['flops'] += 1
             row['power'] += dynamic(power[name])
@@ -216,7 +224,7 @@ def enable_groups(cells, power, rows):
 
     strays = []
     for name, cell in cells.items():
-        if cell['class'] != 'register':
+        if cell['class'] != 'register' or is_spare(name):
             continue
         key = owner.get(register_key(name))
         if key is None:

@@ -55,6 +55,35 @@ add_pdn_connect -grid coef_grid -layers {Metal5 TopMetal1}
 add_pdn_connect -grid coef_grid -layers {TopMetal1 TopMetal2}
 
 pdngen
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# Lanes of groups along the spine and the stubs: one in the short row
+# column at each end of the spine, three in the rows under each coefficient
+# SRAM's keep-out, eight across the middle of the spine, whose fences they
+# leave clear, and three up each stub. Every row site then lies within
+# 141 um of a group. The spare flops are sinks of clk_core behind its test
+# mux and ahead of every clock gate, as the top's ungated registers are.
+set coef_halo 40.0
+lassign [spare_row_box] rows_x0 rows_y0 rows_x1 rows_y1
+lassign [spare_inst_box u_slot0] - spine_top stub_left -
+lassign [spare_inst_box u_slot3] stub_right - - spine_bottom
+lassign [spare_inst_box u_coef0.u_macro] coef0_x0 coef0_y0 coef0_x1 -
+lassign [spare_inst_box u_coef1.u_macro] coef1_x0 coef1_y0 coef1_x1 -
+set middle_x0 [expr {$coef0_x1 + $coef_halo}]
+set middle_x1 [expr {$coef1_x0 - $coef_halo}]
+place_spare_groups [concat \
+    [spare_lane $rows_x0    $spine_bottom $coef0_x0   $spine_top 1] \
+    [spare_lane $coef0_x0   $spine_bottom $middle_x0  [expr {$coef0_y0 - $coef_halo}] 3] \
+    [spare_lane $middle_x0  $spine_bottom $middle_x1  $spine_top 8] \
+    [spare_lane $middle_x1  $spine_bottom $coef1_x1   [expr {$coef1_y0 - $coef_halo}] 3] \
+    [spare_lane $coef1_x1   $spine_bottom $rows_x1    $spine_top 1] \
+    [spare_lane $stub_left  $spine_top    $stub_right $rows_y1 3] \
+    [spare_lane $stub_left  $rows_y0      $stub_right $spine_bottom 3]] \
+    [[[[ord::get_db_block] findInst u_clk_rst.u_clk_core_mux.u_mux] findITerm X] getNet]
+write_spare_report $build_dir/spares.rpt $block_name
+
 check_supplies unplaced
 
 write_db  $build_dir/3_pdn.odb

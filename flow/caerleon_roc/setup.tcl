@@ -10,6 +10,7 @@ source flow/lib/report.tcl
 source flow/lib/trees.tcl
 source flow/lib/wiring.tcl
 source flow/lib/eco.tcl
+source flow/lib/spares.tcl
 source $::env(FLOW_HOOKS)
 
 set block_name caerleon_roc
@@ -32,6 +33,10 @@ if {[file exists build/roc_slot/8_final.insertion]} {
 
 # Both corners, unless a step asks for one
 set corners [expr {[info exists ::env(FLOW_CORNERS)] ? $::env(FLOW_CORNERS) : "slow fast"}]
+
+# The spare clock leaf driver is the master that the tree builder gives
+# most of this level's leaves.
+set spare_leaf sg13g2_inv_4
 
 set_thread_count $::env(FLOW_THREADS)
 read_kit_timing $corners [list $coef_macro] [list $slot_block]

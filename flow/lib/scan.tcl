@@ -26,7 +26,7 @@ proc port_net {name} {
 
 # Replace every plain flop by its scan twin under the same name and in the
 # same placement group, with the scan enable joined and the scan input left
-# for stitching.
+# for stitching. Spare flops keep their tied scan pins and join no chain.
 proc swap_scan_flops {enable_port} {
     global scan_twins
     set block  [ord::get_db_block]
@@ -35,7 +35,7 @@ proc swap_scan_flops {enable_port} {
     set count  0
     foreach inst [$block getInsts] {
         set master [[$inst getMaster] getName]
-        if {![dict exists $scan_twins $master]} continue
+        if {![dict exists $scan_twins $master] || [is_spare $inst]} continue
         set twin [$db findMaster [dict get $scan_twins $master]]
         set name [$inst getName]
         set scan [odb::dbInst_create $block $twin "${name}__scan"]
@@ -58,11 +58,11 @@ proc swap_scan_flops {enable_port} {
 }
 
 # Scan flops of one clock domain, found by the clock that reaches their clock
-# pin in the mode now loaded
+# pin in the mode now loaded, spare flops left out
 proc scan_flops_of {clock} {
     set flops {}
     foreach inst [[ord::get_db_block] getInsts] {
-        if {[[$inst getMaster] findMTerm SCD] eq "NULL"} continue
+        if {[[$inst getMaster] findMTerm SCD] eq "NULL" || [is_spare $inst]} continue
         set clocks [get_property [sta::db_to_sta_pin [$inst findITerm CLK]] clocks]
         if {[lsearch -exact [lmap c $clocks {get_name $c}] $clock] >= 0} {
             lappend flops $inst
@@ -114,6 +114,10 @@ proc synchronizer_runs {flops} {
 # Split the flops into bands by x of equal count, and run each chain up the
 # west half of its band and down the east half.
 proc order_chains {flops count} {
+    set spares [lmap inst $flops {expr {[is_spare $inst] ? [$inst getName] : [continue]}}]
+    if {[llength $spares]} {
+        utl::error FLW 24 "spare flops offered for the chains: [lrange $spares 0 4]"
+    }
     set runs [synchronizer_runs $flops]
     set followers [lmap inst [concat {*}[dict values $runs]] {$inst getName}]
     set heads {}
@@ -147,6 +151,9 @@ proc order_chains {flops count} {
 proc stitch_chain {chain in_port out_port} {
     set previous [port_net $in_port]
     foreach inst $chain {
+        if {[is_spare $inst]} {
+            utl::error FLW 25 "spare flop [$inst getName] on chain $in_port"
+        }
         [$inst findITerm SCD] connect $previous
         set output [$inst findITerm Q]
         set previous [$output getNet]

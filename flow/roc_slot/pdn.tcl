@@ -41,6 +41,21 @@ add_pdn_connect -grid map_grid -layers {Metal4 Metal5}
 add_pdn_connect -grid map_grid -layers {Metal5 TopMetal1}
 
 pdngen
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# Two lanes of eight groups over the rows, so that every row site lies
+# within 140 um of a group. The spare flops are sinks of the ungated clock,
+# the clk port's own net.
+lassign [spare_row_box] rows_x0 rows_y0 rows_x1 rows_y1
+set rows_middle [expr {($rows_y0 + $rows_y1) / 2}]
+place_spare_groups [concat \
+    [spare_lane $rows_x0 $rows_y0 $rows_x1 $rows_middle 8] \
+    [spare_lane $rows_x0 $rows_middle $rows_x1 $rows_y1 8]] \
+    [[[ord::get_db_block] findBTerm clk] getNet]
+write_spare_report $build_dir/spares.rpt $block_name
+
 check_supplies unplaced
 
 write_db  $build_dir/3_pdn.odb
