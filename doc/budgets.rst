@@ -389,6 +389,31 @@ of its placed cells) and 6,687 at the top (42%):
 - Tie cells, 508 in a slot and 421 at the top, where each of the 412
   tied pins of the coefficient SRAMs has its own.
 
+Release 1.4 adds the eight flag flops of a slot and the spare groups,
+and its layouts were built again with the sign-off's Liberty. Its counts
+by class in run s08 are listed in the following table.
+
+==========================  =========  =========
+Class                       roc_slot   Top
+==========================  =========  =========
+Logic                       6,204      5,477
+Logic remapped by repair    173        66
+Flops                       3,735      3,555
+Synthesis buffers           1,267      899
+Repair buffers              2,127      3,727
+Clock tree                  725        1,028
+Reset tree                  792        0
+Hold cells                  201        399
+Antenna diodes              154        25
+Tie cells                   508        421
+Spare cells and their ties  336        462
+Other                       8          0
+Placed cells                16,230     16,059
+==========================  =========  =========
+
+The block then holds 4 x 16,230 + 16,059 = 80,979 placed cells, 1,806 of
+them spares and their ties.
+
 In area the support classes are smaller, because flops dominate. In a
 slot flops take 67% of the placed cell area and the support classes 15%.
 No function was cut or padded to reach a size. Four direct lags, the
@@ -547,6 +572,13 @@ drivers to the slot's trees. On its layout the insertion is 1.311 to
 1.486 ns at slow, a spread of 0.175 ns within the 0.2 ns share, 0.080 ns
 at fast, and the reset reaches all 3,733 flops with a release skew of
 0.236 ns (run s07).
+
+Release 1.4 builds the slot with the flag flops and 32 spare flops on
+its trees. The insertion is 1.306 to 1.470 ns at slow, a spread of
+0.164 ns within the 0.2 ns share, 0.075 ns at fast, the macro lead is
+0.048 ns, and the reset reaches all 3,733 flops with a release skew of
+0.216 ns (run s08). The spare flops are held in reset by ties and are
+not on the reset tree.
 
 The top's trees were measured on its final layout in the same run, as
 listed in the following table. The flat figures come from the flat timing

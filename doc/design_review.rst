@@ -408,3 +408,67 @@ Log, and an open status names what is still to run.
        no entry under except, and an entry that matches nothing fails.
      - ECO run e01 legalization log and the frozen check of roc_slot_eco
      - Covered (e01)
+   * - S1
+     - Spare flops with the clock pin tied low are registers that no clock
+       reaches. The flow's constraint check at placement stops on
+       unclocked register pins, the sign-off's timing setup fails in every
+       mode, and the power-group script fails on registers that no clock
+       port reaches.
+     - High
+     - Spare flops are sinks of an ungated leaf of clk_core, with the
+       reset pin tied active and D, scan data and scan enable tied. They
+       are on no chain, and the scan and power-group checks name them.
+     - CI flow through global placement with the spares in (check-floorplan:
+       spare clocks on the ungated net), check-floorplan-routed (every
+       spare flop on an ungated leaf), the sign-off's timing in func and
+       shift at both levels, and the power-group script on the final
+       layouts, runs r10 and s08
+     - Covered (r10, s08)
+   * - S2
+     - Release 1.2's planted fault that drops the direct step removes a
+       line of the slot top that the saturation patch re-aligns, so it no
+       longer applies, and a fault that cannot be planted fails the faults
+       check at both levels. The four saturation faults name the ECO's
+       build copies.
+     - High
+     - Every fault patch is written again against the folded RTL, and the
+       four saturation faults name the sources' own paths and are planted
+       at both levels.
+     - The sign-off's faults check at both levels, every fault applied and
+       caught (12 at the slot, 17 at the top), runs r10 and s08
+     - Covered (r10, s08)
+   * - S3
+     - The locked ECO limits files need equal copies in the project and a
+       configuration of their name. Once the ECO configurations leave
+       main, the lock check fails on every landing.
+     - Medium
+     - The ECO limits files leave the lock in the same change that locks
+       the folded RTL and testbench.
+     - signoff lock in the function checks that CI runs, on the landing
+       that removes the ECO configurations, and in run s08
+     - Covered (s08)
+   * - S4
+     - A group as first listed adds up to 16 cells with 37 inputs, so one
+       tie-high and one tie-low would carry at least 19 loads against the
+       limit of 8, and the electrical check fails. Repair merged ties with
+       few loads into one until they were set do-not-touch.
+     - Medium
+     - 16 cells and at least five ties a group, at most 8 loads a tie, and
+       the ties and tie nets do-not-touch.
+     - The sign-off's electrical check at both levels, and the spare
+       step's report (spares.rpt) listing every tie and its loads (6 to 8),
+       held by the floorplan check, runs r10 and s08
+     - Covered (r10, s08)
+   * - S5
+     - At the top the rows under each coefficient SRAM's keep-out form a
+       strip about 824 um long. With groups only along the spine and
+       stubs, its middle lies about 400 um from any group, against the 150
+       um radius.
+     - Low
+     - Groups also go in those strips, three in each, about one every 300
+       um.
+     - The spare step's report of the largest distance from a row site to
+       a group (139.2 um in the slot, 140.3 um at the top), held by the
+       floorplan check, which fails on a slot with one group removed,
+       run r10
+     - Covered (r10)

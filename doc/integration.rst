@@ -17,7 +17,7 @@ in four slots and sends finished intervals on a 32-bit AXI4-Stream at
 145-bit bus from its west edge to its east edge. Its function is given in
 the Caerleon-ROC Functional Specification and its ports and registers in
 Caerleon-ROC Ports and Registers. The block measures 3,100.80 x
-1,406.16 um (run s04).
+1,406.16 um (run s08).
 
 2. Hand-off Views
 =================
@@ -65,11 +65,11 @@ What the views leave out is listed below.
 - The power and IR figures of the top rest on each slot's own run, so they
   are estimates for the slots' share.
 
-The views were checked against the final layout once (run s04). The
-top's Liberty at each corner agrees with flat timing of the same paths
-through both netlists and their parasitics within 14 ps on every one of
-1,896 arcs at 477 ports (make check-view-timing, 50 ps allowed). Every
-LEF pin of both levels, 228 of the slot and 489 of the top, lies on a pin
+The views were checked against the final layout of release 1.4 (run
+s08). The top's Liberty at each corner agrees with flat timing of the
+same paths through both netlists and their parasitics within 50 ps on
+every one of 1,896 arcs at 477 ports (make check-view-timing). Every LEF
+pin of both levels, 228 of the slot and 489 of the top, lies on a pin
 shape with its label in the GDS (make check-lef-pins).
 
 The chip is built with the views of ``caerleon_roc``. Its final netlist
@@ -100,21 +100,23 @@ test_clk    North  25 MHz     Scan shift only
 The constraints hold 3% of each period for setup and 50 ps for hold as
 uncertainty, which must cover the jitter of each source. The clk_core
 insertion inside the block is budgeted at up to 5.1 ns and is at most
-2.561 ns at slow and 1.056 ns at fast (run s04). The Liberty views give
+2.561 ns at slow and 1.072 ns at fast (run s08). The Liberty views give
 the insertion at each clock pin, so the chip's tree can be balanced
-against it. The mean clock arrival at the port registers in the top's
-sign-off run s04 is listed in the following table. test_clk is timed in
-shift mode and the other clocks in func mode.
+against it. The port budgets of section 7 count from the mean clock
+arrival of each clock's registers, taken at the register nearest that
+mean. Its arrival in the top's sign-off run s08 is listed in the
+following table. test_clk is timed in shift mode and the other clocks in
+func mode.
 
-==========  ==============  ==========  ==========  ==========
-Clock       Port registers  Slow (ns)   Typ (ns)    Fast (ns)
-==========  ==============  ==========  ==========  ==========
-clk_core    78              2.439       1.508       0.983
-clk_adc     8               1.234       0.769       0.499
-pclk        82              0.938       0.601       0.408
-clk_sys     290             1.568       1.036       0.724
-test_clk    458             2.607       1.607       1.047
-==========  ==============  ==========  ==========  ==========
+==========  ==========  ==========  ==========
+Clock       Slow (ns)   Typ (ns)    Fast (ns)
+==========  ==========  ==========  ==========
+clk_core    2.438       1.486       0.944
+clk_adc     0.883       0.564       0.384
+pclk        0.778       0.510       0.359
+clk_sys     1.184       0.794       0.567
+test_clk    2.480       1.518       0.979
+==========  ==========  ==========  ==========
 
 When clk_adc stops, no sample reaches the core, so the slots accumulate
 nothing while their drains go on. When it starts again the sample front
@@ -164,10 +166,10 @@ section 11 below.
 The supply pins are VDD and VSS on TopMetal2. They are straps that run
 east-west across the whole die. The block's static IR drop is limited to
 3% of the supply, measured from these straps, so the chip's own drop to
-the straps comes on top. The sign-off run s04 measures 0.034% in a slot
-and 0.047% (0.559 mV) at the top, as given in Caerleon-ROC Sizes and
-Margins, section 11. In the workload run the block draws 64.77 mW at the
-typical corner, glitch power excluded (run s04). The chip's TopMetal2
+the straps comes on top. The sign-off run s08 measures 0.032% in a slot
+and 0.057% at the top, as given in Caerleon-ROC Sizes and Margins,
+section 11. In the workload run the block draws 67.01 mW at the typical
+corner, glitch power excluded (run s08). The chip's TopMetal2
 that joins the straps must keep 5 um from any neighbour where a line is
 wider than 5 um and runs beside it for over 50 um (the kit's TM2.bR).
 
@@ -203,7 +205,7 @@ die from its edge.
 
 The budgets in the following table are the delays that the chip may use
 outside the block. They apply in func mode and count from the mean clock
-arrival at the block's port registers, except the ADC budget, which counts
+arrival of the block's registers (section 3), except the ADC budget, which counts
 from clk_adc at the pin because the front end sends the clock with the
 data. Inputs are assumed to be driven by sg13g2_buf_4 and outputs to carry
 10 fF.
@@ -269,7 +271,23 @@ chains 24 to 26 through the top's clk_core registers, chain 27 through
 clk_adc, chain 28 through pclk and chain 29 through clk_sys registers.
 The order of the flops in each chain follows placement and is read from
 the final netlist. Only the shift mode is timed for test, and a capture
-cycle is not a signed-off mode.
+cycle is not a signed-off mode. The spare flops of section 10.1 are on no
+chain.
+
+10.1 Spare cells
+----------------
+
+From release 1.4 both levels carry groups of spare cells for metal-only
+ECOs: 16 groups in each slot and 22 in the top, so that every row site
+lies within about 140 um of a group. A group holds two scan flops with
+reset (sg13g2_sdfrbp_1), a clock leaf driver, two each of nand2, nor2 and
+inv, one each of and2, or2, xor2, mux2, a21oi, o21ai and buf_4, and five
+ties. Its instances are named spare_gNN_KIND_K and its ties
+spare_gNN_tie_K. Every input is tied, the outputs are open, and the
+spare flops are clocked from an ungated clk_core leaf and held in reset.
+The slot is one hardened block, so a slot ECO changes all four copies.
+The groups and their positions are listed in spares.rpt of each level's
+build folder.
 
 11. Software Start-up
 =====================
@@ -303,17 +321,14 @@ leaves them, and a write of any value clears them.
 12. Status of the Figures
 =========================
 
-The block is signed off. In run s04 the sign-off command gave SIGNOFF
-PASS on ``roc_slot`` and on ``caerleon_roc``, from the layouts of commit
-f844e90, and the project's own checks passed on the same layouts. The
-hand-off views are built from those layouts. Release 1.1 is commit
-2fb5f17. The release run s05 rebuilt both levels from a clean checkout of
-it, to the same layouts, and gave SIGNOFF PASS at both levels at the
-release bars, with every own check passing (runs/s05_release.rst). The
-outline
-and the pin positions differ from those of release 1.0 (commit 2aef2e3,
-3,114.24 x 1,549.80 um), so a chip floorplan made for that release must
-be updated to the new LEF.
+The block is signed off. Release 1.4 is commit d8f173c. The release run
+s08 built both levels from a clean checkout of it, gave SIGNOFF PASS on
+``roc_slot`` and on ``caerleon_roc``, also at the release bars, and every
+own check passed (runs/s08_release.rst). The hand-off views are built
+from those layouts. The outline and the pin positions are those of
+releases 1.1 to 1.3, so a chip floorplan made for them needs no change
+beyond reading release 1.4's views. Release 1.0 (commit 2aef2e3, 3,114.24 x
+1,549.80 um) had another outline.
 
 The figures of these notes that have been measured are listed in the
 following table with their runs. The run table and the run records give
@@ -322,16 +337,16 @@ the details.
 ===============================  ===============================  =========
 Figure                           Measured                         Run
 ===============================  ===============================  =========
-Outline                          3,100.80 x 1,406.16 um           s04
-Placed cells                     78,953 (4 x 15,801 + 15,749),    s04
-                                 the planned size
-Setup and hold, slot             +0.954 ns slow, +0.091 ns fast   s04
-Setup and hold, top              +0.712 ns slow, +0.105 ns fast   s04
-Setup and hold, flat             +0.509 ns slow, +0.072 ns fast   s04
-Mean clock arrival at the port   Section 3                        s04
+Outline                          3,100.80 x 1,406.16 um           s08
+Placed cells                     80,979 (4 x 16,230 + 16,059),    s08
+                                 1,806 spare cells included
+Setup and hold, slot             +0.824 ns slow, +0.034 ns fast   s08
+Setup and hold, top              +0.609 ns slow, +0.097 ns fast   s08
+Setup and hold, flat             +0.610 ns slow, +0.034 ns fast   s08
+Mean clock arrival of the        Section 3                        s08
 registers
-Static IR drop and power         Section 5                        s04
-Restart, APB write to READY      22 core cycles at most           b01, s04
+Static IR drop and power         Section 5                        s08
+Restart, APB write to READY      22 core cycles at most           b01, s08
 ===============================  ===============================  =========
 
 The stall times of section 9 are derived from the drain schedule in

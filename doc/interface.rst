@@ -532,17 +532,15 @@ through pclk and chain 29 through clk_sys registers. No chain is longer
 than 1,000 flops. In the RTL scan_out is tied low, and chains are stitched
 after placement.
 
-The chain lengths of release 1.3 are listed in the following table. A
-slot's chains are the same in every slot. The saturation-flag ECO added
-four flops to each of slot chains 1 and 2, which held 621 flops in
-release 1.2.
+The chain lengths of release 1.4 are listed in the following table. A
+slot's chains are the same in every slot. The spare flops of both levels
+are on no chain.
 
 ==========================  =================  ===========
 Chains                      Clock domain       Flops
 ==========================  =================  ===========
-6n, 6n+3, 6n+4 (slot n)     clk_core           621 each
-6n+1, 6n+2 (slot n)         clk_core           625 each
-6n+5 (slot n)               clk_core           622
+6n to 6n+4 (slot n)         clk_core           623 each
+6n+5 (slot n)               clk_core           620
 24, 25, 26                  clk_core           942, 949, 940
 27                          clk_adc            341
 28                          pclk               91

@@ -30,6 +30,8 @@ cells. The register clock gates of section 12 took out most hold
 multiplexers, and the logic and buffer counts fell with them. The cells
 of each level by class are given in Caerleon-ROC Sizes and Margins,
 section 8.3, where the sizes and margins quoted here are derived.
+Release 1.4, with the saturation flag and the spare cells of section
+7.4, holds 80,979 placed cells (run s08).
 
 2. Levels and Names
 ===================

@@ -242,9 +242,39 @@ markers, and the slack is the worst of every mode and corner.
      - 0
      - 0
      - 355,468, 340,695
+   * - r09
+     - both
+     - compare-timing
+     - 9462fc1
+     - +0.773, +0.450
+     - 0.000
+     - +0.089, +0.049
+     - 0
+     - 0
+     - 357,370, 336,530
+   * - r10
+     - both
+     - signoff, spares
+     - 0634abf
+     - +0.824, +0.609
+     - 0.000
+     - +0.034, +0.097
+     - 0
+     - 0
+     - 361,158, 347,372
+   * - s08
+     - both
+     - release
+     - d8f173c
+     - +0.824, +0.609
+     - 0.000
+     - +0.034, +0.097
+     - 0
+     - 0
+     - 361,158, 347,372
 
-The r06, s03, r07, s04, s05, s06 and s07 rows give the slot's figure and
-then the top's, the r06 row from the layout flow's own reports and the r07
+The r06, s03, r07, s04, s05, s06, s07, r09, r10 and s08 rows give the
+slot's figure and then the top's, the r06 row from the layout flow's own reports and the r07
 row from the sign-off's timing group alone. The s07 row gives the ECO
 levels. Run r07 was made on the working tree
 over the commit named. Runs p01 and p02 broke down the power of the s03
@@ -253,7 +283,9 @@ cells of trial slots at other lag counts, so their columns hold dashes.
 Run b04 ran the sign-off's function checks and the own testbench targets
 on the RTL alone, and run b05 the same on the ECO's patched RTL. The e01
 row gives the slot's sign-off figures on the ECO layout, from partial
-runs of its ECO configuration.
+runs of its ECO configuration. The r09 row gives the whole sign-off of
+both levels built with the sign-off's Liberty and without spares, and
+the r10 row the same with the spares.
 
 The RTL was frozen at commit 8478783 for runs r03 to s01. The slot reset
 change of commit f488088, whose reason is the reset-tree finding of run
@@ -356,3 +388,18 @@ The record of each run that decided something is listed below.
      - Release 1.3: release 1.2 and the saturation-flag ECO rebuilt from a
        clean checkout, both ECO levels signed off and passed at the
        release bars, release 1.2's configurations passed again
+   * - r09
+     - r09_timing_views.rst
+     - Every timing step of the flow on the sign-off's Liberty, the final
+       extraction as the sign-off's, the constraints read after the
+       parasitics; flow and sign-off agree within 20 ps, and run e01's
+       0.36 ns gap explained
+   * - r10
+     - r10_spare_cells.rst
+     - Spare groups at both levels, 16 and 22, within 140.3 um of every
+       row site, held by the floorplan check
+   * - s08
+     - s08_release.rst
+     - Release 1.4: both levels rebuilt from a clean checkout with the
+       flag in the RTL and the spares, signed off and passed at the
+       release bars
