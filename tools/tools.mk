@@ -46,8 +46,8 @@ picture_of = PICTURE_DEF=$(2) PICTURE_PNG=$(3) PICTURE_LEFS="$(4)" PICTURE_AREA=
 	$(OPENROAD) -no_init -no_splash -gui -exit $(1) > $(3:.png=_picture.log) 2>&1 \
 	|| { tail -20 $(3:.png=_picture.log); exit 1; }
 
-# $(call open_layout,SCRIPT,LOG[,VARIABLES]); OpenROAD itself, for a
-# database that the sign-off can read
+# $(call open_layout,SCRIPT,LOG[,VARIABLES]); OpenROAD itself, whose
+# extractor gives the sign-off's parasitics from a DEF
 open_layout = $(3) $(OPENROAD) -no_init -no_splash -exit $(1) > $(2) 2>&1 \
 	|| { tail -20 $(2); exit 1; }
 
