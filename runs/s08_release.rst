@@ -97,7 +97,17 @@ sign-off runs. long-test passed in 376 s, with every record of the four
 slots compared with the model, and long-test-bad failed each of its
 three faulted runs with the fault's own line (1,217 s for the three).
 
-4. Not Run
+4. Continuous Integration
+=========================
+
+.ci/run on a fresh clone of commit a34687b, with an empty build folder
+and an empty HOME, passed its six steps in 495 s: the function checks of
+both levels side by side (lock, design, bench, mutants and coverage) in
+420 s, the model tests, the slot flow through placement with the placed
+slot's proof and the floorplan check with the spare groups in 48 s, and
+the early sign-off of both levels.
+
+5. Not Run
 ==========
 
 The second mutant draw (--seed 2) was not run on the folded RTL. The
