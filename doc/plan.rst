@@ -367,7 +367,10 @@ cells alone, and the spares add 4,993 um2 (0.8 points) in a slot and
 6,786 um2 (1.3 points) at the top. Spare cells are named
 spare_gNN_KIND_K, ties spare_gNN_tie_K and tie nets spare_gNN_tie_net_K,
 and the flow and the own checks find them by this prefix. The power-grid
-step writes spares.rpt beside each level's databases.
+step writes spares.rpt beside each level's databases. The sign-off's
+structure check finds no constant output or unread input among the
+spares, whose outputs drive no net, and it refuses an allowance that
+matches no finding, so its configurations name none for them.
 
 8. Power Grid
 =============

@@ -72,8 +72,18 @@ The scan shift passes through all 30 chains with 32 spare flops in each
 slot and 44 at the top on none. The reset-tree check reaches all 3,733
 slot flops from the synchronizer and finds every spare flop held in reset
 by a low tie. The power-group script counts the spares as a group of their
-own. The sign-off's structure check needed no entry for the spares'
-constant outputs or unread inputs.
+own.
+
+The sign-off's structure check reports no constant output or unread
+input of the spares, whose outputs drive no net, so the plan's entries
+allowing them by name are not in the configurations. A trial run of the
+structure check with such entries (what = "constant_output" and
+"unread_input", names = ["spare_*"]) failed with the following line,
+because the sign-off refuses an entry that matches no finding.
+
+::
+
+    fail listed: 2 [[allow]] names that match no finding: constant_output spare_*, unread_input spare_*
 
 3. Effect
 =========
