@@ -262,6 +262,16 @@ markers, and the slack is the worst of every mode and corner.
      - 0
      - 0
      - 361,158, 347,372
+   * - b06
+     - both
+     - function checks
+     - 5d24fe5
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
    * - s08
      - both
      - release
@@ -403,3 +413,7 @@ The record of each run that decided something is listed below.
      - Release 1.4: both levels rebuilt from a clean checkout with the
        flag in the RTL and the spares, signed off and passed at the
        release bars
+   * - b06
+     - b06_second_draw.rst
+     - Second mutant draw on the folded RTL above both bars at both levels;
+       three survivors listed as misses

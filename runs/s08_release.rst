@@ -107,9 +107,10 @@ both levels side by side (lock, design, bench, mutants and coverage) in
 slot's proof and the floorplan check with the spare groups in 48 s, and
 the early sign-off of both levels.
 
-5. Not Run
-==========
+5. Not Run in This Run
+======================
 
-The second mutant draw (--seed 2) was not run on the folded RTL. The
-kit's extra DRC rules ran in the whole runs and are skipped at the
+The second mutant draw (--seed 2) was run after the release run, on
+the same RTL and testbench, and is recorded in run b06. The kit's extra
+DRC rules ran in the whole runs and are skipped at the
 release bars for designs over 10,000 cells.
