@@ -48,9 +48,10 @@ top    104: the root gate of slot 1 kept open       Argued in run b04
        after a stop
 top    2: bit 7 of the direct accumulator's base    Miss, not argued
        inverted in slot 3's saturation logic
-slot   1: port-A enable of map macro 1 stuck on     Miss, not argued
-slot   23: drain term of port A's enable of map     Miss, not argued
-       macro 0 stuck off
+slot   1: port-A enable of map macro 1 stuck on     Argued below
+slot   23: macro term of port A's drain enable of   Argued below
+       map macro 0 stuck, so that macro 0 reads
+       on every port-A drain read
 =====  ===========================================  ==========================
 
 Top 2 changes slot 3's direct saturation flag only when lag 0's sum is
@@ -58,7 +59,18 @@ within 128 of a limit. The limit phase of test=allclose brings the
 direct lags of slots 0 and 1 to the limits, and keeps those of slots 2
 and 3 near zero, so no run brings slot 3's direct lags near a limit. A
 phase with every slot's direct lag 0 ending one step from a limit would
-catch it. Slot 1 adds port-A reads of macro 1 in every cycle, and slot
-23 takes away the port-A enable of macro 0's drain reads. Neither has
-been traced to a case in which a record differs, nor shown to be
-harmless, and both remain open.
+catch it. It stays a miss.
+
+Slot 1 and 23 only add port-A reads of a map macro: macro 1 in every
+cycle, or macro 0 on every port-A drain read of macro 1. Port A never
+writes (its write pin is tied low in roc_slot), and its address register
+loads the pass or drain address in every cycle whatever the enable, so
+an added read changes no stored word and reads the address that the
+unmutated RTL would present. Reads have a fixed latency, and a_capture
+loads the macro's output in every cycle. A port-A word is pushed only at
+the fixed tag stage after the read that the drain or the pass issued,
+and that read is enabled in both designs with the same address, so the
+pushed word is the same. The pass already reads port A in consecutive
+cycles, so back-to-back reads are the normal case of the capture. Only
+the macros' power changes (Caerleon-ROC Functional Specification,
+sections 6.1 and 6.3).

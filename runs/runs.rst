@@ -416,4 +416,4 @@ The record of each run that decided something is listed below.
    * - b06
      - b06_second_draw.rst
      - Second mutant draw on the folded RTL above both bars at both levels;
-       three survivors listed as misses
+       one survivor, in slot 3's direct flag, listed as a miss
