@@ -40,6 +40,15 @@ spine and three up each stub. The clock leaf spare is the master that the
 tree builder gives most leaves, sg13g2_buf_4 in the slot (414 of 634
 leaves) and sg13g2_inv_4 at the top.
 
+The final layouts of run s08 are shown below with the spare groups in
+green, the slot first and then the top (make spare-pictures).
+
+.. image:: pictures/roc_slot_spares.png
+   :width: 600
+
+.. image:: pictures/caerleon_roc_spares.png
+   :width: 600
+
 2. Checks
 =========
 
