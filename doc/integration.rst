@@ -297,7 +297,7 @@ and fields are given in Caerleon-ROC Ports and Registers, section 3, and
 the coefficient formats in the Caerleon-ROC Functional Specification,
 section 4.1.
 
-1. After the resets are released, read ID, which returns 0x524F4301.
+1. After the resets are released, read ID, which returns 0x524F4302 (0x524F4301 up to release 1.4).
 2. Write EPOCH_LEN if the epoch is not the default of 2,048,000 samples.
    A write of a smaller value ends the current epoch at the next sample.
 3. For each slot, write COEF_ADDR with the slot number and a word index,

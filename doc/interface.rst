@@ -316,8 +316,9 @@ The global registers are listed in the following table.
    * - 0x000
      - ID
      - RO
-     - 0x524F4301
-     - Block identification
+     - 0x524F4302
+     - Block identification. Bits 7:0 are the silicon revision, 2 from
+       release 1.5; releases up to 1.4 read 0x524F4301
    * - 0x004
      - EPOCH_LEN
      - RW

@@ -35,8 +35,16 @@ of the sum. A sum of exactly 32767 or -32768 does not clamp.
 -----------
 
 adc_i and adc_q are taken on each rising edge of clk_adc into the capture
-register, which forms x_i and x_q. The sample front starts with its
-synchronized reset release. When rst_adc_n rises between two rising edges
+register, which forms x_i from adc_i and x_q as the bitwise complement of
+adc_q, that is -1 - adc_q as a signed 4-bit number. The flight RF front
+end delivers its spectrum inverted, so its Q samples have the opposite sign
+to those of the front end that this specification was first written for.
+Its quantizer is mid-rise (code c stands for the level c + 1/2), so the
+complement reverses the sign of every level exactly. The inversion lies
+ahead of the capture flops, whose reset value stays 0. Releases up to 1.4
+take x_q equal to adc_q; release 1.5 takes the complement.
+
+The sample front starts with its synchronized reset release. When rst_adc_n rises between two rising edges
 of clk_adc, the third rising edge after it captures input sample 0, and
 each later edge captures the next input sample.
 

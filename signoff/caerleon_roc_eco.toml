@@ -1,0 +1,166 @@
+# ----------------------------------------------------------------------------
+# caerleon_roc_eco.toml
+# Sign-off configuration of the top level after the release 1.5 metal-only ECO
+# ----------------------------------------------------------------------------
+
+include = "signoff/caerleon_roc_eco.limits.toml"
+design  = "designs/caerleon_roc_eco.json"
+
+# The patched top RTL, synthesized with the frozen settings, is the
+# reference of the equivalence check. The layout is release 1.4's top with
+# spares joined and only wires and vias changed.
+[files]
+synth = "build/caerleon_roc_eco/1_synth.v"
+def   = "build/caerleon_roc_eco/8_final.def"
+gds   = "build/caerleon_roc_eco/8_final.gds"
+
+# Coefficient SRAMs and the hardened slot
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "roc_slot"
+lef  = "build/roc_slot/abstract/roc_slot.lef"
+gds  = "build/roc_slot/8_final.gds"
+lib  = { slow = "build/roc_slot/abstract/roc_slot_slow.lib", typical = "build/roc_slot/abstract/roc_slot_typ.lib", fast = "build/roc_slot/abstract/roc_slot_fast.lib" }
+
+# Reset inputs
+# Each reset port is asserted asynchronously and released through its
+# domain's own two-flop synchronizer, which is all that it reaches.
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n", "rst_adc_n", "presetn", "rst_sys_n"]
+modes  = ["func"]
+reason = "reset ports, each released by the synchronizer of its own domain"
+
+# Toggle handshakes
+# The sample crossing's request and the register bridge's request and
+# acknowledge change once per transfer and pass a three-flop synchronizer.
+# The synchronized reset of one half enters the other half through a
+# two-flop synchronizer.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_sample_cdc.request_toggle", "u_reg_bridge.request_toggle", "u_reg_bridge.ack_toggle",
+          "u_clk_rst.u_rst_core_sync.stage2", "u_clk_rst.u_rst_adc_sync.stage2",
+          "u_clk_rst.u_rst_apb_sync.stage2"]
+modes  = ["func"]
+reason = "toggle requests and acknowledges, and the reset copy of each crossing half"
+
+# Held data
+# Sample, command and response words are held steady from before their
+# toggle changes until the far side has taken them, and the far side loads
+# them only on the synchronized toggle.
+[[crossing]]
+scheme = "qualified"
+from   = ["u_sample_cdc.held_i", "u_sample_cdc.held_q", "u_reg_bridge.held_addr",
+          "u_reg_bridge.held_wdata", "u_reg_bridge.held_write", "u_regs.rsp_rdata",
+          "u_regs.rsp_slverr"]
+modes  = ["func"]
+reason = "words held until the synchronized toggle loads them"
+
+# Unread inputs
+# The registers are word aligned, so the two low address bits are ignored,
+# as Caerleon-ROC Ports and Registers states for apb_addr.
+[[allow]]
+what   = "unread_input"
+names  = ["apb_addr[0]", "apb_addr[1]"]
+reason = "byte address bits below the word, ignored by the register map"
+
+# The slave starts each access in its setup phase and raises apb_ready no
+# sooner than the next cycle, which the APB protocol makes the access phase.
+# The cycle after apb_ready is again idle or a setup phase, so the slave
+# keeps the phase itself and needs no enable.
+[[allow]]
+what   = "unread_input"
+names  = ["apb_enable"]
+reason = "the access phase follows from the protocol, so the enable carries no information"
+
+# Modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/caerleon_roc.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/caerleon_roc.shift.sdc"]
+
+# Ports without a budget of the specification
+# Scan ports have no function in func mode and get half of the clk_core
+# period outside the block, as a slot port does. Clock, reset and test ports
+# carry the drive and load of every port.
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 3.571]
+output_ns = [0.0, 3.571]
+driver    = "sg13g2_buf_4"
+load_ff   = 10
+
+[[timing.port]]
+name    = "*"
+modes   = ["func"]
+driver  = "sg13g2_buf_4"
+load_ff = 10
+
+# In shift mode every data port has a quarter of the test clock's period
+# outside the block, as the scan chains do.
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver    = "sg13g2_buf_4"
+load_ff   = 10
+
+# Scan
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and chains stitched after placement"
+
+# ----------------------------------------------------------------------------
+# Release 1.4 base kept by the ECO
+# ----------------------------------------------------------------------------
+# The start is release 1.4's final top as make rebuilds it, read into a
+# database from its DEF. Every cell keeps its master, place and orientation,
+# fill included; the ports, pins, outline and clock tree stay, and the grid
+# layers above Metal5 are not touched.
+[frozen]
+start  = "build/caerleon_roc_eco/start.odb"
+keep   = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+
+# Goals of the ECO, set before its first run: no cell added, removed, moved
+# or resized, at most 100 nets rerouted, and no negative slack.
+[[goal]]
+figure = "cells_added"
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 100
+
+[[goal]]
+figure = "setup_slack_ns"
+min    = 0
+
+[[goal]]
+figure = "hold_slack_ns"
+min    = 0
+
