@@ -66,7 +66,8 @@ stream = $(KLAYOUT) -b -rd tech=$(STREAM_TECH) -rd design=$(1) -rd output=$(2) \
 # and inputs in its working folder, so it runs in the real folder with the
 # inputs one level down.
 EQUIV_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-	$(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+	$(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
+	$(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
 
 # The report's verdict and the checker's exit status of a proof that holds
 # and of one that must find a difference at a named output. Anything else
@@ -89,13 +90,14 @@ equiv_judge = import json, os, sys; \
 	print(("PASS" if ok else "FAIL") + f"  equivalence  proof {got}, exit {status}; wanted {wanted}, exit {code}"); \
 	sys.exit(not ok)
 
-# $(call equivalence,TOP,DIR,NETLIST,RTL_FILES,STAGES,CLOCKS,RESET[,DIFFERING_OUTPUT])
+# $(call equivalence,TOP,DIR,NETLIST,RTL_FILES,STAGES,CLOCKS,RESET[,DIFFERING_OUTPUT[,BLACK_BOXES]])
+# RESET names one reset, or several as "a: 0, b: 0, c" with $(comma).
 define equivalence
 	rm -rf $(2) && mkdir -p $(2)/in
-	$(SYNTH) ref --top $(1) $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
+	$(SYNTH) ref --top $(1) $(addprefix --lib ,$(EQUIV_LIBS)) $(addprefix --blackbox ,$(9)) --remove-port scan_out \
 		--findings $(2)/in/findings.txt -o $(2)/in/ref.v $(4) > $(2)/ref.log 2>&1 \
 		|| { tail -20 $(2)/ref.log; exit 1; }
-	sed -e '/^module $(1)\b/,/);/s/\bscan_out,\?//' \
+	sed -e '/^module $(1)\b/,/);/s/, *scan_out)/)/' -e '/^module $(1)\b/,/);/s/\bscan_out,\?//' \
 		-e 's/^\( *\)output \(\[[0-9:]*\] \)\?scan_out;/\1wire \2scan_out;/' $(3) > $(2)/in/net.v
 	cp -r $(5) $(2)/in/stages
 	printf '%s\n' \
