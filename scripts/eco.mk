@@ -55,4 +55,58 @@ eq-top-eco-synth: $(TOP_ECO)/eq_synth/report.json
 
 $(TOP_ECO)/eq_synth/report.json: $(TOP_ECO)/1_synth.v tools/tools.mk
 	$(call equivalence,caerleon_roc,$(TOP_ECO)/eq_synth,$(TOP_ECO)/1_synth.v,\
-		$(ECO_RTL_LIB) $(ECO_RTL_TOP) $(ECO_RTL_SLOT),$(TOP_ECO)/stages,$(TOP_CLOCKS),$(TOP_RESETS))
+		$(ECO_RTL_LIB) $(ECO_RTL_TOP) $(ECO_RTL_SLOT),$(TOP_ECO)/stages,$(TOP_CLOCKS),$(TOP_RESETS),,roc_slot)
+
+# ----------------------------------------------------------------------------
+# ECO stage
+# ----------------------------------------------------------------------------
+# The script joins spares on release 1.4's final top database and routes the
+# touched nets; it writes the final database, DEF, netlist and the
+# constraints of each mode, and its report of the spares and nets.
+ECO_FLOW := flow/caerleon_roc_eco/setup.tcl flow/caerleon_roc_eco/functions.tcl $(FLOW_LIB) $(FLOW_HOOKS) \
+	$(SLOT)/abstract/roc_slot.lef
+
+.PHONY: eco-top
+
+eco-top: $(TOP_ECO)/8_final.gds $(TOP_ECO)/8_final.png $(TOP_ECO)/8_final.insertion $(TOP_ECO)/abstract/caerleon_roc.lef
+
+$(TOP_ECO)/8_final.odb: $(TOP)/8_final.odb flow/caerleon_roc_eco/eco.tcl $(ECO_FLOW)
+	mkdir -p $(TOP_ECO)
+	$(call layout,flow/caerleon_roc_eco/eco.tcl,$(TOP_ECO)/8_final.log)
+
+# Parasitics by the open timer's extractor from the DEF, as for the base
+$(TOP_ECO)/8_final_slow.spef $(TOP_ECO)/8_final_typ.spef $(TOP_ECO)/8_final_fast.spef &: $(TOP_ECO)/8_final.odb \
+		flow/lib/extract.tcl flow/lib/kit.tcl
+	$(call open_layout,flow/lib/extract.tcl,$(TOP_ECO)/8_extract.log,\
+		EXTRACT_DEF=$(TOP_ECO)/8_final.def EXTRACT_PREFIX=$(TOP_ECO)/8_final \
+		EXTRACT_LEFS="$(KIT_LEFS) $(COEF_LEF) $(SLOT)/abstract/roc_slot.lef")
+
+$(TOP_ECO)/8_final.insertion: $(TOP_ECO)/8_final_slow.spef flow/caerleon_roc_eco/report.tcl $(ECO_FLOW)
+	$(call layout,flow/caerleon_roc_eco/report.tcl,$(TOP_ECO)/8_report.log)
+
+# The release 1.4 slot's layout goes in whole, as in the base.
+$(TOP_ECO)/8_final.gds: $(TOP_ECO)/8_final.odb $(SLOT)/8_final.gds flow/lib/stream.py
+	$(call stream,$(TOP_ECO)/8_final.def,$@,$(KIT_LEFS) $(COEF_LEF) $(SLOT)/abstract/roc_slot.lef,\
+		$(KIT_GDS) $(COEF_GDS) $(SLOT)/8_final.gds)
+
+$(TOP_ECO)/8_final.png: $(TOP_ECO)/8_final.odb flow/lib/picture.tcl
+	$(call picture,$(TOP_ECO)/8_final.def,$@,$(KIT_LEFS) $(MAP_LEF) $(COEF_LEF) $(SLOT)/abstract/roc_slot.lef)
+
+# The used spares and the rerouted nets over the whole die
+$(TOP_ECO)/8_final_eco.png: $(TOP_ECO)/8_final.odb flow/caerleon_roc_eco/picture.tcl
+	$(call picture_of,flow/caerleon_roc_eco/picture.tcl,$(TOP_ECO)/8_final.def,$@,\
+		$(KIT_LEFS) $(MAP_LEF) $(COEF_LEF) $(SLOT)/abstract/roc_slot.lef)
+
+# One session for each corner, from constraints without the input drivers
+$(TOP_ECO)/abstract/caerleon_roc.lef: $(TOP_ECO)/8_final.insertion flow/caerleon_roc_eco/abstract.tcl $(ECO_FLOW)
+	mkdir -p $(TOP_ECO)/abstract
+	$(call layout,flow/caerleon_roc_eco/abstract.tcl,$(TOP_ECO)/abstract/slow.log,FLOW_CORNERS=slow)
+	$(call layout,flow/caerleon_roc_eco/abstract.tcl,$(TOP_ECO)/abstract/fast.log,FLOW_CORNERS=fast)
+	$(call layout,flow/caerleon_roc_eco/abstract.tcl,$(TOP_ECO)/abstract/typ.log,FLOW_CORNERS=typ)
+
+# Release 1.4's top, the start of the sign-off's [frozen] comparison, in
+# database form from its final DEF
+$(TOP_ECO)/start.odb: $(TOP)/8_final.odb $(SLOT)/abstract/roc_slot.lef flow/caerleon_roc_eco/start.tcl
+	mkdir -p $(TOP_ECO)
+	$(call open_layout,flow/caerleon_roc_eco/start.tcl,$(TOP_ECO)/start.log,\
+		START_DEF=$(TOP)/8_final.def START_ODB=$@ START_LEFS="$(KIT_LEFS) $(COEF_LEF) $(SLOT)/abstract/roc_slot.lef")
