@@ -110,3 +110,31 @@ $(TOP_ECO)/start.odb: $(TOP)/8_final.odb $(SLOT)/abstract/roc_slot.lef flow/caer
 	mkdir -p $(TOP_ECO)
 	$(call open_layout,flow/caerleon_roc_eco/start.tcl,$(TOP_ECO)/start.log,\
 		START_DEF=$(TOP)/8_final.def START_ODB=$@ START_LEFS="$(KIT_LEFS) $(COEF_LEF) $(SLOT)/abstract/roc_slot.lef")
+
+# The same around the register file and its spare groups
+$(TOP_ECO)/8_final_eco_registers.png: $(TOP_ECO)/8_final.odb flow/caerleon_roc_eco/picture.tcl
+	$(call picture_of,flow/caerleon_roc_eco/picture.tcl,$(TOP_ECO)/8_final.def,$@,\
+		$(KIT_LEFS) $(MAP_LEF) $(COEF_LEF) $(SLOT)/abstract/roc_slot.lef,1380 600 1720 960)
+
+# ----------------------------------------------------------------------------
+# Floorplan and spares of the ECO top
+# ----------------------------------------------------------------------------
+# The base's floorplan checks on the final ECO top, with the spares that the
+# ECO joined counted as used: exactly those of its list.
+.PHONY: check-floorplan-eco check-spares-used-bad
+
+check-floorplan-eco: $(TOP_ECO)/8_final.odb scripts/check_floorplan.tcl
+	$(call layout,scripts/check_floorplan.tcl,$(TOP_ECO)/check_routed.log,CHECK_LEVEL=caerleon_roc \
+		CHECK_DB=$(TOP_ECO)/8_final.odb CHECK_STAGE=routed CHECK_USED_SPARES=$(TOP_ECO)/eco_spares.txt)
+	grep -h "^PASS\|^FAIL" $(TOP_ECO)/check_routed.log
+
+# The ECO top against a list without its first spare, which the check must
+# find in use and unlisted
+SPARES_USED_BAD := $(TOP_ECO)/checks/spares_used_bad
+
+check-spares-used-bad: $(TOP_ECO)/8_final.odb scripts/check_floorplan.tcl
+	rm -rf $(SPARES_USED_BAD) && mkdir -p $(SPARES_USED_BAD)
+	tail -n +2 $(TOP_ECO)/eco_spares.txt > $(SPARES_USED_BAD)/spares.txt
+	! ( $(call layout_check,scripts/check_floorplan.tcl,$(SPARES_USED_BAD)/check.log,CHECK_LEVEL=caerleon_roc \
+		CHECK_DB=$(TOP_ECO)/8_final.odb CHECK_STAGE=routed CHECK_USED_SPARES=$(SPARES_USED_BAD)/spares.txt) )
+	$(call caught,$(SPARES_USED_BAD)/check.log,^FAIL  spares in use  *[0-9]* spares drive a net$(comma) [0-9]* listed by the ECO$(comma) 1 not listed ($(shell head -1 $(TOP_ECO)/eco_spares.txt)))

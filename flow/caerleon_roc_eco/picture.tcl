@@ -15,15 +15,11 @@ proc read_list {file} {
     return $names
 }
 
-# Cells and the ECO's nets alone: every spare group faint, the used spares
-# and the touched nets highlighted
-gui::set_display_controls "Layers/*" visible true
+# Cells and the ECO's nets alone: every spare group, the used spares and
+# the touched nets highlighted in their own colours
+gui::set_display_controls "Layers/*" visible false
 gui::set_display_controls "Nets/*" visible false
 gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Nets/Signal" visible true
-gui::set_display_controls "Nets/Clock" visible false
-gui::set_display_controls "Nets/Power" visible false
-gui::set_display_controls "Nets/Ground" visible false
 set directory [file dirname $::env(PICTURE_DEF)]
 select -type Inst -name spare_g* -highlight 3
 foreach name [read_list $directory/eco_spares.txt] {
