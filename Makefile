@@ -294,17 +294,18 @@ SIGNOFF  ?= signoff
 LEVEL    ?= roc_slot
 SO_CORES ?= 8
 
-.PHONY: signoff bench ci-install ci-signoff-function ci-signoff-function-both ci-signoff-design ci-early \
+.PHONY: signoff-base bench ci-install ci-signoff-function ci-signoff-function-both ci-signoff-design ci-early \
 	signoff-slot signoff-top
 
-# Every level to GDS and its hand-off views, the sign-off of the slot and
-# then of the top, which reads the slot's verdict, the placed slot's proof
-# and the own checks. Every part runs even when an earlier one fails, and
-# the target fails at the end if any did. SO_OPTIONS adds options of the
-# command, such as --record for a release.
+# Release 1.4: every level to GDS and its hand-off views, the sign-off of
+# the slot and then of the top, which reads the slot's verdict, the placed
+# slot's proof and the own checks. Every part runs even when an earlier one
+# fails, and the target fails at the end if any did. SO_OPTIONS adds
+# options of the command, such as --record for a release. Release 1.5's
+# sign-off is the target signoff in scripts/eco_signoff.mk.
 SO_OPTIONS ?=
 
-signoff: handoff
+signoff-base: handoff
 	status=0; \
 	$(MAKE) signoff-slot || status=1; \
 	$(MAKE) signoff-top || status=1; \
@@ -347,6 +348,9 @@ ci-signoff-design:
 # The slot is judged on its placed layout, the top on its synthesized netlist.
 EARLY_roc_slot     := $(SLOT)/5_place.def
 EARLY_caerleon_roc := $(TOP)/1_synth.v
+# Release 1.5's top on its synthesized netlist, proven equal to the patched
+# RTL by eq-top-eco-synth (scripts/eco.mk)
+EARLY_caerleon_roc_eco := build/caerleon_roc_eco/1_synth.v
 
 ci-early: $(EARLY_$(LEVEL))
 	$(SIGNOFF) run signoff/$(LEVEL).toml --early $(EARLY_$(LEVEL)) -j $(SO_CORES)
@@ -357,4 +361,6 @@ include scripts/views.mk
 include scripts/power.mk
 include scripts/coverage.mk
 include scripts/long.mk
+include scripts/base.mk
 include scripts/eco.mk
+include scripts/eco_signoff.mk

@@ -60,8 +60,9 @@ $(TOP_ECO)/eq_synth/report.json: $(TOP_ECO)/1_synth.v tools/tools.mk
 # ----------------------------------------------------------------------------
 # ECO stage
 # ----------------------------------------------------------------------------
-# The script joins spares on release 1.4's final top database and routes the
-# touched nets; it writes the final database, DEF, netlist and the
+# The script starts once the rebuilt base equals the committed record of
+# release 1.4 (scripts/base.mk). It joins spares on release 1.4's final top
+# database and routes the touched nets; it writes the final database, DEF, netlist and the
 # constraints of each mode, and its report of the spares and nets.
 ECO_FLOW := flow/caerleon_roc_eco/setup.tcl flow/caerleon_roc_eco/functions.tcl $(FLOW_LIB) $(FLOW_HOOKS) \
 	$(SLOT)/abstract/roc_slot.lef
@@ -70,7 +71,7 @@ ECO_FLOW := flow/caerleon_roc_eco/setup.tcl flow/caerleon_roc_eco/functions.tcl 
 
 eco-top: $(TOP_ECO)/8_final.gds $(TOP_ECO)/8_final.png $(TOP_ECO)/8_final.insertion $(TOP_ECO)/abstract/caerleon_roc.lef
 
-$(TOP_ECO)/8_final.odb: $(TOP)/8_final.odb flow/caerleon_roc_eco/eco.tcl $(ECO_FLOW)
+$(TOP_ECO)/8_final.odb: $(TOP)/8_final.odb $(BASE)/checked flow/caerleon_roc_eco/eco.tcl $(ECO_FLOW)
 	mkdir -p $(TOP_ECO)
 	$(call layout,flow/caerleon_roc_eco/eco.tcl,$(TOP_ECO)/8_final.log)
 
