@@ -139,3 +139,22 @@ check-spares-used-bad: $(TOP_ECO)/8_final.odb scripts/check_floorplan.tcl
 	! ( $(call layout_check,scripts/check_floorplan.tcl,$(SPARES_USED_BAD)/check.log,CHECK_LEVEL=caerleon_roc \
 		CHECK_DB=$(TOP_ECO)/8_final.odb CHECK_STAGE=routed CHECK_USED_SPARES=$(SPARES_USED_BAD)/spares.txt) )
 	$(call caught,$(SPARES_USED_BAD)/check.log,^FAIL  spares in use  *[0-9]* spares drive a net$(comma) [0-9]* listed by the ECO$(comma) 1 not listed ($(shell head -1 $(TOP_ECO)/eco_spares.txt)))
+
+# ----------------------------------------------------------------------------
+# Patched model and its vectors
+# ----------------------------------------------------------------------------
+# The ECO's vector files in tests/cases/eco are committed, and this target
+# writes them again with the patched generator. The base keeps its own.
+ECO_VECTORS := tests/cases/eco
+
+.PHONY: vectors-eco model-test-eco
+
+vectors-eco: $(ECO)/applied
+	$(PYTHON) $(ECO)/model/gen_vectors.py --direct-lags $(DIRECT_LAGS) --out $(ECO_VECTORS)
+
+# The model tests find the model and the vector files from their own place,
+# so the ECO's vectors are copied beside the patched tests first.
+model-test-eco: $(ECO)/applied
+	rm -rf $(ECO)/tests/cases && mkdir -p $(ECO)/tests/cases
+	cp -r $(ECO_VECTORS) $(ECO)/tests/cases/
+	$(PYTHON) -m pytest -q -p no:cacheprovider $(ECO)/tests/model

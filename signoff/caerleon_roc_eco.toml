@@ -123,6 +123,127 @@ stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and chains stitched after placement"
 
 # ----------------------------------------------------------------------------
+# Planted faults
+# ----------------------------------------------------------------------------
+# Release 1.5's own faults are bit 0 of adc_q left uninverted and ID bit 0
+# left at 1. The next three plant the revision change in the wrong place,
+# with bits 1:0 inverted at the APB side on every answer to 0x000 (the
+# apb_slverr answers included), or at the response register by an ID select
+# that also takes EPOCH_LEN, or index 0 of every block. In the last one a
+# write to ID stores its data in SCRATCH.
+[[fault]]
+patch = "tests/cases/eco/fault_eco_adc_q_bit0.patch"
+fails = "bench:run/test=vectors"
+
+[[fault]]
+patch = "tests/cases/eco/fault_eco_id_bit0.patch"
+fails = "bench:run/test=regs,seed=5"
+
+[[fault]]
+patch = "tests/cases/eco/fault_eco_id_error_answer.patch"
+fails = "bench:run/test=resets"
+
+[[fault]]
+patch = "tests/cases/eco/fault_eco_id_select_epoch_len.patch"
+fails = "bench:run/test=regs,seed=5"
+
+[[fault]]
+patch = "tests/cases/eco/fault_eco_id_select_any_block.patch"
+fails = "bench:run/test=regs,seed=5"
+
+[[fault]]
+patch = "tests/cases/eco/fault_eco_id_write_stores.patch"
+fails = "bench:run/test=regs,seed=5"
+
+# Survivor 95 of the ECO's default draw: the interval position is not
+# cleared at the end of a stop's close. It shows only when a slot is
+# stopped twice with no slot reset between, which test mode allows.
+[[fault]]
+patch = "tests/cases/eco/mutant_top95_position.patch"
+fails = "bench:run/test=regs,seed=5"
+
+# Release 1.4's faults, each patch moved to the patched copies under
+# build/eco and caught by the same run as in the base
+
+# Saturation flag (header bit 31): a flag that the next interval's first
+# sample never clears, a header that takes the flags of the interval before
+# its own, a clamp test whose quadrature addend of macro 1 reads bit 0 as 1
+# (sums landing exactly on a limit with an even addend are misjudged), and a
+# record of held entry 0 that takes the direct flag of entry 2
+[[fault]]
+patch = "tests/cases/eco/fault_saturation_never_clears.patch"
+fails = "bench:run/test=allclose"
+
+[[fault]]
+patch = "tests/cases/eco/fault_saturation_next_interval.patch"
+fails = "bench:run/test=stopmid"
+
+[[fault]]
+patch = "tests/cases/eco/fault_saturation_clamp_boundary.patch"
+fails = "bench:run/test=allclose"
+
+[[fault]]
+patch = "tests/cases/eco/fault_saturation_held_entry.patch"
+fails = "bench:run/test=allclose"
+
+# Survivors of earlier draws
+# Each patch plants one RTL fault, most of them a survivor of a mutant draw,
+# that a phase of the named run must catch.
+[[fault]]
+patch = "tests/cases/eco/mutant_top105_index.patch"
+fails = "bench:run/test=overrun"
+
+[[fault]]
+patch = "tests/cases/eco/mutant_seed2_top6_burst_bit2.patch"
+fails = "bench:run/test=allclose"
+
+[[fault]]
+patch = "tests/cases/eco/mutant_seed2_top107_burst_kept.patch"
+fails = "bench:run/test=allclose"
+
+[[fault]]
+patch = "tests/cases/eco/mutant_seed2_top90_held_entry.patch"
+fails = "bench:run/test=allclose"
+
+[[fault]]
+patch = "tests/cases/eco/mutant_seed2_top16_start_epoch.patch"
+fails = "bench:run/test=allclose"
+
+[[fault]]
+patch = "tests/cases/eco/mutant_seed2_top13_interval_bit14.patch"
+fails = "bench:run/test=regs,seed=5"
+
+[[fault]]
+patch = "tests/cases/eco/mutant_seed2_top108_reset_read.patch"
+fails = "bench:run/test=regs,seed=5"
+
+[[fault]]
+patch = "tests/cases/eco/fault_adc_sync_no_bypass.patch"
+fails = "bench:run/test=regs,seed=5"
+
+[[fault]]
+patch = "tests/cases/eco/mutant_top17_hold.patch"
+fails = "bench:run/test=overrun"
+
+[[fault]]
+patch = "tests/cases/eco/fault_stop_drops_direct_step.patch"
+fails = "bench:run/test=stopmid"
+
+# A flop whose reset assignment is taken out holds its value through a
+# reset. The bench run named must fail on the copy.
+[[fault]]
+patch = "tests/cases/eco/fault_slot7_foldstep_hold.patch"
+fails = "bench:run/test=reset_all,seed=7"
+
+[[fault]]
+patch = "tests/cases/eco/fault_drain_waiting.patch"
+fails = "bench:run/test=reset_all,seed=7"
+
+[[fault]]
+patch = "tests/cases/eco/fault_top5_outvalid_hold.patch"
+fails = "bench:run/test=resets"
+
+# ----------------------------------------------------------------------------
 # Release 1.4 base kept by the ECO
 # ----------------------------------------------------------------------------
 # The start is release 1.4's final top as make rebuilds it, read into a
