@@ -952,3 +952,73 @@ extractor with the kit's rules, as the sign-off extracts them, and the
 final timing reads them before the constraints, because the port budgets
 take their reference register from the clock arrivals. compare-timing
 holds the flow's final slack to the sign-off's (run r09).
+
+17. Release 1.5
+===============
+
+Release 1.5 changes two things at the top, as a metal-only ECO on release
+1.4's routed top: the sign of the Q samples at capture (Caerleon-ROC
+Functional Specification, section 2.1) and the silicon revision in the ID
+register (Caerleon-ROC Ports and Registers, global registers). Every cell
+keeps its master, place and orientation, fill included; only wires and
+vias change. The slot keeps release 1.4's layout and views.
+
+17.1 Sources and stage
+----------------------
+
+The frozen design is release 1.4: rtl/, tb/, its constraints, flow and
+scripts stay as they are, so make rebuilds both levels. The RTL, bench
+and model changes are patches in eco/, which make applies to copies under
+build/eco; the ECO's design file names those copies. The patched top RTL
+is synthesized with the frozen settings, and that netlist is proven equal
+to the patched RTL; it is the reference of the ECO's equivalence check.
+
+Before the stage runs, the rebuilt base is compared with the committed
+record of release 1.4's final layouts (instances and front-end GDS
+layers of each level), and the stage stops on any difference. The stage
+(flow/caerleon_roc_eco/eco.tcl) then works on the top's final database:
+
+- it finds the four capture flops of adc_q by name and checks that each D
+  net comes from its port through buffers alone, and the response
+  register's bits 1:0 (u_regs.rsp_rdata, on the gated response clock);
+- it finds the ID select by function: every net in the fan-in of the
+  response register's bits 1:0 is evaluated over all values of the
+  command's address bits 11:2 and write flag, with every other source
+  random, and compared with the RTL's decode (a read of register index 0
+  of the global block). Where no net carries it, it is built from the
+  multiplexer's own terms that the same search finds (the write flag, the
+  global block's hit and index 0) with spares;
+- it joins the nearest free spares: an inverter ahead of each capture
+  D pin (an inv, or a nand2 or nor2 with its inputs joined, or an xor2
+  with one input high), an xor2 ahead of each of the two response D pins,
+  and the gates of the ID select. The nearest group comes first, and in
+  it the simplest kind. A spare input leaves its tie; spare flops are not
+  used;
+- it checks the new D functions by the same evaluation, checks that no
+  cell was added, removed, moved or resized and that no tie drives more
+  than 8 loads, destroys the wires of every touched net and routes them
+  incrementally, global and then detailed, on Metal1 to Metal5 with every
+  cell fixed. No antenna diode can be added.
+
+Extraction, timing, the timing views and the GDS follow as in the base
+flow. A script compares release 1.4's and release 1.5's top GDS by layer;
+no front-end layer may differ.
+
+17.2 Sign-off
+-------------
+
+The slot's configuration stays ``roc_slot``. The top's is
+``caerleon_roc_eco``: the top's limits (a locked copy of its own), its
+modes, ports and settings, the resynthesized patched RTL as its synthesis
+netlist, and a [frozen] table against release 1.4's final top that keeps
+ports, pins, pin order, outline, placement, base layers and clock tree,
+with TopMetal1, TopMetal2 and their vias frozen. Its goals, set before
+its first run, are no cell added, removed, moved or resized, at most 100
+nets rerouted, and setup and hold slack of at least 0. Its planted faults
+add an adc_q bit left uninverted and ID bit 0 left at 1 to the top's own.
+The own checks run on the ECO top with the release 1.4 slot, and the
+spare check counts the spares in use against the ECO's list. CI runs the
+function checks of ``caerleon_roc_eco`` beside those of both base levels,
+and its early run on the synthesized patched top netlist. make signoff
+signs off ``roc_slot`` and ``caerleon_roc_eco``; make signoff-base signs
+off release 1.4's configurations.
