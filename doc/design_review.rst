@@ -24,7 +24,8 @@ release 1.3 (Caerleon-ROC Implementation Plan, section 15), held with the
 requirements and the plan alone. S1 to S5 come from a sixth review, of
 the plan of release 1.4 (sections 7.4 and 16), which looked for failures
 between the flow with spare cells, the mode changes, the ties and the
-budgets.
+budgets. M1 to M3 come from a seventh review, of the plan of release 1.5
+(section 17), the metal-only ECO on release 1.4's top.
 
 The first review also recomputed and found sound the restart count, the
 read-modify-write spacing, the bank sizes, the coefficient ring and its
@@ -472,3 +473,50 @@ Log, and an open status names what is still to run.
        floorplan check, which fails on a slot with one group removed,
        run r10
      - Covered (r10)
+   * - M1
+     - The revision XOR placed at the APB-side response register, or
+       qualified by a reset net, differs from the patched RTL: the
+       core-side read-data register loads 2'b01 where the RTL loads 2'b10,
+       an APB-side decode of the address at a later edge inverts another
+       register's bits 1:0, and a core-side reset net releases about 14 ns
+       before the pclk half, so an ID read in the first pclk cycle after
+       reset returns the error answer with bits 1:0 inverted.
+     - High
+     - XOR at the D pins of bits 1:0 of the core-side read-data register
+       (gated response clock, no load multiplexer), with the ID select
+       built from the read multiplexer's own terms, found by function; no
+       reset term; the APB side and the bridge unchanged.
+     - The stage's function check of the new D pins; the sign-off's
+       equivalence and RTL checks of the ECO netlist against the patched
+       RTL; the bench's ID read, write to 0x000 and read back, reads of
+       0x004 and of an unlisted address, and ID reads from the first cycle
+       after every reset ends, on the RTL and on the synthesized and final
+       netlists; planted faults at the APB side, with a wider select and
+       with ID bit 0 left at 1; runs b07, e02 and s09
+     - Covered (b07, e02, s09)
+   * - M2
+     - The [frozen] start and the mask XOR both come from make's rebuild of
+       the base. A tool or setting change that moves one cell changes the
+       front-end layers against the released ones while [frozen] and the
+       XOR still pass, and the metal masks no longer fit the base.
+     - High
+     - A committed record of release 1.4's final layouts (each level's
+       instances with master, place and orientation, fill included, and
+       each front-end GDS layer), written by scripts/base_record.py; the
+       ECO stage starts only once the rebuilt base equals it.
+     - check-base before every ECO stage, and check-base-bad, which fails
+       on the top with one inverter moved by one site, runs e02 and s09
+     - Covered (e02, s09)
+   * - M3
+     - CI must run the sign-off's early check on every level, on a placed
+       database or the synthesized netlist; the ECO top has neither before
+       the whole base flow and the ECO, which do not fit CI's 20 minutes.
+     - Medium
+     - CI runs the ECO configuration's function checks beside both base
+       levels', proves the synthesized patched top equal to the patched
+       RTL, and runs the early check on that netlist; the whole ECO runs in
+       make signoff.
+     - The CI steps eco function checks, eco top proof and eco top early,
+       in the CI dry run of run c02 and in CI on the first landing with the
+       ECO configuration
+     - Covered (c02); the landing's CI log follows it

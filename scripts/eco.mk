@@ -158,3 +158,17 @@ model-test-eco: $(ECO)/applied
 	rm -rf $(ECO)/tests/cases && mkdir -p $(ECO)/tests/cases
 	cp -r $(ECO_VECTORS) $(ECO)/tests/cases/
 	$(PYTHON) -m pytest -q -p no:cacheprovider $(ECO)/tests/model
+
+# ----------------------------------------------------------------------------
+# Long run on the patched sources
+# ----------------------------------------------------------------------------
+# test=long of the patched bench on the patched RTL (scripts/long.mk), which
+# reads the ECO's vector files from its own tests/cases/eco
+.PHONY: long-test-eco
+
+long-test-eco: THREADS := 1
+
+long-test-eco: $(ECO)/applied
+	rm -rf $(ECO)/tests/cases && mkdir -p $(ECO)/tests/cases
+	cp -r $(ECO_VECTORS) $(ECO)/tests/cases/
+	$(call long_run,$(ECO),$(LONG_DIR)/eco)

@@ -15,15 +15,15 @@ proc read_list {file} {
     return $names
 }
 
-# Cells and the ECO's nets alone: every spare group, the used spares and
-# the touched nets highlighted in their own colours
+# Cells and the ECO's nets alone: every spare group (green), the used spares
+# (cyan) and the touched nets (yellow) highlighted
 gui::set_display_controls "Layers/*" visible false
 gui::set_display_controls "Nets/*" visible false
 gui::set_display_controls "Instances/*" visible true
 set directory [file dirname $::env(PICTURE_DEF)]
-select -type Inst -name spare_g* -highlight 3
+select -type Inst -name spare_g* -highlight 0
 foreach name [read_list $directory/eco_spares.txt] {
-    select -type Inst -name $name -highlight 0
+    select -type Inst -name $name -highlight 2
 }
 foreach name [read_list $directory/eco_nets.txt] {
     select -type Net -name [string map {[ \\[ ] \\]} $name] -highlight 1
