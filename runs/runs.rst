@@ -282,8 +282,28 @@ markers, and the slack is the worst of every mode and corner.
      - 0
      - 0
      - 361,158, 347,372
+   * - e02
+     - top
+     - metal-only ECO
+     - 3f51778
+     - +0.377
+     - 0.000
+     - +0.097
+     - -
+     - 0
+     - 347,372
+   * - s09
+     - both
+     - release
+     - 3f51778
+     - +0.824, +0.377
+     - 0.000
+     - +0.034, +0.097
+     - 0
+     - 0
+     - 361,158, 347,372
 
-The r06, s03, r07, s04, s05, s06, s07, r09, r10 and s08 rows give the
+The r06, s03, r07, s04, s05, s06, s07, r09, r10, s08 and s09 rows give the
 slot's figure and then the top's, the r06 row from the layout flow's own reports and the r07
 row from the sign-off's timing group alone. The s07 row gives the ECO
 levels. Run r07 was made on the working tree
@@ -295,7 +315,11 @@ on the RTL alone, and run b05 the same on the ECO's patched RTL. The e01
 row gives the slot's sign-off figures on the ECO layout, from partial
 runs of its ECO configuration. The r09 row gives the whole sign-off of
 both levels built with the sign-off's Liberty and without spares, and
-the r10 row the same with the spares.
+the r10 row the same with the spares. The e02 row gives the release 1.5
+ECO top from a partial run of its configuration on the working tree of
+commit 3f51778 (the incremental global route gives no overflow figure),
+and the s09
+row the slot and that ECO top.
 
 The RTL was frozen at commit 8478783 for runs r03 to s01. The slot reset
 change of commit f488088, whose reason is the reset-tree finding of run
@@ -417,3 +441,18 @@ The record of each run that decided something is listed below.
      - b06_second_draw.rst
      - Second mutant draw on the folded RTL above both bars at both levels;
        one survivor, in slot 3's direct flag, listed as a miss
+   * - b07
+     - b07_eco_bench.rst
+     - Release 1.5's testbench, model and faults as patches: the Q sign,
+       the ID value and the ID reads around every reset, seven new planted
+       faults, and the ECO draw's survivors answered
+   * - e02
+     - e02_flight_eco.rst
+     - Release 1.5's metal-only ECO on release 1.4's top: base compared
+       with its record, ID select found by function, eight spares, 60 nets
+       rerouted, Metal1 to Metal5 and Via1 to Via4 changed
+   * - s09
+     - s09_release.rst
+     - Release 1.5: release 1.4 rebuilt and compared with its record, the
+       ECO, the slot and the ECO top signed off and passed at the release
+       bars

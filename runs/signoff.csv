@@ -15,6 +15,22 @@ caerleon_roc,setup_slack_ns,0.60922
 caerleon_roc,synth_cells,10540
 caerleon_roc,timed_endpoints,18005
 caerleon_roc,wire_length_um,2.12872e+06
+caerleon_roc_eco,bench_dropped_samples,0
+caerleon_roc_eco,bench_map_cycles_per_sample,64
+caerleon_roc_eco,bench_restart_cycles,22
+caerleon_roc_eco,cell_area_um2,347372
+caerleon_roc_eco,core_area_um2,4.33141e+06
+caerleon_roc_eco,die_area_um2,4.36022e+06
+caerleon_roc_eco,excepted_endpoints,230
+caerleon_roc_eco,exceptions,22
+caerleon_roc_eco,hold_slack_ns,0.096635
+caerleon_roc_eco,max_delays_ns,27.142
+caerleon_roc_eco,period_ns,7.142
+caerleon_roc_eco,power_mw,67.0057
+caerleon_roc_eco,setup_slack_ns,0.37697
+caerleon_roc_eco,synth_cells,10479
+caerleon_roc_eco,timed_endpoints,18005
+caerleon_roc_eco,wire_length_um,2.13046e+06
 roc_slot,bench_dropped_samples,0
 roc_slot,bench_map_cycles_per_sample,64
 roc_slot,bench_restart_cycles,22
