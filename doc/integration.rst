@@ -17,14 +17,16 @@ in four slots and sends finished intervals on a 32-bit AXI4-Stream at
 145-bit bus from its west edge to its east edge. Its function is given in
 the Caerleon-ROC Functional Specification and its ports and registers in
 Caerleon-ROC Ports and Registers. The block measures 3,100.80 x
-1,406.16 um (run s08).
+1,406.16 um (run s09).
 
 2. Hand-off Views
 =================
 
-``make handoff`` copies the views of the final layout of each level into
-its own folder, ``build/handoff/caerleon_roc/`` and
-``build/handoff/roc_slot/``. The files of each level are listed in the
+``make handoff-eco`` copies the views of release 1.5 into
+``build/handoff_eco/caerleon_roc/`` and ``build/handoff_eco/roc_slot/``:
+the top's from the ECO's final database and the slot's from release 1.4's,
+which release 1.5 keeps. ``make handoff`` copies release 1.4's views of
+both levels into ``build/handoff/``. The files of each level are listed in the
 following table, where LEVEL stands for ``caerleon_roc`` or
 ``roc_slot``.
 
@@ -65,8 +67,8 @@ What the views leave out is listed below.
 - The power and IR figures of the top rest on each slot's own run, so they
   are estimates for the slots' share.
 
-The views were checked against the final layout of release 1.4 (run
-s08). The top's Liberty at each corner agrees with flat timing of the
+The views were checked against the final layout of release 1.5 (run
+s09). The top's Liberty at each corner agrees with flat timing of the
 same paths through both netlists and their parasitics within 50 ps on
 every one of 1,896 arcs at 477 ports (make check-view-timing). Every LEF
 pin of both levels, 228 of the slot and 489 of the top, lies on a pin
@@ -100,11 +102,11 @@ test_clk    North  25 MHz     Scan shift only
 The constraints hold 3% of each period for setup and 50 ps for hold as
 uncertainty, which must cover the jitter of each source. The clk_core
 insertion inside the block is budgeted at up to 5.1 ns and is at most
-2.561 ns at slow and 1.072 ns at fast (run s08). The Liberty views give
+2.562 ns at slow and 1.072 ns at fast (run s09). The Liberty views give
 the insertion at each clock pin, so the chip's tree can be balanced
 against it. The port budgets of section 7 count from the mean clock
 arrival of each clock's registers, taken at the register nearest that
-mean. Its arrival in the top's sign-off run s08 is listed in the
+mean. Its arrival in the top's sign-off run s09 is listed in the
 following table. test_clk is timed in shift mode and the other clocks in
 func mode.
 
@@ -166,10 +168,10 @@ section 11 below.
 The supply pins are VDD and VSS on TopMetal2. They are straps that run
 east-west across the whole die. The block's static IR drop is limited to
 3% of the supply, measured from these straps, so the chip's own drop to
-the straps comes on top. The sign-off run s08 measures 0.032% in a slot
+the straps comes on top. The sign-off run s09 measures 0.032% in a slot
 and 0.057% at the top, as given in Caerleon-ROC Sizes and Margins,
 section 11. In the workload run the block draws 67.01 mW at the typical
-corner, glitch power excluded (run s08). The chip's TopMetal2
+corner, glitch power excluded (run s09). The chip's TopMetal2
 that joins the straps must keep 5 um from any neighbour where a line is
 wider than 5 um and runs beside it for over 50 um (the kit's TM2.bR).
 
@@ -289,6 +291,13 @@ The slot is one hardened block, so a slot ECO changes all four copies.
 The groups and their positions are listed in spares.rpt of each level's
 build folder.
 
+Release 1.5 uses eight of the top's spares: two inverters and two nand2
+with their inputs joined ahead of the adc_q capture flops, and in the
+register file two xor2, a nor2 and an or2. They are listed with their
+groups and functions in eco_spares.rpt of the ECO's build folder, and
+their inputs no longer sit on ties. Every other spare is as release 1.4
+left it.
+
 11. Software Start-up
 =====================
 
@@ -321,14 +330,18 @@ leaves them, and a write of any value clears them.
 12. Status of the Figures
 =========================
 
-The block is signed off. Release 1.4 is commit d8f173c. The release run
-s08 built both levels from a clean checkout of it, gave SIGNOFF PASS on
-``roc_slot`` and on ``caerleon_roc``, also at the release bars, and every
-own check passed (runs/s08_release.rst). The hand-off views are built
-from those layouts. The outline and the pin positions are those of
-releases 1.1 to 1.3, so a chip floorplan made for them needs no change
-beyond reading release 1.4's views. Release 1.0 (commit 2aef2e3, 3,114.24 x
-1,549.80 um) had another outline.
+The block is signed off. Release 1.5 is commit 3f51778, a metal-only ECO
+on release 1.4's top that reverses the Q sign at capture and reads ID as
+0x524F4302. The release run s09 rebuilt release 1.4 from a clean
+checkout, compared it with the committed record of its layouts, ran the
+ECO, gave SIGNOFF PASS on ``roc_slot`` and on ``caerleon_roc_eco``, also
+at the release bars, and every own check passed (runs/s09_release.rst).
+The hand-off views are built from those layouts. Only the masks of
+Metal1 to Metal5 and Via1 to Via4 differ from release 1.4's; the
+outline, the pins and every cell are release 1.4's, so a chip floorplan
+made for releases 1.1 to 1.4 needs no change beyond reading release
+1.5's views. Release 1.4 is commit d8f173c (run s08). Release 1.0 (commit
+2aef2e3, 3,114.24 x 1,549.80 um) had another outline.
 
 The figures of these notes that have been measured are listed in the
 following table with their runs. The run table and the run records give
@@ -337,16 +350,16 @@ the details.
 ===============================  ===============================  =========
 Figure                           Measured                         Run
 ===============================  ===============================  =========
-Outline                          3,100.80 x 1,406.16 um           s08
-Placed cells                     80,979 (4 x 16,230 + 16,059),    s08
+Outline                          3,100.80 x 1,406.16 um           s09
+Placed cells                     80,979 (4 x 16,230 + 16,059),    s09
                                  1,806 spare cells included
-Setup and hold, slot             +0.824 ns slow, +0.034 ns fast   s08
-Setup and hold, top              +0.609 ns slow, +0.097 ns fast   s08
-Setup and hold, flat             +0.610 ns slow, +0.034 ns fast   s08
-Mean clock arrival of the        Section 3                        s08
+Setup and hold, slot             +0.824 ns slow, +0.034 ns fast   s09
+Setup and hold, top              +0.377 ns slow, +0.097 ns fast   s09
+Setup and hold, flat             +0.377 ns slow, +0.034 ns fast   s09
+Mean clock arrival of the        Section 3                        s09
 registers
-Static IR drop and power         Section 5                        s08
-Restart, APB write to READY      22 core cycles at most           b01, s08
+Static IR drop and power         Section 5                        s09
+Restart, APB write to READY      22 core cycles at most           b01, s09
 ===============================  ===============================  =========
 
 The stall times of section 9 are derived from the drain schedule in
