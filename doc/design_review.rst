@@ -517,6 +517,6 @@ Log, and an open status names what is still to run.
        RTL, and runs the early check on that netlist; the whole ECO runs in
        make signoff.
      - The CI steps eco function checks, eco top proof and eco top early,
-       in the CI dry run of run c02 and in CI on the first landing with the
-       ECO configuration
-     - Covered (c02); the landing's CI log follows it
+       in the CI dry run of run s09 (ten steps in 669 s) and in CI on the
+       first landing with the ECO configuration
+     - Covered (s09); the landing's CI log follows it
