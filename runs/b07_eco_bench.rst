@@ -257,12 +257,14 @@ mutant check with +test=long, so they stand outside every make target.
 ===========================
 
 - The gate-level runs, the ECO netlist and the whole sign-off of the ECO
-  configuration were not run. Finding M1 asks for the new register tests
-  on the ECO netlist as well, which gatesim gives in the whole run.
+  configuration were not part of this run. The whole runs of run s09 gave
+  them: gatesim passed every run on the synthesized and on the ECO's final
+  netlist, the new register tests included (finding M1).
 - Survivor 6 shows at record 92 of a 100,024-sample run, a margin of about
   8,000 samples. The long test's patch mutant_top6_cubic inverts all four
   cubic words and shows at record 42, so make long-test-bad does not
-  measure the drawn mutant. No make target runs test=long on the ECO.
+  measure the drawn mutant. make long-test-eco runs test=long on the
+  patched sources (411 s, passed); it plants no fault.
 - The apb_slverr answers after a core release are checked only for ID and
   EPOCH_LEN. Registers read later in the same window are not.
 - The test-mode phase relies on slot 0 accepting samples at one sample
@@ -270,5 +272,68 @@ mutant check with +test=long, so they stand outside every make target.
   fails the run if the first stop closes no partial record.
 - The guards of the ID reads after a release (an access that does not
   complete, or 16 answers with apb_slverr) were not seen to fail.
-- The README's list of make targets does not yet name vectors-eco and
-  model-test-eco, and CI does not run the ECO's function checks.
+- vectors-eco and model-test-eco are in the README's list of make
+  targets, and CI runs the ECO's function checks and patched model tests
+  (run s09).
+
+8. Direct Lags on the Limits
+============================
+
+Survivor 2 of the second mutant draw on the ECO configuration (seed 2)
+inverts bit 7 of the accumulator in the clamp test of slot 3's direct
+lags. The flag then differs only while lag 0's sum lies within 128 of a
+limit. The limit phase of test=allclose brought the direct lags of slots 0
+and 1 to the limits and held those of slots 2 and 3 near zero, so no run
+reached the mutant.
+
+The limit phase now runs two more rounds, in-phase and quadrature, on the
+direct lags alone, with every map carrier turning a quarter cycle a sample.
+Each slot runs one row of the phase's table, as listed in the following
+table. Every header's bit 31 is compared with the model as before, and a
+check that each planned lag holds the limit keeps the rounds from passing
+vacuously.
+
+=====  =====  ======  ======  =======  ==============  =============
+Slot   Row    Chip    K       L        Lag 0 sum       Bit 31
+=====  =====  ======  ======  =======  ==============  =============
+0      2      1       230     373      +32,768         1
+1      1      0       230     373      -32,768         0
+2      0      1       201     374      +32,767         0
+3      1      0       230     373      -32,768         0
+=====  =====  ======  ======  =======  ==============  =============
+
+With steps of 86 and 89, a sum that ends on a limit passes through the
+last 128 codes before it, where the mutant flags a clamp that did not
+happen. A sum that clamps one step beyond shows nothing, because the
+false clamp of the step before sets the flag that the true clamp would
+have set. The watchdog of test=allclose is raised from 2.2 to 2.7 ms of
+simulated time.
+
+The mutant is planted as mutant_seed2_top2_direct_flag, in every slot.
+With it in slot 3 alone, in a build made for the purpose, test=allclose
+failed only in the two new rounds::
+
+    BENCH FAIL: slot 3 run 6 record 24 (header c0175003): interval 0 saturated bit 1, expected 0
+    BENCH FAIL: 2117411.3 ns: limit sums, direct lags, in-phase, slot 3: 373 samples with saturated bit 1, planned 373 samples with bit 0
+
+The function checks of the sign-off gave the figures in the following
+table, before and after the new rounds.
+
+===============================  ==================  ==================
+Figure                           Before              After
+===============================  ==================  ==================
+Bench runs passed                12 of 12            12 of 12
+Mutants, all (seed 1)            27 of 30 (90.0%)    27 of 30 (90.0%)
+Mutants, control (seed 1)        19 of 20 (95.0%)    19 of 20 (95.0%)
+Lines, branches                  99.24%, 99.19%      99.24%, 99.19%
+Testbench time, twelve runs      26.39 s             28.60 s
+test=allclose alone              3.7 s               4.6 s
+===============================  ==================  ==================
+
+The survivors of the default draw are 5, 6, 18 and 97, as in section 5.
+The sign-off's fault check then caught all 25 faults, the new one by
+test=allclose (``slot 1 run 4 record 20 (header c0175001): interval 0
+saturated bit 1, expected 0``), and the second draw on the new testbench
+(--seed 2) caught 27 of 30 and 18 of 20, against 26 of 30 and 18 of 20
+before: survivor 2 is caught, and the other survivors, 15, 20, 25, 96 and
+104, are those that run b04 argued (run b06).

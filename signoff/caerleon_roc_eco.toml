@@ -162,6 +162,11 @@ fails = "bench:run/test=regs,seed=5"
 patch = "tests/cases/eco/mutant_top95_position.patch"
 fails = "bench:run/test=regs,seed=5"
 
+# Survivor 2 of the second draw: the direct clamp test reads accumulator bit 7 inverted
+[[fault]]
+patch = "tests/cases/eco/mutant_seed2_top2_direct_flag.patch"
+fails = "bench:run/test=allclose"
+
 # Release 1.4's faults, each patch moved to the patched copies under
 # build/eco and caught by the same run as in the base
 
