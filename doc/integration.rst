@@ -330,12 +330,13 @@ leaves them, and a write of any value clears them.
 12. Status of the Figures
 =========================
 
-The block is signed off. Release 1.5 is commit 3f51778, a metal-only ECO
+The block is signed off. Release 1.5 is commit 2a9a12d, a metal-only ECO
 on release 1.4's top that reverses the Q sign at capture and reads ID as
-0x524F4302. The release run s09 rebuilt release 1.4 from a clean
+0x524F4302. The release run s10 rebuilt release 1.4 from a clean
 checkout, compared it with the committed record of its layouts, ran the
 ECO, gave SIGNOFF PASS on ``roc_slot`` and on ``caerleon_roc_eco``, also
-at the release bars, and every own check passed (runs/s09_release.rst).
+at the release bars, and every own check passed (runs/s10_release.rst;
+run s09 made the same layouts from commit 3f51778).
 The hand-off views are built from those layouts. Only the masks of
 Metal1 to Metal5 and Via1 to Via4 differ from release 1.4's; the
 outline, the pins and every cell are release 1.4's, so a chip floorplan

@@ -302,8 +302,18 @@ markers, and the slack is the worst of every mode and corner.
      - 0
      - 0
      - 361,158, 347,372
+   * - s10
+     - both
+     - release
+     - 2a9a12d
+     - +0.824, +0.377
+     - 0.000
+     - +0.034, +0.097
+     - 0
+     - 0
+     - 361,158, 347,372
 
-The r06, s03, r07, s04, s05, s06, s07, r09, r10, s08 and s09 rows give the
+The r06, s03, r07, s04, s05, s06, s07, r09, r10, s08, s09 and s10 rows give the
 slot's figure and then the top's, the r06 row from the layout flow's own reports and the r07
 row from the sign-off's timing group alone. The s07 row gives the ECO
 levels. Run r07 was made on the working tree
@@ -319,7 +329,7 @@ the r10 row the same with the spares. The e02 row gives the release 1.5
 ECO top from a partial run of its configuration on the working tree of
 commit 3f51778 (the incremental global route gives no overflow figure),
 and the s09
-row the slot and that ECO top.
+and s10 rows the slot and that ECO top.
 
 The RTL was frozen at commit 8478783 for runs r03 to s01. The slot reset
 change of commit f488088, whose reason is the reset-tree finding of run
@@ -456,3 +466,8 @@ The record of each run that decided something is listed below.
      - Release 1.5: release 1.4 rebuilt and compared with its record, the
        ECO, the slot and the ECO top signed off and passed at the release
        bars
+   * - s10
+     - s10_release.rst
+     - Release 1.5 final: run s09 repeated on the testbench patch that
+       catches the second draw's survivor 2; the same layouts, signed off
+       and passed at the release bars
