@@ -24,7 +24,8 @@ COEF_GDS := $(KIT_REF)/sg13g2_sram/gds/RM_IHPSG13_1P_256x64_c2_bm_bist.gds
 
 .PHONY: synth-slot floorplan-slot place-slot cts-slot route-slot eco-slot gds-slot abstract-slot \
 	eq-slot eq-slot-bad synth-top floorplan-top place-top cts-top route-top eco-top gds-top \
-	check-floorplan check-floorplan-routed check-floorplan-bad check-spares-bad ci-flow
+	check-floorplan check-floorplan-routed check-floorplan-bad check-spares-bad check-spare-pins-bad \
+	ci-flow
 
 synth-slot:     $(SLOT)/1_synth.v
 floorplan-slot: $(SLOT)/3_pdn.odb
@@ -255,6 +256,18 @@ check-spares-bad: scripts/check_floorplan.tcl tests/cases/remove_spare_group.tcl
 	$(call caught,$(SPARES_BAD)/check.log,^FAIL  spare groups  *15 groups$(comma) want 16$(comma) 0 without)
 	$(call caught,$(SPARES_BAD)/check.log,^FAIL  spare reach  *[0-9]* open row sites$(comma) farthest [0-9.]* um from a group at)
 
+# The placed slot with the first inverter of spare group 5 driving the
+# second, as a metal-only ECO would join it
+SPARE_PINS_BAD := $(SLOT)/checks/spare_pins_bad
+
+check-spare-pins-bad: scripts/check_floorplan.tcl tests/cases/join_spare.tcl
+	rm -rf $(SPARE_PINS_BAD) && mkdir -p $(SPARE_PINS_BAD)
+	$(call layout,tests/cases/join_spare.tcl,$(SPARE_PINS_BAD)/plant.log,\
+		BAD_IN=$(SLOT)/5_place.odb BAD_OUT=$(SPARE_PINS_BAD)/planted.odb BAD_GROUP=5)
+	! ( $(call layout_check,scripts/check_floorplan.tcl,$(SPARE_PINS_BAD)/check.log,\
+		CHECK_LEVEL=roc_slot CHECK_DB=$(SPARE_PINS_BAD)/planted.odb CHECK_STAGE=placed) )
+	$(call caught,$(SPARE_PINS_BAD)/check.log,^FAIL  spare pins  *1 inputs not on a tie of their group (spare_g05_inv_1/A)$(comma) 1 outputs that drive a net (spare_g05_inv_0/Y))
+
 # ----------------------------------------------------------------------------
 # Spare cells pictured
 # ----------------------------------------------------------------------------
@@ -294,23 +307,22 @@ SIGNOFF  ?= signoff
 LEVEL    ?= roc_slot
 SO_CORES ?= 8
 
-.PHONY: signoff-base bench ci-install ci-signoff-function ci-signoff-function-both ci-signoff-design ci-early \
+.PHONY: signoff bench ci-install ci-signoff-function ci-signoff-function-all ci-signoff-design ci-early \
 	signoff-slot signoff-top
 
-# Release 1.4: every level to GDS and its hand-off views, the sign-off of
-# the slot and then of the top, which reads the slot's verdict, the placed
-# slot's proof and the own checks. Every part runs even when an earlier one
-# fails, and the target fails at the end if any did. SO_OPTIONS adds
-# options of the command, such as --record for a release. Release 1.5's
-# sign-off is the target signoff in scripts/eco_signoff.mk.
+# Every level to GDS and its hand-off views, the sign-off of the slot and
+# then of the top, which reads the slot's verdict, the placed slot's proof
+# and the own checks. Every part runs even when an earlier one fails, and
+# the target fails at the end if any did. SO_OPTIONS adds options of the
+# command, such as --record for a release.
 SO_OPTIONS ?=
 
-signoff-base: handoff
+signoff: handoff
 	status=0; \
 	$(MAKE) signoff-slot || status=1; \
 	$(MAKE) signoff-top || status=1; \
 	$(MAKE) -k eq-slot checks check-floorplan check-floorplan-routed check-views cell-classes \
-		coverage-toggle compare-timing spare-pictures \
+		coverage-toggle compare-timing spare-pictures model-test \
 		|| status=1; \
 	exit $$status
 
@@ -336,7 +348,7 @@ LEVELS := roc_slot caerleon_roc
 
 .PHONY: $(addprefix ci-function-,$(LEVELS))
 
-ci-signoff-function-both: $(addprefix ci-function-,$(LEVELS))
+ci-signoff-function-all: $(addprefix ci-function-,$(LEVELS))
 
 $(addprefix ci-function-,$(LEVELS)): ci-function-%:
 	$(MAKE) ci-signoff-function LEVEL=$*
@@ -348,9 +360,6 @@ ci-signoff-design:
 # The slot is judged on its placed layout, the top on its synthesized netlist.
 EARLY_roc_slot     := $(SLOT)/5_place.def
 EARLY_caerleon_roc := $(TOP)/1_synth.v
-# Release 1.5's top on its synthesized netlist, proven equal to the patched
-# RTL by eq-top-eco-synth (scripts/eco.mk)
-EARLY_caerleon_roc_eco := build/caerleon_roc_eco/1_synth.v
 
 ci-early: $(EARLY_$(LEVEL))
 	$(SIGNOFF) run signoff/$(LEVEL).toml --early $(EARLY_$(LEVEL)) -j $(SO_CORES)
@@ -361,6 +370,3 @@ include scripts/views.mk
 include scripts/power.mk
 include scripts/coverage.mk
 include scripts/long.mk
-include scripts/base.mk
-include scripts/eco.mk
-include scripts/eco_signoff.mk

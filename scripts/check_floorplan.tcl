@@ -492,9 +492,7 @@ if {$level eq "caerleon_roc"} {
 # of its own group and every output open. The ties, tie nets and gates are
 # held against repair. A tie drives at most the kit's fanout limit of 8,
 # and a group has at least five. Every row site outside a placement
-# blockage lies within 150 um of a group's centre. A spare that a metal-only
-# ECO has joined drives a net: it leaves these rules, and must be one that
-# the ECO's list names, with no input open.
+# blockage lies within 150 um of a group's centre.
 set spare_groups [dict get {roc_slot 16 caerleon_roc 22} $level]
 set spare_reach_limit 150.0
 
@@ -534,8 +532,6 @@ set tie_counts {}
 set tie_loads {}
 set unheld 0
 set unfixed {}
-set used {}
-set floating {}
 dict for {number cells} $members {
     set found {}
     set ties 0
@@ -555,25 +551,6 @@ dict for {number cells} $members {
             continue
         }
         dict incr found [list $kind $master]
-        # A spare whose output drives a net is in use: each of its inputs
-        # must then be on a net, and it must be one that the ECO lists.
-        set output_net ""
-        foreach iterm [$inst getITerms] {
-            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" &&
-                [llength [[$iterm getNet] getITerms]] + [llength [[$iterm getNet] getBTerms]] > 1} {
-                set output_net [$iterm getNet]
-            }
-        }
-        if {$output_net ne "" && $kind ne "flop"} {
-            lappend used [$inst getName]
-            foreach iterm [$inst getITerms] {
-                set mterm [$iterm getMTerm]
-                if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT" && [$iterm getNet] eq "NULL"} {
-                    lappend floating "[$inst getName]/[$mterm getName]"
-                }
-            }
-            continue
-        }
         foreach iterm [$inst getITerms] {
             set mterm [$iterm getMTerm]
             if {[$mterm getSigType] ne "SIGNAL" || [$mterm getName] eq "CLK"} continue
@@ -598,18 +575,6 @@ verdict "spare groups" [expr {[dict size $members] == $spare_groups && ![llength
 verdict "spare pins" [expr {[dict size $members] && ![llength $loose] && ![llength $driving]}] \
     "[llength $loose] inputs not on a tie of their group[first_of $loose], [llength $driving] outputs that drive a net[first_of $driving]"
 
-# Spares in use: exactly those that an ECO's list names (none without one),
-# with no input left open. CHECK_USED_SPARES names the list, one a line.
-set listed {}
-if {[info exists ::env(CHECK_USED_SPARES)] && $::env(CHECK_USED_SPARES) ne ""} {
-    set source [open $::env(CHECK_USED_SPARES)]
-    set listed [lsort [split [string trim [read $source]] \n]]
-    close $source
-}
-set unlisted [lmap name [lsort $used] {expr {$name in $listed ? [continue] : $name}}]
-set unused   [lmap name $listed {expr {$name in $used ? [continue] : $name}}]
-verdict "spares in use" [expr {![llength $unlisted] && ![llength $unused] && ![llength $floating]}] \
-    "[llength $used] spares drive a net, [llength $listed] listed by the ECO, [llength $unlisted] not listed[first_of $unlisted], [llength $unused] listed but free[first_of $unused], [llength $floating] inputs open[first_of $floating]"
 set fewest [expr {[llength $tie_counts] ? [tcl::mathfunc::min {*}$tie_counts] : 0}]
 set most   [expr {[llength $tie_loads] ? [tcl::mathfunc::max {*}$tie_loads] : 0}]
 verdict "spare ties" [expr {[llength $tie_loads] && $fewest >= 5 && $most <= 8 && !$unheld}] \

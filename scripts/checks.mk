@@ -20,9 +20,9 @@
 checks: check-scan check-xreset check-tm2 check-clock-tree check-reset-tree check-flat-timing check-em \
 	check-direct-close check-slot-bench check-discard-sweep
 
-checks-bad: check-floorplan-bad check-spares-bad check-scan-bad check-scan-gate-bad check-xreset-bad check-tm2-bad \
-	check-clock-tree-bad check-clock-edge-bad check-reset-tree-bad check-spare-flop-bad check-flat-timing-bad \
-	check-em-bad eq-slot-bad check-direct-close-bad compare-timing-bad
+checks-bad: check-floorplan-bad check-spares-bad check-spare-pins-bad check-scan-bad check-scan-gate-bad \
+	check-xreset-bad check-tm2-bad check-clock-tree-bad check-clock-edge-bad check-reset-tree-bad \
+	check-spare-flop-bad check-flat-timing-bad check-em-bad eq-slot-bad check-direct-close-bad compare-timing-bad
 
 # $(call caught,LOG,PATTERN); the planted fault's FAIL line, shown
 caught = grep -e '$(2)' $(1) || { echo "FAIL  the log $(1) has no line $(2)"; exit 1; }
