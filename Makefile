@@ -366,6 +366,7 @@ ci-early: $(EARLY_$(LEVEL))
 
 include scripts/checks.mk
 include scripts/timing.mk
+include scripts/scope.mk
 include scripts/views.mk
 include scripts/power.mk
 include scripts/coverage.mk
