@@ -39,3 +39,11 @@ proc open_wiring_loops {} {
 proc restrict_net_layers {layers nets} {
     set_net_routing -layers $layers $nets
 }
+
+# ----------------------------------------------------------------------------
+# Estimates
+# ----------------------------------------------------------------------------
+# Estimates from here on foretell the extraction of these rules
+proc estimate_by_rules {rules} {
+    set_extraction_rules_file $rules
+}
