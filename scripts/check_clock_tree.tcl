@@ -17,19 +17,23 @@ source scripts/check_common.tcl
 # Limits
 # ----------------------------------------------------------------------------
 # Insertion is counted from the level's clock pin. At the top, the slot
-# clock ports are their own sinks with their own insertion, and the skew
-# is taken over the top's registers and memories.
+# clock ports are their own sinks with their own insertion, and skew is
+# taken over the top's registers and memories. The top's shares of the
+# clk_core skew (Caerleon-ROC Sizes and Margins, section 10.6) are 0.2 ns
+# over its own flops and 0.1 ns of memory clock lead. Every sink of the
+# top includes the slots' flops, placed by the slots' measured insertion,
+# and test_clk is held to 0.35 ns over them.
 set limits {
     roc_slot {
         func  {clk_core {insertion 2.7 skew 0.6 lead 0.1}}
         shift {test_clk {skew 0.5}}
     }
     caerleon_roc {
-        func  {clk_core {insertion 5.1 block_insertion 2.4 skew 0.6}
+        func  {clk_core {insertion 5.1 block_insertion 2.4 skew 0.6 flop_skew 0.2 lead 0.1 sink_skew 0.6}
                clk_adc  {skew 0.5}
                pclk     {skew 0.5}
                clk_sys  {skew 0.5}}
-        shift {test_clk {skew 0.5}}
+        shift {test_clk {skew 0.5 sink_skew 0.35}}
     }
 }
 
@@ -46,7 +50,7 @@ proc check::judge {clock scene name value} {
     set bound [limit [expr {[string match shift_* $scene] ? "shift" : "func"}] $clock $name]
     if {$bound eq ""} return
     verdict clock [expr {$value <= $bound}] \
-        [format "%-9s %-11s %-16s %6.3f ns, limit %.1f" $clock $scene $name $value $bound]
+        [format "%-9s %-11s %-16s %6.3f ns, limit %s" $clock $scene $name $value $bound]
 }
 
 # ----------------------------------------------------------------------------
@@ -94,6 +98,7 @@ proc check::measure {clock scene} {
         $clock $scene [llength $flops] [range_text $flops] [llength $macros] [spread $all]]
     judge $clock $scene insertion [tcl::mathfunc::max {*}$all]
     judge $clock $scene skew [spread $all]
+    judge $clock $scene flop_skew [spread $flops]
     if {[llength $macros]} {
         note [format "      %-9s %-11s macros %s, lead over the flops' mean %.3f" \
             $clock $scene [range_text $macros] [expr {[mean $flops] - [tcl::mathfunc::min {*}$macros]}]]
@@ -102,7 +107,28 @@ proc check::measure {clock scene} {
     if {[llength $blocks]} {
         note [format "      %-9s %-11s %d slot clock ports %s" $clock $scene [llength $blocks] [range_text $blocks]]
         judge $clock $scene block_insertion [tcl::mathfunc::max {*}$blocks]
+        set inside [block_flops $clock $blocks $scene]
+        if {[llength $inside]} {
+            set every [concat $all $inside]
+            note [format "      %-9s %-11s every sink %s with the slots' flops %s" \
+                $clock $scene [range_text $every] [range_text $inside]]
+            judge $clock $scene sink_skew [spread $every]
+        }
     }
+}
+
+# Earliest and latest slot flop behind the slot clock ports, from the
+# slot's own insertion at the scene's corner. In shift mode test_clk takes
+# the slot's functional tree.
+proc check::block_flops {clock ports scene} {
+    global slot_insertion
+    set corner [regsub {^shift_} $scene {}]
+    if {![dict exists $slot_insertion roc_slot $corner]} {
+        verdict clock 0 "$clock $scene: no slot insertion for corner $corner"
+        return {}
+    }
+    lassign [dict get $slot_insertion roc_slot $corner] low high
+    list [expr {[tcl::mathfunc::min {*}$ports] + $low}] [expr {[tcl::mathfunc::max {*}$ports] + $high}]
 }
 
 # ----------------------------------------------------------------------------

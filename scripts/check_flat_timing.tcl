@@ -17,13 +17,14 @@ set slots   {u_slot0 u_slot1 u_slot2 u_slot3}
 set macros  {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
 
 # Insertion from the top's clock pin and skew over every sink of a clock,
-# the slots' registers and memories included
+# the slots' registers and memories included. test_clk is also held to its
+# 0.35 ns target (Caerleon-ROC Sizes and Margins, section 10.6).
 set limits {
     func  {clk_core {insertion 5.1 skew 0.6}
            clk_adc  {skew 0.5}
            pclk     {skew 0.5}
            clk_sys  {skew 0.5}}
-    shift {test_clk {skew 0.5}}
+    shift {test_clk {skew 0.5 target_skew 0.35}}
 }
 
 proc check::measure_clock {clock scene bounds} {
@@ -45,11 +46,12 @@ proc check::measure_clock {clock scene bounds} {
         return
     }
     note [format "      %-9s %-11s %6d sinks, arrival %s ns" $clock $scene [llength $times] [range_text $times]]
-    foreach {name value} [list insertion [tcl::mathfunc::max {*}$times] skew [spread $times]] {
+    foreach {name value} [list insertion [tcl::mathfunc::max {*}$times] skew [spread $times] \
+            target_skew [spread $times]] {
         if {[dict exists $bounds $name]} {
             set bound [dict get $bounds $name]
             verdict flat [expr {$value <= $bound}] \
-                [format "%-9s %-11s %-9s %6.3f ns, limit %.1f" $clock $scene $name $value $bound]
+                [format "%-9s %-11s %-11s %6.3f ns, limit %s" $clock $scene $name $value $bound]
         }
     }
 }

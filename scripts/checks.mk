@@ -12,7 +12,7 @@
 
 .PHONY: checks checks-bad check-scan check-scan-slot check-scan-top check-scan-bad \
 	check-scan-gate-bad check-xreset check-xreset-bad check-tm2 check-tm2-bad \
-	check-clock-tree check-clock-tree-slot check-clock-tree-top check-clock-tree-bad \
+	check-clock-tree check-clock-tree-slot check-clock-tree-top check-clock-tree-bad check-clock-share-bad \
 	check-clock-edge-bad check-reset-tree check-reset-tree-slot check-reset-tree-top \
 	check-reset-tree-bad check-spare-flop-bad check-flat-timing check-flat-timing-bad check-em check-em-bad \
 	check-slot-bench check-discard-sweep check-direct-close check-direct-close-bad
@@ -21,8 +21,9 @@ checks: check-scan check-xreset check-tm2 check-clock-tree check-reset-tree chec
 	check-direct-close check-slot-bench check-discard-sweep
 
 checks-bad: check-floorplan-bad check-spares-bad check-spare-pins-bad check-scan-bad check-scan-gate-bad \
-	check-xreset-bad check-tm2-bad check-clock-tree-bad check-clock-edge-bad check-reset-tree-bad \
-	check-spare-flop-bad check-flat-timing-bad check-em-bad eq-slot-bad check-direct-close-bad compare-timing-bad
+	check-xreset-bad check-tm2-bad check-clock-tree-bad check-clock-share-bad check-clock-edge-bad \
+	check-reset-tree-bad check-spare-flop-bad check-flat-timing-bad check-em-bad eq-slot-bad \
+	check-direct-close-bad compare-timing-bad
 
 # $(call caught,LOG,PATTERN); the planted fault's FAIL line, shown
 caught = grep -e '$(2)' $(1) || { echo "FAIL  the log $(1) has no line $(2)"; exit 1; }
@@ -316,6 +317,21 @@ check-clock-edge-bad: scripts/check_clock_tree.tcl tests/cases/clock_leaf_cell.t
 		BAD_IN=$(SLOT)/$(TIMING_STAGE).odb BAD_OUT=$(CLOCK_EDGE_BAD)/planted.odb)
 	$(call planted_check,scripts/check_clock_tree.tcl,$(CLOCK_EDGE_BAD),roc_slot,$(CLOCK_EDGE_BAD)/planted.odb)
 	$(call caught,$(CLOCK_EDGE_BAD)/check.log,^FAIL  clock  clk_core slow: [0-9]* clock pins without a rising clk_core edge)
+
+# A delay cell on the leaf clock net of the top's first coefficient store
+# flop, which puts that leaf outside the top's 0.2 ns share of the clk_core
+# skew and test_clk outside 0.35 ns over every sink
+CLOCK_SHARE_BAD := $(TOP)/checks/clock_share_bad
+
+check-clock-share-bad: scripts/check_clock_tree.tcl tests/cases/clock_leaf_cell.tcl $(TIMING_TCL)
+	rm -rf $(CLOCK_SHARE_BAD) && mkdir -p $(CLOCK_SHARE_BAD)
+	$(call layout,tests/cases/clock_leaf_cell.tcl,$(CLOCK_SHARE_BAD)/plant.log,BAD_CELL=sg13g2_dlygate4sd3_1 \
+		BAD_FLOPS=u_coef_store.* BAD_IN=$(TOP)/$(TIMING_STAGE).odb BAD_OUT=$(CLOCK_SHARE_BAD)/planted.odb)
+	! ( $(call layout_check,scripts/check_clock_tree.tcl,$(CLOCK_SHARE_BAD)/check.log,CHECK_LEVEL=caerleon_roc \
+		CHECK_DB=$(CLOCK_SHARE_BAD)/planted.odb CHECK_SPEF=$(TOP)/$(TIMING_STAGE) \
+		CHECK_REPORT=$(CLOCK_SHARE_BAD)/check.rpt CHECK_SETUP=$(TOP_SETUP)) )
+	$(call caught,$(CLOCK_SHARE_BAD)/check.log,^FAIL  clock  clk_core  slow  *flop_skew )
+	$(call caught,$(CLOCK_SHARE_BAD)/check.log,^FAIL  clock  test_clk  shift_slow  *sink_skew )
 
 # The reset pin of the first flop that the slot's release reaches, tied high
 RESET_BAD := $(SLOT)/checks/reset_tree_bad

@@ -9,6 +9,14 @@ read_db $build_dir/5_place.odb
 read_modes $func_sdc $shift_sdc $corners
 set_wire_values
 
+# Estimates by the extraction rules and the cut resistances of the
+# extraction. The per-length clock wire values underpriced the long nets of
+# the gated subtrees, which then arrived up to 0.15 ns late once routed.
+dict for {layer ohms} $kit_cut_resistance {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
+estimate_by_rules $kit_rc_rules
+
 # ----------------------------------------------------------------------------
 # Port buffers
 # ----------------------------------------------------------------------------
@@ -27,6 +35,31 @@ detailed_placement
 clock_tree_synthesis \
     -sink_clustering_size 8 \
     -max_skew 0.2
+
+# The coefficient SRAMs' clock pins hang from the root tree above the
+# register gates. Their lead over the top's registers' mean is held within
+# the 0.1 ns share of the clk_core skew, with margin for routing.
+estimate_parasitics -placement
+set top_registers {}
+foreach pin [all_registers -clock [get_clocks clk_core] -clock_pins] {
+    if {[string match sg13g2_* [get_property [get_cells -of_objects $pin] ref_name]]} {
+        lappend top_registers $pin
+    }
+}
+set coef_clock_pins [lmap pin [macro_clock_pins] {
+    expr {[string match RM_IHPSG13_* [get_property [get_cells -of_objects $pin] ref_name]] ? $pin : [continue]}
+}]
+delay_macro_clocks clk_core slow 0.05 sg13g2_buf_2 $top_registers $coef_clock_pins
+
+# The tree builder leaves the shallow domains' registers 0.15 to 0.2 ns
+# ahead of the core's in shift mode at the slow corner, where the core
+# tree also grows most once routed. Their test clock inputs are delayed
+# to the core's mean.
+align_test_clock clk_core {
+    {u_clk_rst.u_clk_adc_mux.u_mux A1 clk_adc}
+    {u_clk_rst.u_pclk_mux.u_mux    A1 pclk}
+    {u_clk_rst.u_clk_sys_mux.u_mux A1 clk_sys}
+} shift_slow 0.05 sg13g2_buf_2
 
 # ----------------------------------------------------------------------------
 # Timing repair

@@ -12,7 +12,7 @@ set_wire_values
 set_propagated_clock [all_clocks]
 
 # Layers and adjustments of the routing step, for the incremental routes
-set_routing_layers -signal Metal1-Metal5 -clock Metal1-Metal5
+set_routing_layers -signal Metal1-Metal5 -clock Metal3-Metal5
 set_global_routing_layer_adjustment Metal1 0.65
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5

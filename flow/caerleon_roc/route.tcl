@@ -9,6 +9,14 @@ read_db $build_dir/6_cts.odb
 set ::clock_tree_built 1
 read_modes $func_sdc $shift_sdc $corners
 set_wire_values
+
+# Estimates by the extraction rules and the cut resistances of the
+# extraction. The per-length clock wire values underpriced the long nets of
+# the gated subtrees, which then arrived up to 0.15 ns late once routed.
+dict for {layer ohms} $kit_cut_resistance {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
+estimate_by_rules $kit_rc_rules
 set_propagated_clock [all_clocks]
 
 # ----------------------------------------------------------------------------
@@ -16,8 +24,10 @@ set_propagated_clock [all_clocks]
 # ----------------------------------------------------------------------------
 # Metal1 carries the rails and the cells' pins, and Metal2 reaches every pin,
 # so both keep spare tracks for the detailed router. Metal3 to Metal5 carry
-# the spine's long buses and the crossings over the slots.
-set_routing_layers -signal Metal1-Metal5 -clock Metal1-Metal5
+# the spine's long buses and the crossings over the slots. Clock nets keep
+# off Metal1 and Metal2, where they detoured most in the spine's crowded
+# middle.
+set_routing_layers -signal Metal1-Metal5 -clock Metal3-Metal5
 set_global_routing_layer_adjustment Metal1 0.65
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5

@@ -163,15 +163,22 @@ proc macro_clock_pins {} {
 # Memory clock pins sit on the root tree, one clock gate above the gated
 # registers, so they are reached earlier than the registers' mean. Each is
 # moved behind buffers until its lead is within the target, for at most
-# three buffers a pin.
-proc delay_macro_clocks {clock scene target buffer} {
+# three buffers a pin. A level with hardened blocks names the registers
+# that make the mean and the memory pins to move.
+proc delay_macro_clocks {clock scene target buffer {registers {}} {pins {}}} {
+    if {![llength $registers]} {
+        set registers [all_registers -clock [get_clocks $clock] -clock_pins]
+    }
+    if {![llength $pins]} {
+        set pins [macro_clock_pins]
+    }
     set arrivals {}
-    foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+    foreach pin $registers {
         lappend arrivals [rise_arrival $pin $scene]
     }
     set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
     set count 0
-    foreach name [lmap pin [macro_clock_pins] {get_full_name $pin}] {
+    foreach name [lmap pin $pins {get_full_name $pin}] {
         if {[rise_arrival [get_pins $name] $scene] eq ""} continue
         for {set step 0} {$step < 3} {incr step} {
             set lead [expr {$mean - [rise_arrival [get_pins $name] $scene]}]
@@ -184,6 +191,59 @@ proc delay_macro_clocks {clock scene target buffer} {
             [expr {$mean - [rise_arrival [get_pins $name] $scene]}]]
     }
     utl::info FLW 71 "$count buffers ahead of memory clock pins"
+}
+
+# Clock pins of the standard-cell registers of a functional clock
+proc register_clock_pins {clock} {
+    set pins {}
+    foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+        if {[string match sg13g2_* [get_property [get_cells -of_objects $pin] ref_name]]} {
+            lappend pins [get_full_name $pin]
+        }
+    }
+    return $pins
+}
+
+proc mean_arrival {names scene} {
+    set times {}
+    foreach name $names {
+        set time [rise_arrival [get_pins $name] $scene]
+        if {$time ne ""} {
+            lappend times $time
+        }
+    }
+    expr {[tcl::mathop::+ {*}$times] / [llength $times]}
+}
+
+# In shift mode the test clock enters every clock mux. Each mux given as
+# {instance pin clock} has its test clock input moved behind buffers until
+# the mean arrival at the registers of its functional clock is within the
+# tolerance of the reference clock's, for at most four buffers a mux.
+# Leaves the session in func.
+proc align_test_clock {reference muxes scene tolerance buffer} {
+    set_mode func
+    set target_pins [register_clock_pins $reference]
+    set domains {}
+    foreach mux $muxes {
+        dict set domains [lindex $mux 0] [register_clock_pins [lindex $mux 2]]
+    }
+    set_mode shift
+    set target [mean_arrival $target_pins $scene]
+    set count 0
+    foreach mux $muxes {
+        lassign $mux inst pin clock
+        set names [dict get $domains $inst]
+        for {set step 0} {$step < 4} {incr step} {
+            if {$target - [mean_arrival $names $scene] <= $tolerance} break
+            insert_buffer -buffer_cell $buffer -load_pins [get_pins $inst/$pin]
+            estimate_parasitics -placement
+            incr count
+        }
+        utl::info FLW 72 [format "%s: %s registers %.3f ns after %s's mean" $inst $clock \
+            [expr {[mean_arrival $names $scene] - $target}] $reference]
+    }
+    utl::info FLW 73 "$count buffers ahead of test clock inputs"
+    set_mode func
 }
 
 proc spread {values} {

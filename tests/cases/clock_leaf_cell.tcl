@@ -15,11 +15,14 @@ foreach term [$master getMTerms] {
     }
 }
 
-# Leaf net of the first flop by name that a buffer or inverter drives
+# Leaf net of the first flop by name that a buffer or inverter drives,
+# among the flops whose names match BAD_FLOPS where it is given
+set flops [expr {[info exists ::env(BAD_FLOPS)] ? $::env(BAD_FLOPS) : "*"}]
 set leaves {}
 foreach inst [$block getInsts] {
     set pin [$inst findITerm CLK]
     if {$pin eq "NULL" || [$pin getNet] eq "NULL" || [[$inst getMaster] isBlock]} continue
+    if {![string match $flops [$inst getName]]} continue
     foreach iterm [[$pin getNet] getITerms] {
         if {[$iterm isOutputSignal] && [regexp {^sg13g2_(buf|inv)_} [[[$iterm getInst] getMaster] getName]]} {
             lappend leaves [list [$inst getName] [[$pin getNet] getName]]
