@@ -312,6 +312,26 @@ markers, and the slack is the worst of every mode and corner.
      - 0
      - 0
      - 361,158, 347,372
+   * - b08
+     - caerleon_roc
+     - function checks
+     - b13ee80
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - b09
+     - both
+     - function checks
+     - b13ee80
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 The r06, s03, r07, s04, s05, s06, s07, r09, r10, s08, s09 and s10 rows give the
 slot's figure and then the top's, the r06 row from the layout flow's own reports and the r07
@@ -329,7 +349,8 @@ the r10 row the same with the spares. The e02 row gives the release 1.5
 ECO top from a partial run of its configuration on the working tree of
 commit 3f51778 (the incremental global route gives no overflow figure),
 and the s09
-and s10 rows the slot and that ECO top.
+and s10 rows the slot and that ECO top. Runs b08 and b09 ran the sign-off's function
+checks on the working tree over commit b13ee80, with five threads.
 
 The RTL was frozen at commit 8478783 for runs r03 to s01. The slot reset
 change of commit f488088, whose reason is the reset-tree finding of run
@@ -471,3 +492,13 @@ The record of each run that decided something is listed below.
      - Release 1.5 final: run s09 repeated on the testbench patch that
        catches the second draw's survivor 2; the same layouts, signed off
        and passed at the release bars
+   * - b08
+     - b08_fold_bench.rst
+     - Release 1.5's testbench and model folded for revision 3, differing
+       from release 1.4's with the patches only in the ID and the vector
+       paths; every ECO fault moved to the base, ID bit 0 replaced by two
+       revision faults, 26 of 26 caught
+   * - b09
+     - b09_revision3_mutants.rst
+     - Mutant draw and coverage of revision 3's top, and the slot's
+       checked again

@@ -119,6 +119,54 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and chains stitched after placement"
 
+# Planted faults of revision 3
+# Bit 0 of adc_q left uninverted, and the revision left at 0x02 or at 0x01.
+# The next three make the revision change in the wrong place from 0x01,
+# with bit 1 inverted at the APB side on every answer to 0x000 (the
+# apb_slverr answers included), or at the response register by an ID
+# select that also takes EPOCH_LEN, or index 0 of every block. In the last
+# one a write to ID stores its data in SCRATCH.
+[[fault]]
+patch = "tests/cases/fault_q_sign_bit0.patch"
+fails = "bench:run/test=vectors"
+
+[[fault]]
+patch = "tests/cases/fault_id_revision_02.patch"
+fails = "bench:run/test=regs,seed=5"
+
+[[fault]]
+patch = "tests/cases/fault_id_revision_01.patch"
+fails = "bench:run/test=regs,seed=5"
+
+[[fault]]
+patch = "tests/cases/fault_id_error_answer.patch"
+fails = "bench:run/test=resets"
+
+[[fault]]
+patch = "tests/cases/fault_id_select_epoch_len.patch"
+fails = "bench:run/test=regs,seed=5"
+
+[[fault]]
+patch = "tests/cases/fault_id_select_any_block.patch"
+fails = "bench:run/test=regs,seed=5"
+
+[[fault]]
+patch = "tests/cases/fault_id_write_stores.patch"
+fails = "bench:run/test=regs,seed=5"
+
+# Survivor 95 of release 1.5's default draw: the interval position is not
+# cleared at the end of a stop's close. It shows only when a slot is
+# stopped twice with no slot reset between, which test mode allows.
+[[fault]]
+patch = "tests/cases/mutant_top95_position.patch"
+fails = "bench:run/test=regs,seed=5"
+
+# Survivor 2 of release 1.5's second draw: the direct clamp test reads
+# accumulator bit 7 inverted
+[[fault]]
+patch = "tests/cases/mutant_seed2_top2_direct_flag.patch"
+fails = "bench:run/test=allclose"
+
 # Planted faults of the saturation flag (header bit 31): a flag that the next interval's first
 # sample never clears, a header that takes the flags of the interval before
 # its own, a clamp test whose quadrature addend of macro 1 reads bit 0 as 1

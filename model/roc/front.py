@@ -12,8 +12,8 @@ class CicFilter:
     """One rail (I or Q) of the capture register and the CIC filter.
 
     clock() is one clk_adc edge after the sample front's release. It takes
-    the input sample of that edge and returns the decimated output formed at
-    the edge, or None.
+    the value that capture() forms from the input sample of that edge and
+    returns the decimated output formed at the edge, or None.
     """
 
     def __init__(self):
@@ -54,6 +54,15 @@ class CicFilter:
         return output
 
 
+def capture(adc_i, adc_q):
+    """x_i and x_q that the capture register forms from one input sample.
+
+    The flight front end delivers its spectrum inverted, so x_q is the
+    bitwise complement of adc_q (-1 - adc_q as a signed 4-bit number).
+    """
+    return wrap(adc_i, 4), wrap(~adc_q, 4)
+
+
 def cic(samples):
     """Decimate input samples (adc_i, adc_q), sample 0 first after release.
 
@@ -64,8 +73,9 @@ def cic(samples):
     rail_q = CicFilter()
     decimated = []
     for adc_i, adc_q in samples:
-        out_i = rail_i.clock(adc_i)
-        out_q = rail_q.clock(adc_q)
+        x_i, x_q = capture(adc_i, adc_q)
+        out_i = rail_i.clock(x_i)
+        out_q = rail_q.clock(x_q)
         if out_i is not None:
             decimated.append((out_i, out_q))
     return decimated

@@ -81,7 +81,7 @@ def rail(samples, which):
 def test_dc_gain(level):
     samples = [(level, -level if level > -8 else 7)] * 600
     for which in (0, 1):
-        constant = samples[0][which]
+        constant = roc.capture(*samples[0])[which]
         out = rail(samples, which)
         for value in out[6:]:
             assert LOW <= value - constant * GAIN <= HIGH
