@@ -322,7 +322,7 @@ signoff: handoff
 	$(MAKE) signoff-slot || status=1; \
 	$(MAKE) signoff-top || status=1; \
 	$(MAKE) -k eq-slot checks check-floorplan check-floorplan-routed check-views cell-classes \
-		coverage-toggle compare-timing spare-pictures model-test \
+		coverage-toggle compare-timing spare-pictures model-test check-clock-share-bad \
 		|| status=1; \
 	exit $$status
 

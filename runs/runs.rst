@@ -332,6 +332,16 @@ markers, and the slack is the worst of every mode and corner.
      - -
      - -
      - -
+   * - r11
+     - top
+     - signoff, trial t3
+     - e4d9f9e
+     - +0.749
+     - 0.000
+     - +0.028
+     - 0
+     - -
+     - 342,030
 
 The r06, s03, r07, s04, s05, s06, s07, r09, r10, s08, s09 and s10 rows give the
 slot's figure and then the top's, the r06 row from the layout flow's own reports and the r07
@@ -350,7 +360,64 @@ ECO top from a partial run of its configuration on the working tree of
 commit 3f51778 (the incremental global route gives no overflow figure),
 and the s09
 and s10 rows the slot and that ECO top. Runs b08 and b09 ran the sign-off's function
-checks on the working tree over commit b13ee80, with five threads.
+checks on the working tree over commit b13ee80, with five threads. The
+r11 row gives trial t3 of the top, with release 1.4's slot, from the
+sign-off's logic, timing and layout groups without the decks.
+
+The top's clock figures of run r11's trial builds and of the release
+build are listed in the following table, at slow and fast: the spread of
+the top's own flops against their 0.2 ns share, and the test_clk skew over
+every sink against 0.35 ns, from the clock-tree check. Run r11 gives each
+build's change.
+
+.. list-table:: Clock figures of the top's builds
+   :header-rows: 1
+   :widths: 12 44 22 22
+
+   * - Build
+     - Flow
+     - Top flops (ns)
+     - test_clk (ns)
+   * - s10
+     - release 1.5, one store gate of each kind
+     - 0.227, 0.171
+     - 0.380, 0.188
+   * - t1
+     - output gate split
+     - 0.434, 0.230
+     - 0.509, 0.245
+   * - t2, x2
+     - both store gates split
+     - 0.362, 0.118
+     - 0.559, 0.196
+   * - x1, x3, x5, x6, x7, x9
+     - clock nets on Metal3 to Metal5
+     - 0.282, 0.134
+     - 0.438, 0.188
+   * - x4
+     - x1 with a 0.1 ns skew aim
+     - 0.308, 0.132
+     - 0.373, 0.132
+   * - x8
+     - clock nets on Metal4 and Metal5
+     - 0.357, 0.120
+     - 0.527, 0.179
+   * - x10
+     - estimates by the extraction rules in the tree step
+     - 0.205, 0.149
+     - 0.441, 0.219
+   * - x11
+     - and in the routing step
+     - 0.211, 0.157
+     - 0.435, 0.205
+   * - t3, x14
+     - and the test clock aligned across domains (release flow)
+     - 0.162, 0.119
+     - 0.251, 0.138
+   * - x13
+     - t3 with a 0.15 ns skew aim, not taken
+     - 0.308, 0.225
+     - 0.316, 0.225
 
 The RTL was frozen at commit 8478783 for runs r03 to s01. The slot reset
 change of commit f488088, whose reason is the reset-tree finding of run
@@ -492,6 +559,11 @@ The record of each run that decided something is listed below.
      - Release 1.5 final: run s09 repeated on the testbench patch that
        catches the second draw's survivor 2; the same layouts, signed off
        and passed at the release bars
+   * - r11
+     - r11_clock_gates.rst
+     - Both store gates split by SRAM, estimates by the extraction rules,
+       clock nets on Metal3 to Metal5 and the test clock aligned across
+       domains; the top's flops within 0.2 ns and test_clk within 0.35 ns
    * - b08
      - b08_fold_bench.rst
      - Release 1.5's testbench and model folded for revision 3, differing
