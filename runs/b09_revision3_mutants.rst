@@ -15,6 +15,13 @@ default mutant draw at the top changed with it. The mutant and coverage
 checks ran on the top and on the slot, on the working tree over that
 commit with the folded testbench of run b08, five threads each.
 
+The store's capture gate was split after that commit (commit fc15f17).
+The bench, mutant and coverage checks of the top ran again on commit
+4eccef7, with the folded bench committed: bench 19 of 19, coverage and
+mutants passed with the same draw and the same survivors 5, 6, 18 and
+97, and mutant 102 set aside by the same rule. The figures below hold for
+both commits.
+
 The sign-off does not take ``--release`` together with ``--only``
 (``SIGNOFF ERROR: a release runs every check: drop --only``), and a whole
 release run needs the layouts, which were not built for this run. The
