@@ -342,8 +342,28 @@ markers, and the slack is the worst of every mode and corner.
      - 0
      - -
      - 342,030
+   * - s11
+     - both
+     - release
+     - e3f8e15
+     - +0.824, +0.749
+     - 0.000
+     - +0.034, +0.028
+     - 0
+     - 0
+     - 361,158, 342,031
+   * - t01
+     - both
+     - timing at 6.25 ns
+     - e3f8e15
+     - -0.046, -0.042
+     - -0.122, -0.079
+     - -
+     - -
+     - -
+     - -
 
-The r06, s03, r07, s04, s05, s06, s07, r09, r10, s08, s09 and s10 rows give the
+The r06, s03, r07, s04, s05, s06, s07, r09, r10, s08, s09, s10, s11 and t01 rows give the
 slot's figure and then the top's, the r06 row from the layout flow's own reports and the r07
 row from the sign-off's timing group alone. The s07 row gives the ECO
 levels. Run r07 was made on the working tree
@@ -362,7 +382,9 @@ and the s09
 and s10 rows the slot and that ECO top. Runs b08 and b09 ran the sign-off's function
 checks on the working tree over commit b13ee80, with five threads. The
 r11 row gives trial t3 of the top, with release 1.4's slot, from the
-sign-off's logic, timing and layout groups without the decks.
+sign-off's logic, timing and layout groups without the decks. The t01
+row gives the release layouts timed with clk_core at 6.25 ns, an
+analysis that signs off nothing.
 
 The top's clock figures of run r11's trial builds and of the release
 build are listed in the following table, at slow and fast: the spread of
@@ -410,7 +432,7 @@ build's change.
      - and in the routing step
      - 0.211, 0.157
      - 0.435, 0.205
-   * - t3, x14
+   * - t3, x14, s11
      - and the test clock aligned across domains (release flow)
      - 0.162, 0.119
      - 0.251, 0.138
@@ -564,6 +586,16 @@ The record of each run that decided something is listed below.
      - Both store gates split by SRAM, estimates by the extraction rules,
        clock nets on Metal3 to Metal5 and the test clock aligned across
        domains; the top's flops within 0.2 ns and test_clk within 0.35 ns
+   * - s11
+     - s11_release.rst
+     - Release 1.6: revision 3 rebuilt from a clean checkout, the slot
+       byte for byte release 1.4's, both levels signed off and passed at
+       the release bars, the top's clock targets met
+   * - t01
+     - t01_scope_160.rst
+     - The release layouts at 160 MHz: no path needs an RTL cut; the map
+       and store reads, the NCO increment and the read response miss by
+       up to 46 ps and can be closed in the layout
    * - b08
      - b08_fold_bench.rst
      - Release 1.5's testbench and model folded for revision 3, differing

@@ -2,35 +2,19 @@ name,figure,value
 caerleon_roc,bench_dropped_samples,0
 caerleon_roc,bench_map_cycles_per_sample,64
 caerleon_roc,bench_restart_cycles,22
-caerleon_roc,cell_area_um2,347372
+caerleon_roc,cell_area_um2,342031
 caerleon_roc,core_area_um2,4.33141e+06
 caerleon_roc,die_area_um2,4.36022e+06
 caerleon_roc,excepted_endpoints,230
 caerleon_roc,exceptions,22
-caerleon_roc,hold_slack_ns,0.096678
+caerleon_roc,hold_slack_ns,0.027937
 caerleon_roc,max_delays_ns,27.142
 caerleon_roc,period_ns,7.142
-caerleon_roc,power_mw,67.0074
-caerleon_roc,setup_slack_ns,0.60922
-caerleon_roc,synth_cells,10540
-caerleon_roc,timed_endpoints,18005
-caerleon_roc,wire_length_um,2.12872e+06
-caerleon_roc_eco,bench_dropped_samples,0
-caerleon_roc_eco,bench_map_cycles_per_sample,64
-caerleon_roc_eco,bench_restart_cycles,22
-caerleon_roc_eco,cell_area_um2,347372
-caerleon_roc_eco,core_area_um2,4.33141e+06
-caerleon_roc_eco,die_area_um2,4.36022e+06
-caerleon_roc_eco,excepted_endpoints,230
-caerleon_roc_eco,exceptions,22
-caerleon_roc_eco,hold_slack_ns,0.096635
-caerleon_roc_eco,max_delays_ns,27.142
-caerleon_roc_eco,period_ns,7.142
-caerleon_roc_eco,power_mw,67.0057
-caerleon_roc_eco,setup_slack_ns,0.37697
-caerleon_roc_eco,synth_cells,10479
-caerleon_roc_eco,timed_endpoints,18005
-caerleon_roc_eco,wire_length_um,2.13046e+06
+caerleon_roc,power_mw,67.2169
+caerleon_roc,setup_slack_ns,0.748981
+caerleon_roc,synth_cells,10537
+caerleon_roc,timed_endpoints,18029
+caerleon_roc,wire_length_um,2.15827e+06
 roc_slot,bench_dropped_samples,0
 roc_slot,bench_map_cycles_per_sample,64
 roc_slot,bench_restart_cycles,22
@@ -42,7 +26,7 @@ roc_slot,exceptions,8
 roc_slot,hold_slack_ns,0.03375
 roc_slot,max_delays_ns,23.571
 roc_slot,period_ns,7.142
-roc_slot,power_mw,14.7893
+roc_slot,power_mw,14.7905
 roc_slot,setup_slack_ns,0.82423
 roc_slot,synth_cells,12214
 roc_slot,timed_endpoints,19133
