@@ -534,6 +534,39 @@ test_clk in shift mode. With the macro clocks 0.3 ns to 0.5 ns ahead,
 only 0.1 ns to 0.3 ns would have been left for both trees in clk_core, and
 at most 0.2 ns in shift mode.
 
+From release 1.6 the project's own clock-tree check holds the top tree's
+share and the macro lead at the top, and test_clk to 0.35 ns, at the
+slow and the fast corner. Each figure is taken from the rising clock
+arrivals at the sinks listed in the following table, measured from the
+block's clock pin on the extracted layout. The check fails on a clock pin
+that the rising edge does not reach, rather than leave it out.
+
+=================  =======  ==========================================  =======
+Figure             Bound    Sinks counted                               Mode
+=================  =======  ==========================================  =======
+Top's own flops,   0.2 ns   Spread over the clk_core registers of the   func
+clk_core skew               top, spare flops included. The SRAM clock
+                            pins, the slot clock ports and the sinks
+                            inside the slots are not counted
+Macro clock lead   0.1 ns   The mean arrival over the top's registers   func
+                            less the earliest arrival at a clock pin
+                            of u_coef0 or u_coef1, and in a slot the
+                            same over its registers and map SRAMs
+test_clk skew      0.35 ns  Spread over every register and SRAM clock   shift
+                            pin of the top and every flop of the four
+                            slots, placed by the slot's measured
+                            insertion (clock-tree check), and over
+                            every sink of the flat design, the slots'
+                            map SRAMs included (flat timing check)
+=================  =======  ==========================================  =======
+
+The slot tree's share stays as above. The specification's limits stand,
+0.6 ns for clk_core over every sink, slots and macros included, and
+0.5 ns for test_clk, both judged by the flat timing check. The 0.35 ns
+figure keeps 0.15 ns of the test_clk limit in hand against the change of
+placement, which moved the top's skew by up to 0.2 ns in release 1.4's
+trial builds (run r10).
+
 The slot tree's share covers the register clock gates, which add a level
 between the slot's clock port and most slot registers. The map macros'
 clock pins stay above the gates, so each of them gets a buffer in the
@@ -609,6 +642,28 @@ reset domain (ns)
 The top's own flops spread over 0.219 ns at slow, 0.019 ns more than the
 top tree's share. The 0.6 ns limit binds the skew over all 17,757
 sinks, which is 0.364 ns.
+
+The figures of the release 1.6 targets are listed in the following table
+for release 1.5 (run s10) and release 1.6 (run s11), at slow and fast.
+In release 1.5 the latest sinks of both clocks at the top were the
+coefficient store's output registers at the east end of the spine, behind
+the one gate that release 1.6 splits by SRAM (Caerleon-ROC Implementation
+Plan, section 11).
+
+================================  ======  ==============  ==================
+Figure (ns)                       Bound   Release 1.5     Release 1.6
+================================  ======  ==============  ==================
+Top's own flops, clk_core skew    0.2     0.227, 0.171    0.162, 0.119
+Macro clock lead at the top       0.1     0.183, 0.061    -0.046, -0.002
+test_clk skew, every sink         0.35    0.380, 0.188    0.344, 0.168
+clk_core skew, every sink         0.6     0.310, 0.188    0.344, 0.168
+================================  ======  ==============  ==================
+
+The test_clk figures are the flat timing check's. The clock-tree check,
+which places the slots' flops by their measured insertion and leaves out
+the slots' map SRAMs, reads 0.251 and 0.138 ns on release 1.6. The flat
+figure at slow leaves 6 ps of the 0.35 ns target, with the slots' map
+SRAM clock pins as the earliest sinks and the top's flops as the latest.
 
 In the sign-off run s04 the mean clock latency at the top's port
 registers is 2.607 ns, the report's clock_latency_ns, which is the

@@ -24,8 +24,11 @@ release 1.3 (Caerleon-ROC Implementation Plan, section 15), held with the
 requirements and the plan alone. S1 to S5 come from a sixth review, of
 the plan of release 1.4 (sections 7.4 and 16), which looked for failures
 between the flow with spare cells, the mode changes, the ties and the
-budgets. M1 to M3 come from a seventh review, of the plan of release 1.5
-(section 17), the metal-only ECO on release 1.4's top.
+budgets. M1 to M3 come from a seventh review, of the plan of release 1.5,
+the metal-only ECO on release 1.4's top, which its commit 2a9a12d keeps.
+B1 to B5 come from an eighth review, of the plan of release 1.6 (section
+17), which looked for failures in ordinary operation, at limits and mode
+changes, and against the budgets.
 
 The first review also recomputed and found sound the restart count, the
 read-modify-write spacing, the bank sizes, the coefficient ring and its
@@ -520,3 +523,67 @@ Log, and an open status names what is still to run.
        in the CI dry run of run s09 (ten steps in 669 s) and in CI on the
        first landing with the ECO configuration
      - Covered (s09); the landing's CI log follows it
+   * - B1
+     - Release 1.5's planted fault that leaves ID bit 0 at 1 is the correct
+       design at revision 3, whose ID 0x524F4303 has bit 0 at 1. The fault
+       changes nothing or fails to apply, the bench passes on it, and the
+       faults check fails. No fault shows that the revision byte has left
+       its earlier values.
+     - High
+     - Two faults on the folded RTL replace it, which leave the revision at
+       0x02 (bit 0 at 0) and at 0x01 (bit 1 at 0). Every fault of release
+       1.5 is written again against the folded RTL.
+     - The sign-off's faults check of caerleon_roc, both revision faults
+       applied, each caught by the bench run that its entry names, run b08
+     - Covered (b08)
+   * - B2
+     - With the RTL and the testbench unlocked together, a landing that
+       changes an RTL line and weakens the bench check that would catch it
+       passes CI, and the slot's RTL, which must rebuild byte for byte, is
+       free to change. Locking only the bench after the release leaves
+       revision 3's RTL free on main.
+     - Medium
+     - The slot's RTL, the wrappers, the slot bench and the scoreboard
+       package stay locked through release 1.6. The folded bench's
+       difference from release 1.4's bench with release 1.5's patch applied
+       is shown in a run record. At release the whole RTL and testbench are
+       locked as revision 3.
+     - signoff lock in CI on every landing, the bench difference in run
+       b08, and the slot's final DEF equal to release 1.4's in run s11
+     - Covered (b08, s11)
+   * - B3
+     - The top's 0.2 ns share and the 0.35 ns test_clk figure named no set
+       of sinks. A macro clock lead of 0.3 to 0.5 ns, which the map read
+       budget would allow, alone exceeds 0.35 ns.
+     - Medium
+     - The figures count the sinks that the clock-tree and flat timing
+       checks count, SRAM clock pins included, with the macro lead held to
+       0.1 ns (Caerleon-ROC Sizes and Margins, section 10.6). The own
+       clock-tree check holds them at slow and fast.
+     - The own clock-tree check and the flat timing check on every trial
+       build, with both figures in run r11's table. Every build of the
+       release flow meets them (t3, x14 and the release build of run s11);
+       the builds before the flow's clock changes and one variant that
+       was not taken (x13, a tighter skew aim) miss, as r11 lists
+     - Covered (r11, s11)
+   * - B4
+     - The GDS XOR by layer stays on main with a single top GDS to compare,
+       so make either runs a check that cannot run, which fails, or keeps a
+       script that it never runs.
+     - Low
+     - The XOR, the base-record generator and the record leave main with
+       the ECO. The next metal-only ECO takes them from commit 2a9a12d.
+     - Release run s11 of make signoff on a clean checkout, with no target
+       naming the removed scripts
+     - Covered (s11)
+   * - B5
+     - A 160 MHz scoping of setup paths alone misses that the one-cycle
+       slot reset release loses about 0.87 ns of its recovery window, and
+       that the shared enables of the slot root gates and of the store's
+       gates must reach both ends of the spine.
+     - Low
+     - The scoping also reports recovery and removal on every reset and
+       the clock-gating checks at 6.25 ns, each beside its figure at
+       7.142 ns.
+     - Scoping record t01
+     - Covered (t01)

@@ -17,16 +17,14 @@ in four slots and sends finished intervals on a 32-bit AXI4-Stream at
 145-bit bus from its west edge to its east edge. Its function is given in
 the Caerleon-ROC Functional Specification and its ports and registers in
 Caerleon-ROC Ports and Registers. The block measures 3,100.80 x
-1,406.16 um (run s09).
+1,406.16 um (run s11).
 
 2. Hand-off Views
 =================
 
-``make handoff-eco`` copies the views of release 1.5 into
-``build/handoff_eco/caerleon_roc/`` and ``build/handoff_eco/roc_slot/``:
-the top's from the ECO's final database and the slot's from release 1.4's,
-which release 1.5 keeps. ``make handoff`` copies release 1.4's views of
-both levels into ``build/handoff/``. The files of each level are listed in the
+``make handoff`` copies the views of both levels from their final
+databases into ``build/handoff/caerleon_roc/`` and
+``build/handoff/roc_slot/``. The files of each level are listed in the
 following table, where LEVEL stands for ``caerleon_roc`` or
 ``roc_slot``.
 
@@ -67,8 +65,8 @@ What the views leave out is listed below.
 - The power and IR figures of the top rest on each slot's own run, so they
   are estimates for the slots' share.
 
-The views were checked against the final layout of release 1.5 (run
-s09). The top's Liberty at each corner agrees with flat timing of the
+The views were checked against the final layout of release 1.6 (run
+s11). The top's Liberty at each corner agrees with flat timing of the
 same paths through both netlists and their parasitics within 50 ps on
 every one of 1,896 arcs at 477 ports (make check-view-timing). Every LEF
 pin of both levels, 228 of the slot and 489 of the top, lies on a pin
@@ -102,22 +100,22 @@ test_clk    North  25 MHz     Scan shift only
 The constraints hold 3% of each period for setup and 50 ps for hold as
 uncertainty, which must cover the jitter of each source. The clk_core
 insertion inside the block is budgeted at up to 5.1 ns and is at most
-2.562 ns at slow and 1.072 ns at fast (run s09). The Liberty views give
+2.533 ns at slow and 1.073 ns at fast (run s11). The Liberty views give
 the insertion at each clock pin, so the chip's tree can be balanced
 against it. The port budgets of section 7 count from the mean clock
 arrival of each clock's registers, taken at the register nearest that
-mean. Its arrival in the top's sign-off run s09 is listed in the
+mean. Its arrival in the top's sign-off run s11 is listed in the
 following table. test_clk is timed in shift mode and the other clocks in
 func mode.
 
 ==========  ==========  ==========  ==========
 Clock       Slow (ns)   Typ (ns)    Fast (ns)
 ==========  ==========  ==========  ==========
-clk_core    2.438       1.486       0.944
-clk_adc     0.883       0.564       0.384
-pclk        0.778       0.510       0.359
-clk_sys     1.184       0.794       0.567
-test_clk    2.480       1.518       0.979
+clk_core    2.436       1.518       0.996
+clk_adc     0.808       0.519       0.353
+pclk        0.766       0.487       0.325
+clk_sys     1.081       0.733       0.532
+test_clk    2.494       1.551       1.030
 ==========  ==========  ==========  ==========
 
 When clk_adc stops, no sample reaches the core, so the slots accumulate
@@ -168,10 +166,10 @@ section 11 below.
 The supply pins are VDD and VSS on TopMetal2. They are straps that run
 east-west across the whole die. The block's static IR drop is limited to
 3% of the supply, measured from these straps, so the chip's own drop to
-the straps comes on top. The sign-off run s09 measures 0.032% in a slot
-and 0.057% at the top, as given in Caerleon-ROC Sizes and Margins,
-section 11. In the workload run the block draws 67.01 mW at the typical
-corner, glitch power excluded (run s09). The chip's TopMetal2
+the straps comes on top. The sign-off run s11 measures 0.032% in a slot
+and 0.089% at the top, against the shares given in Caerleon-ROC Sizes
+and Margins, section 11. In the workload run the block draws 67.22 mW
+at the typical corner, glitch power excluded (run s11). The chip's TopMetal2
 that joins the straps must keep 5 um from any neighbour where a line is
 wider than 5 um and runs beside it for over 50 um (the kit's TM2.bR).
 
@@ -289,14 +287,9 @@ spare_gNN_tie_K. Every input is tied, the outputs are open, and the
 spare flops are clocked from an ungated clk_core leaf and held in reset.
 The slot is one hardened block, so a slot ECO changes all four copies.
 The groups and their positions are listed in spares.rpt of each level's
-build folder.
-
-Release 1.5 uses eight of the top's spares: two inverters and two nand2
-with their inputs joined ahead of the adc_q capture flops, and in the
-register file two xor2, a nor2 and an or2. They are listed with their
-groups and functions in eco_spares.rpt of the ECO's build folder, and
-their inputs no longer sit on ties. Every other spare is as release 1.4
-left it.
+build folder. Release 1.6 is built from RTL, so every spare of both
+levels is free and tied, including the eight that release 1.5's ECO
+used.
 
 11. Software Start-up
 =====================
@@ -306,7 +299,8 @@ and fields are given in Caerleon-ROC Ports and Registers, section 3, and
 the coefficient formats in the Caerleon-ROC Functional Specification,
 section 4.1.
 
-1. After the resets are released, read ID, which returns 0x524F4302 (0x524F4301 up to release 1.4).
+1. After the resets are released, read ID, which returns 0x524F4303
+   (0x524F4302 in release 1.5, 0x524F4301 up to release 1.4).
 2. Write EPOCH_LEN if the epoch is not the default of 2,048,000 samples.
    A write of a smaller value ends the current epoch at the next sample.
 3. For each slot, write COEF_ADDR with the slot number and a word index,
@@ -330,18 +324,14 @@ leaves them, and a write of any value clears them.
 12. Status of the Figures
 =========================
 
-The block is signed off. Release 1.5 is commit 2a9a12d, a metal-only ECO
-on release 1.4's top that reverses the Q sign at capture and reads ID as
-0x524F4302. The release run s10 rebuilt release 1.4 from a clean
-checkout, compared it with the committed record of its layouts, ran the
-ECO, gave SIGNOFF PASS on ``roc_slot`` and on ``caerleon_roc_eco``, also
-at the release bars, and every own check passed (runs/s10_release.rst;
-run s09 made the same layouts from commit 3f51778).
-The hand-off views are built from those layouts. Only the masks of
-Metal1 to Metal5 and Via1 to Via4 differ from release 1.4's; the
-outline, the pins and every cell are release 1.4's, so a chip floorplan
-made for releases 1.1 to 1.4 needs no change beyond reading release
-1.5's views. Release 1.4 is commit d8f173c (run s08). Release 1.0 (commit
+The block is signed off. Release 1.6 is commit e3f8e15, silicon
+revision 3, rebuilt from RTL with release 1.5's Q sign and a revision
+byte of 3 (run s11). Its outline, pins and pin order, macro and slot
+places and power grid are release 1.4's, so a chip floorplan made for
+releases 1.1 to 1.5 needs no change beyond reading release 1.6's views.
+It is a new mask set, and every layer may differ from release 1.5's.
+Release 1.5 (commit 2a9a12d) was a metal-only ECO on release 1.4's top,
+and release 1.4 is commit d8f173c (run s08). Release 1.0 (commit
 2aef2e3, 3,114.24 x 1,549.80 um) had another outline.
 
 The figures of these notes that have been measured are listed in the
@@ -351,16 +341,19 @@ the details.
 ===============================  ===============================  =========
 Figure                           Measured                         Run
 ===============================  ===============================  =========
-Outline                          3,100.80 x 1,406.16 um           s09
-Placed cells                     80,979 (4 x 16,230 + 16,059),    s09
-                                 1,806 spare cells included
-Setup and hold, slot             +0.824 ns slow, +0.034 ns fast   s09
-Setup and hold, top              +0.377 ns slow, +0.097 ns fast   s09
-Setup and hold, flat             +0.377 ns slow, +0.034 ns fast   s09
-Mean clock arrival of the        Section 3                        s09
+Outline                          3,100.80 x 1,406.16 um           s11
+Placed cells                     80,459, 1,806 spare cells        s11
+                                 included
+Setup and hold, slot             +0.824 ns slow, +0.034 ns        s11
+                                 fast
+Setup and hold, top              +0.749 ns slow, +0.028 ns        s11
+                                 fast
+Setup and hold, flat             +0.705 ns slow, +0.028 ns        s11
+                                 fast
+Mean clock arrival of the        Section 3                        s11
 registers
-Static IR drop and power         Section 5                        s09
-Restart, APB write to READY      22 core cycles at most           b01, s09
+Static IR drop and power         Section 5                        s11
+Restart, APB write to READY      22 core cycles at most           s11
 ===============================  ===============================  =========
 
 The stall times of section 9 are derived from the drain schedule in

@@ -316,9 +316,9 @@ The global registers are listed in the following table.
    * - 0x000
      - ID
      - RO
-     - 0x524F4302
-     - Block identification. Bits 7:0 are the silicon revision, 2 from
-       release 1.5; releases up to 1.4 read 0x524F4301
+     - 0x524F4303
+     - Block identification. Bits 7:0 are the silicon revision, listed
+       below
    * - 0x004
      - EPOCH_LEN
      - RW
@@ -359,6 +359,17 @@ The global registers are listed in the following table.
      - RW
      - 0
      - No function
+
+The revision byte of ID is set for each mask set and each metal-only ECO,
+as listed in the following table.
+
+========  ==========  ==========  ==========================================
+Revision  ID          Release     Silicon
+========  ==========  ==========  ==========================================
+0x01      0x524F4301  up to 1.4   Mask sets up to release 1.4
+0x02      0x524F4302  1.5         Metal-only ECO on release 1.4's mask set
+0x03      0x524F4303  1.6         Mask set of revision 3
+========  ==========  ==========  ==========================================
 
 Each slot n has a block of registers at 0x100 + 0x40 times n, listed in the
 following table. The CFG registers ignore writes while the slot's run bit
@@ -533,20 +544,20 @@ through pclk and chain 29 through clk_sys registers. No chain is longer
 than 1,000 flops. In the RTL scan_out is tied low, and chains are stitched
 after placement.
 
-The chain lengths of release 1.4 are listed in the following table. A
+The chain lengths of release 1.6 are listed in the following table. A
 slot's chains are the same in every slot. The spare flops of both levels
 are on no chain.
 
-==========================  =================  ===========
+==========================  =================  ==========================
 Chains                      Clock domain       Flops
-==========================  =================  ===========
+==========================  =================  ==========================
 6n to 6n+4 (slot n)         clk_core           623 each
 6n+5 (slot n)               clk_core           620
-24, 25, 26                  clk_core           942, 949, 940
+24, 25, 26                  clk_core           943, 950, 942
 27                          clk_adc            341
 28                          pclk               91
 29                          clk_sys            292
-==========================  =================  ===========
+==========================  =================  ==========================
 
 7. Ordering Where Requests Meet
 ===============================

@@ -31,7 +31,8 @@ multiplexers, and the logic and buffer counts fell with them. The cells
 of each level by class are given in Caerleon-ROC Sizes and Margins,
 section 8.3, where the sizes and margins quoted here are derived.
 Release 1.4, with the saturation flag and the spare cells of section
-7.4, holds 80,979 placed cells (run s08).
+7.4, holds 80,979 placed cells (run s08), and release 1.6 holds 80,459
+(run s11).
 
 2. Levels and Names
 ===================
@@ -504,6 +505,55 @@ muxes carry delay that matches the clk_core tree, so the whole test_clk
 tree stays within 0.5 ns and the scan port registers sit near its mean
 arrival.
 
+In releases 1.4 and 1.5 the coefficient store's output registers, the
+word of each SRAM and the 4-bit word index, sat behind one clock gate,
+u_coef_store.u_gate_coef. Its 132 registers spanned x = 343 to 2,699 um
+along the spine and were reached 2.431 to 2.561 ns after the pin at slow
+in release 1.4's layout. Their coef_data bits at the east end were the
+top's latest sinks of both clk_core and test_clk, and over trial
+placements the test_clk skew ranged from 0.29 to 0.57 ns against the
+0.5 ns limit (run r10). The store's capture registers sat behind one gate
+too, u_gate_capture, with 128 registers next to both SRAMs' outputs. From
+release 1.6 each SRAM half of both groups has its own gate with the same
+enable, as listed in the following table, so no gated subtree of the
+store spans more than half the spine.
+
+============================  =================  ========  =========
+Gate                          SRAM               Slots     Registers
+============================  =================  ========  =========
+u_coef_store.u_gate_capture0  u_coef0, west end  0 and 2   64
+u_coef_store.u_gate_capture1  u_coef1, east end  1 and 3   64
+u_coef_store.u_gate_coef0     u_coef0, west end  0 and 2   68
+u_coef_store.u_gate_coef1     u_coef1, east end  1 and 3   68
+============================  =================  ========  =========
+
+Each output half holds its SRAM's 64-bit word and its own copy of the
+4-bit index. The function does not change, and the top's clock-gate count
+rises by two. With the output gate alone split, the capture registers
+became the latest sinks, 0.37 ns later once routed than the tree step had
+estimated, so their gate is split as well (run r11).
+
+The split alone left the top's flops 0.28 to 0.36 ns apart once routed,
+because the tree step underestimated the long nets of the gated subtrees
+whose registers follow slot ports along a slot edge. The tree step and the
+routing step's repairs therefore estimate wires by the extraction rules,
+with the extraction's cut resistances, and clock nets route on Metal3 to
+Metal5. The SRAMs' clock pins hang from the root tree above the register
+gates, so each gets buffers in the tree step until it no longer leads the
+registers' mean by more than 0.05 ns. In shift mode the tree step left the
+adc, APB and system domains 0.14 to 0.23 ns ahead of the core domain at
+the slow corner, so their muxes' test clock inputs are delayed to the core
+domain's mean arrival. The trial builds and their figures are in run r11.
+
+From release 1.6 the project's own clock-tree check holds three figures
+at the slow and the fast corner, tighter than the specification's limits
+of 0.6 ns for clk_core and 0.5 ns for test_clk, which stand. The top's
+own flops must stay within their 0.2 ns share of the clk_core skew, the
+macro clock lead within 0.1 ns, and the test_clk skew over every sink in
+shift mode within 0.35 ns. The sinks that each figure counts are given
+in Caerleon-ROC Sizes and Margins, section 10.6. A miss stands in
+signoff/pending with its figure.
+
 12. Clock Gating
 ================
 
@@ -560,7 +610,7 @@ sequence counters are small.
 
 The top's groups are listed in the following table, with their duty
 from run p02, taken as for the slot. Together
-they hold 2,251 of the top's 3,555 flops behind 64 gates.
+they hold 2,255 of the top's 3,559 flops behind 66 gates.
 
 ======================  =====  ===================================  ======
 Top group               Flops  Gate enable                          Duty
@@ -575,8 +625,10 @@ Slot CFG words          192    accepted write of CFG_INTERVAL or    0.0005
                                CFG_BIN_STEP (4 slots)
 Start epochs            128    the slot's first flag                0.0005
 Sticky counters         256    clear or count (8 counters)          0.0005
-Coefficient capture     128    read pipeline, stage 1               0.006
-Coefficient output      132    read pipeline, stage 2               0.007
+Coefficient capture     128    read pipeline, stage 1, one gate     0.006
+                               per SRAM half (2 gates of 64)
+Coefficient output      136    read pipeline, stage 2, one gate     0.007
+                               per SRAM half (2 gates of 68)
 Sample broadcast        75     incoming sample valid                0.012
 ======================  =====  ===================================  ======
 
@@ -953,72 +1005,85 @@ final timing reads them before the constraints, because the port budgets
 take their reference register from the clock arrivals. compare-timing
 holds the flow's final slack to the sign-off's (run r09).
 
-17. Release 1.5
+17. Release 1.6
 ===============
 
-Release 1.5 changes two things at the top, as a metal-only ECO on release
-1.4's routed top: the sign of the Q samples at capture (Caerleon-ROC
-Functional Specification, section 2.1) and the silicon revision in the ID
-register (Caerleon-ROC Ports and Registers, global registers). Every cell
-keeps its master, place and orientation, fill included; only wires and
-vias change. The slot keeps release 1.4's layout and views.
+Release 1.6 is silicon revision 3, the base of the next full mask set,
+and rebuilds both levels from RTL. Release 1.5's change is part of the
+top's RTL. The capture register forms x_q as the complement of adc_q
+(Caerleon-ROC Functional Specification, section 2.1), and ID reads
+0x524F4303 (Caerleon-ROC Ports and Registers, section 3). The function is
+therefore release 1.5's bit for bit, the revision byte aside. The
+coefficient store's output and capture gates are split by SRAM (section 11), which
+changes no function. The slot's RTL does not change, so the slot is
+rebuilt byte for byte as release 1.4's.
 
-17.1 Sources and stage
-----------------------
+17.1 Sources
+------------
 
-The frozen design is release 1.4: rtl/, tb/, its constraints, flow and
-scripts stay as they are, so make rebuilds both levels. The RTL, bench
-and model changes are patches in eco/, which make applies to copies under
-build/eco; the ECO's design file names those copies. The patched top RTL
-is synthesized with the frozen settings, and that netlist is proven equal
-to the patched RTL; it is the reference of the ECO's equivalence check.
+The top's RTL is release 1.4's with release 1.5's RTL change applied, the
+revision byte set to 3 and the store's gates split. The testbench and the
+model take release 1.5's bench and model changes in the same way, with
+two differences only. The vector files are written again by the
+generator at their own paths in tests/cases/, and the expected ID is
+0x524F4303. No run, phase, seed or check of release 1.5's testbench is
+dropped or weakened. Run b08 shows the difference between the folded
+bench and release 1.4's bench with release 1.5's patch applied, which
+holds only those lines.
 
-Before the stage runs, the rebuilt base is compared with the committed
-record of release 1.4's final layouts (instances and front-end GDS
-layers of each level), and the stage stops on any difference. The stage
-(flow/caerleon_roc_eco/eco.tcl) then works on the top's final database:
+Release 1.5's planted faults and survivor answers move to the
+configuration of ``caerleon_roc``, each written again against the folded
+RTL. Its fault that left ID bit 0 at 1 is the correct design at
+revision 3, so two faults take its place, which leave the revision at
+0x02 (bit 0 at 0) and at 0x01 (bit 1 at 0).
 
-- it finds the four capture flops of adc_q by name and checks that each D
-  net comes from its port through buffers alone, and the response
-  register's bits 1:0 (u_regs.rsp_rdata, on the gated response clock);
-- it finds the ID select by function: every net in the fan-in of the
-  response register's bits 1:0 is evaluated over all values of the
-  command's address bits 11:2 and write flag, with every other source
-  random, and compared with the RTL's decode (a read of register index 0
-  of the global block). Where no net carries it, it is built from the
-  multiplexer's own terms that the same search finds (the write flag, the
-  global block's hit and index 0) with spares;
-- it joins the nearest free spares: an inverter ahead of each capture
-  D pin (an inv, or a nand2 or nor2 with its inputs joined, or an xor2
-  with one input high), an xor2 ahead of each of the two response D pins,
-  and the gates of the ID select. The nearest group comes first, and in
-  it the simplest kind. A spare input leaves its tie; spare flops are not
-  used;
-- it checks the new D functions by the same evaluation, checks that no
-  cell was added, removed, moved or resized and that no tie drives more
-  than 8 loads, destroys the wires of every touched net and routes them
-  incrementally, global and then detailed, on Metal1 to Metal5 with every
-  cell fixed. No antenna diode can be added.
+The outline, pins and pin order, macro and slot places and orientations,
+halos, power grid and spare groups stay as in release 1.4, because chip
+integration holds them, and the die-area goals stay.
 
-Extraction, timing, the timing views and the GDS follow as in the base
-flow. A script compares release 1.4's and release 1.5's top GDS by layer;
-no front-end layer may differ.
+Until the release, the lock holds the level limits, the slot's RTL and
+the wrappers (rtl/slot, rtl/lib), and the slot bench and scoreboard
+package (tb/roc_slot_tb.sv, tb/roc_sb_pkg.sv), with tb/pending ``*``. At
+the release the whole RTL and testbench are locked again as the frozen
+design of revision 3. A later release that changes the RTL states how
+revision 3 is rebuilt from its commit.
 
 17.2 Sign-off
 -------------
 
-The slot's configuration stays ``roc_slot``. The top's is
-``caerleon_roc_eco``: the top's limits (a locked copy of its own), its
-modes, ports and settings, the resynthesized patched RTL as its synthesis
-netlist, and a [frozen] table against release 1.4's final top that keeps
-ports, pins, pin order, outline, placement, base layers and clock tree,
-with TopMetal1, TopMetal2 and their vias frozen. Its goals, set before
-its first run, are no cell added, removed, moved or resized, at most 100
-nets rerouted, and setup and hold slack of at least 0. Its planted faults
-add an adc_q bit left uninverted and ID bit 0 left at 1 to the top's own.
-The own checks run on the ECO top with the release 1.4 slot, and the
-spare check counts the spares in use against the ECO's list. CI runs the
-function checks of ``caerleon_roc_eco`` beside those of both base levels,
-and its early run on the synthesized patched top netlist. make signoff
-signs off ``roc_slot`` and ``caerleon_roc_eco``; make signoff-base signs
-off release 1.4's configurations.
+make signoff rebuilds both levels to GDS, writes the hand-off views to
+build/handoff/, signs off the configurations listed in the following
+table with their planted faults, and runs every own check. The limits do
+not change.
+
+=============  ==========================  ==================================
+Level          Configuration               Limits
+=============  ==========================  ==================================
+roc_slot       signoff/roc_slot.toml       roc_slot.limits.toml, locked
+caerleon_roc   signoff/caerleon_roc.toml   caerleon_roc.limits.toml, locked
+=============  ==========================  ==================================
+
+17.3 Release 1.5
+----------------
+
+Release 1.5 (commit 2a9a12d) was a metal-only ECO on release 1.4's routed
+top, in which eight spare cells carried the same change and only Metal1
+to Metal5 and Via1 to Via4 changed (run e02). Its patches, its ECO stage,
+its configuration ``caerleon_roc_eco``, the record of release 1.4's
+layouts with its generator, and the GDS XOR by layer are kept only in
+that commit. Release 1.5 is rebuilt by checking out that commit and
+running make signoff there. A later metal-only ECO takes these scripts
+from it and writes the record of its own base.
+
+17.4 Scoping at 160 MHz
+-----------------------
+
+For a later release that raises clk_core, the flow's timing is run
+again on the release layouts with clk_core at 6.25 ns (160 MHz) and 3%
+uncertainty, at the slow corner with OCV, at both levels and flat. It
+reports the worst setup paths grouped by unit and by start and end point
+with the count of failing endpoints, recovery and removal on every reset
+(the one-cycle slot reset release among them), and the clock-gating
+checks of the slot root gates and of the store's four gates, each beside
+its figure at 7.142 ns. It is an analysis only and changes nothing in
+release 1.6 (run t01).

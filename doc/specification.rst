@@ -42,7 +42,8 @@ to those of the front end that this specification was first written for.
 Its quantizer is mid-rise (code c stands for the level c + 1/2), so the
 complement reverses the sign of every level exactly. The inversion lies
 ahead of the capture flops, whose reset value stays 0. Releases up to 1.4
-take x_q equal to adc_q; release 1.5 takes the complement.
+take x_q equal to adc_q, and every release from 1.5 on takes the
+complement.
 
 The sample front starts with its synchronized reset release. When rst_adc_n rises between two rising edges
 of clk_adc, the third rising edge after it captures input sample 0, and
