@@ -562,9 +562,10 @@ Log, and an open status names what is still to run.
        clock-tree check holds them at slow and fast.
      - The own clock-tree check and the flat timing check on every trial
        build, with both figures in run r11's table. Every build of the
-       release flow meets them (t3, x14 and the release build of run s11);
-       the builds before the flow's clock changes and one variant that
-       was not taken (x13, a tighter skew aim) miss, as r11 lists
+       release flow meets them (t3, x14, the release build of run s11,
+       and x15 and x16 on two other placements); the builds before the
+       flow's clock changes and one variant that was not taken (x13, a
+       tighter skew aim) miss, as r11 lists
      - Covered (r11, s11)
    * - B4
      - The GDS XOR by layer stays on main with a single top GDS to compare,

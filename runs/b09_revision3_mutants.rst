@@ -220,7 +220,10 @@ request synchronizer inverted, 15 in run b06), 20 (bit 13 of the upper half
 of OVERRUNS stuck at 0), 25 (test-mode bypass of slot 0's reset
 synchronizer stuck off), 96 (out_valid of the sample crossing never
 reset, the default draw's 5) and 104 (the root gate of slot 1 kept open
-after a stop). None of them lies in a file that revision 3 changed.
+after a stop). None of them lies in a file that revision 3 changed. The
+same draw ran again on the release's sources (commit e3f8e15, ``--out
+build/signoff/seed2_top``, six threads) with the same figures, the same
+survivors and mutant 26 set aside.
 
 7. Not Run
 ==========

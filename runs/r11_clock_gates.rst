@@ -155,6 +155,22 @@ the flow's final report of clk_core.
      - 0.251, 0.138
      - +0.753
      - +0.028
+   * - x15
+     - t3 with a placement density of 0.68 in place of 0.70
+     - 0.164
+     - 0.097
+     - 0.014
+     - 0.244, 0.131
+     - +0.682
+     - +0.033
+   * - x16
+     - t3 with the placer's second random draw
+     - 0.173
+     - 0.129
+     - 0.052
+     - 0.225, 0.129
+     - +0.199
+     - +0.041
    * - x13
      - t3 with a tree skew aim of 0.15 ns
      - 0.308
@@ -184,6 +200,9 @@ early end of the test_clk figure. Five buffers ahead of the three muxes'
 test clock inputs bring each domain within 0.05 ns of the core's mean in
 the tree step.
 
+Builds x15 and x16 ran the release flow on two other placements, at a
+density of 0.68 and on the placer's second random draw. Both meet every
+figure, with the flat timing check's test_clk at 0.336 and 0.214 ns.
 Build x13 shows that the result still depends on the tree step's skew
 aim: with 0.15 ns in place of 0.2 ns both flop figures miss. It was not
 taken.
@@ -244,7 +263,7 @@ ns).
 Build x14 ran the flow of t3 again from the floorplan with four threads
 in place of eight. It gave the same figures to the picosecond (top flops
 0.162 and 0.119 ns, lead -0.046 ns, test_clk 0.251 ns, setup +0.753 ns),
-so it shows that the result repeats, not that it holds over other
-placements. Builds other than t3 ran no sign-off. The figures in
+so it shows that the result repeats. Builds x15 and x16 (section 2) give
+two other placements. Builds other than t3 ran no sign-off. The figures in
 section 2 for t1 and t2 come from the check run on those builds before
 they were overwritten; their layouts are not kept.

@@ -436,6 +436,14 @@ build's change.
      - and the test clock aligned across domains (release flow)
      - 0.162, 0.119
      - 0.251, 0.138
+   * - x15
+     - release flow at a placement density of 0.68
+     - 0.164, 0.097
+     - 0.244, 0.131
+   * - x16
+     - release flow on the placer's second draw
+     - 0.173, 0.129
+     - 0.225, 0.129
    * - x13
      - t3 with a 0.15 ns skew aim, not taken
      - 0.308, 0.225
