@@ -371,3 +371,4 @@ include scripts/views.mk
 include scripts/power.mk
 include scripts/coverage.mk
 include scripts/long.mk
+include scripts/period.mk

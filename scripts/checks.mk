@@ -175,7 +175,8 @@ check-xreset-bad: tests/xreset_tb.sv tests/cases/xreset_no_active_reset.sed $(RT
 # Slot bench at the partition's own ports
 # ----------------------------------------------------------------------------
 # The sign-off runs this bench only inside its coverage and mutant checks,
-# so it is run here on its own as well.
+# so it is run here on its own as well. CORE_PERIOD sets its clk_core period.
+CORE_PERIOD      ?= 7.142
 SLOT_BENCH_DIR    = $(SLOT_CHECKS)/checks/slot_bench
 SLOT_BENCH_FILES  = $(CELL_MODELS)/sg13g2_udp.v $(CELL_MODELS)/sg13g2_stdcell.v $(MAP_MODELS) \
 	$(CHECK_RTL_LIB) $(CHECK_RTL_SLOT) $(addprefix $(CHECK_BENCH)/,roc_ref_pkg.sv roc_tb_pkg.sv roc_slot_tb.sv)
@@ -183,7 +184,7 @@ SLOT_BENCH_FILES  = $(CELL_MODELS)/sg13g2_udp.v $(CELL_MODELS)/sg13g2_stdcell.v 
 # $(call slot_bench_run,SEED); shows the bench's first verdict lines and
 # fails unless the run ends with BENCH PASS and has no BENCH FAIL
 slot_bench_run = $(call simulate,$(SLOT_BENCH_DIR)/files.f,roc_slot_tb,$(SLOT_BENCH_DIR)/seed$(1).log,\
-	$(SIM_RTL_OPTIONS) +seed=$(1) +period_ns=7.142); status=$$?; \
+	$(SIM_RTL_OPTIONS) +seed=$(1) +period_ns=$(CORE_PERIOD)); status=$$?; \
 	grep "BENCH" $(SLOT_BENCH_DIR)/seed$(1).log | head -n 6; \
 	if [ $$status -ne 0 ] || grep -q "BENCH FAIL" $(SLOT_BENCH_DIR)/seed$(1).log || \
 		! grep -q "^BENCH PASS" $(SLOT_BENCH_DIR)/seed$(1).log; then \
@@ -206,7 +207,7 @@ check-discard-sweep: $(SLOT_BENCH_FILES)
 	rm -rf $(DISCARD_SWEEP_DIR) && mkdir -p $(DISCARD_SWEEP_DIR)
 	printf '%s\n' $(abspath $(SLOT_BENCH_FILES)) > $(DISCARD_SWEEP_DIR)/files.f
 	$(call simulate,$(DISCARD_SWEEP_DIR)/files.f,roc_slot_tb,$(DISCARD_SWEEP_DIR)/sim.log,\
-		$(SIM_RTL_OPTIONS) +seed=2 +discard_step=1 +watchdog_ms=150 +period_ns=7.142); status=$$?; \
+		$(SIM_RTL_OPTIONS) +seed=2 +discard_step=1 +watchdog_ms=150 +period_ns=$(CORE_PERIOD)); status=$$?; \
 	grep "BENCH" $(DISCARD_SWEEP_DIR)/sim.log | head -n 6; \
 	if [ $$status -ne 0 ] || grep -q "BENCH FAIL" $(DISCARD_SWEEP_DIR)/sim.log || \
 		! grep -q "^BENCH PASS" $(DISCARD_SWEEP_DIR)/sim.log; then \
