@@ -69,48 +69,63 @@ is 4 (run r02)::
     1 + DIRECT_LAGS + 128 = 1 + 4 + 128 = 133 words
 
 The header and the direct lags come from flops. The 128 map words come
-from the two macros, 64 from each, read on both ports in the free cycles
-of section 1::
+from the two macros, 64 from each. The drain reads one map word in each
+cycle in which a port is free, port A first and port B only when the pass
+holds port A (Caerleon-ROC Functional Specification, section 6.3). Port
+A is busy in counts 0 to 63 of a pass and port B in counts 3 to 66, so
+both are busy for 61 cycles of each sample period::
 
-    reads per sample period, one macro    2 x 4.36 = 8.72
-    reads per sample period, two macros   4 x 4.36 = 17.4
+    reads per sample period, 140 MHz     68.359 - 61 = 7.36
+    reads per sample period, 160 MHz     78.125 - 61 = 17.13
 
-The record sends the words of macro 0 (bins 0 and 1) before those of
-macro 1 (bins 2 and 3), and the drain FIFO holds 16 words. The drain
-therefore reads one macro at a time, on both of its ports::
+The pass of an interval's first sample reads nothing, and its sample
+period leaves port A free throughout. Without it, one bank takes::
 
-    one bank, mean spacing      128 / 8.72 = 14.7 sample periods
-                                14.7 x 68.359 = 1,004 core cycles
-    one bank, shortest spacing  128 / (2 x 3) = 21.3 sample periods
-    one bank, no samples        2 x 64 / 2 = 64 core cycles
+    140 MHz, mean spacing        128 / 7.36 = 17.4 sample periods
+                                 17.4 x 68.359 = 1,189 core cycles
+    140 MHz, shortest spacing    128 / (67 - 61) = 21.3 sample periods
+    160 MHz, mean spacing        128 / 17.13 = 7.5 sample periods
+    no samples                   128 core cycles
 
 The header and the four direct lags need no map read, so the drain time
-does not depend on DIRECT_LAGS. Reading both macros at once would take
-128 / 17.4 = 7.3 sample periods, but would need 64 words of buffering for
-macro 1. At 32-sample intervals a bank closes every 32 sample periods, so
-even the one-macro figure frees each bank within half an interval, and at
-most one bank waits while the stream flows.
+does not depend on DIRECT_LAGS. At 32-sample intervals a bank closes
+every 32 sample periods, so even the 140 MHz figure frees each bank
+within 0.55 of an interval, and at most one bank waits while the stream
+flows.
 
 Four slots at 32-sample intervals share the result stream::
 
-    interval                    32 x 68.359 = 2,187.5 core cycles
+    interval, 140 MHz           32 x 68.359 = 2,187.5 core cycles
+    interval, 160 MHz           32 x 78.125 = 2,500 core cycles
     words per interval          4 x 133 = 532 words
-    stream share                532 / 2,187.5 = 24.3%
+    stream share, 140 MHz       532 / 2,187.5 = 24.3%
+    stream share, 160 MHz       532 / 2,500 = 21.3%
 
 With res_tready low in 25% of cycles the stream still takes a word in 75%
 of cycles, 75 / 24.3 = 3.1 times the need. The arbiter grants bursts of
 at most 16 words, so no slot waits for a whole record of another.
 
+The shares are averages. When the four slots drain at once, each reads
+up to 17.13 words a sample period at 160 MHz, 68.5 words together against
+78.1 stream cycles, less one cycle between bursts and the bursts that end
+early on an empty buffer. The stream then sets the drain time as much
+as the maps do, and more so with res_tready low in a quarter of the
+cycles. Neither the map figure nor a stream figure alone
+bounds a record's drain, so the testbench takes its drain limit from a
+model of the drain, the arbiter and the run's own res_tready, cycle by
+cycle, built from the functional specification's sections 6.1 to 6.3 and
+Caerleon-ROC Ports and Registers, sections 5.2 and 5.3.
+
 A slot discards an interval when a fourth interval closes before the
 oldest waiting bank has drained. If the stream stops just as bank A
 closes, the third interval after it closes 3 x 2,187.5 = 6,562.5 cycles
-later, and bank A needs about 1,004 cycles of reads once words flow
+later, and bank A needs about 1,189 cycles of reads once words flow
 again::
 
-    stall allowed at 32-sample intervals   6,562.5 - 1,004 = 5,558 cycles
-                                           5,558 / 140 MHz = 40 us
+    stall allowed at 32-sample intervals   6,562.5 - 1,189 = 5,373 cycles
+                                           5,373 / 140 MHz = 38 us
     stall allowed at 2,048-sample intervals
-                                3 x 2,048 x 68.359 - 1,004 = 419,000 cycles
+                                3 x 2,048 x 68.359 - 1,189 = 419,000 cycles
                                            419,000 / 140 MHz = 3.0 ms
 
 4. Coefficient Ring

@@ -251,7 +251,7 @@ use about 24% of the stream's cycles, and 0.4% at the default interval of
 2,048 samples.
 
 The receiver may hold res_tready low. Each slot keeps up to three closed
-intervals waiting. A stall of about 40 us at 32-sample intervals, or
+intervals waiting. A stall of about 38 us at 32-sample intervals, or
 3.0 ms at the default interval, loses nothing. A longer stall discards
 intervals, which raises the slot's OVERRUNS and DROPPED counts and sets
 the overrun flag in the next header.

@@ -515,7 +515,12 @@ drn_valid high at the slot's output transfers one word, whatever drn_ready
 is then. drn_ready is a permission. The slot sends a word only in a cycle
 in which its registered copy of drn_ready is high. The arbiter lowers
 drn_ready while it still has room for every word that can be in flight
-through the registers on both sides, and it never drops a word.
+through the registers on both sides, and it never drops a word. A word
+on drn_valid enters the slot's buffer of eight words in the arbiter at the
+end of the next cycle, and can leave it in the cycle after that. drn_ready
+is high in the cycle after one in which that buffer held at most two
+words. Up to five words can follow a falling drn_ready, so the buffer
+never overflows.
 
 5.3 Arbitration
 ---------------
@@ -525,6 +530,16 @@ The arbiter grants the stream to one slot at a time for a burst of at most
 buffered word. Grants rotate over the slots in the order 0, 1, 2, 3 from the
 slot after the last one served. Words of one slot leave in the order the
 slot sent them. Records of different slots interleave by burst.
+
+A grant is made in a cycle without one, to the first slot in rotation that
+has a buffered word, and its burst moves words from the next cycle on. A
+burst moves one word in each cycle in which the output stage can take it.
+The output stage holds the word on res\_ and one more word, and takes a
+word in any cycle in which that second place is empty. A burst that ends
+at its 16th word or at a record's last word leaves the next cycle without
+a grant, so the next burst moves its first word two cycles after the last
+word of the one before. A burst that finds its buffer empty ends in that
+cycle, and the next one moves its first word two cycles later.
 
 res_tvalid, res_tdata, res_tid and res_tlast follow AXI4-Stream rules: once
 res_tvalid is high it stays high, with the data unchanged, until res_tready

@@ -391,9 +391,15 @@ on I and on Q, and its clamps count towards the saturation flag of section
 Bins 0 and 1 lie in macro 0 and bins 2 and 3 in macro 1. Word (b, l) of
 bank k lies at address 64k + 32 (b mod 2) + l. Cycle c of a pass, 0 to 63,
 handles lag c mod 32 of local bin c div 32 in both macros at once. Port A
-reads in cycle c and port B writes in cycle c + 3. A pass starts a fixed
-number of cycles after the sample reaches the slot, and lasts 64 cycles.
-The longest pass is reported on sts_pass_cycles and kept in PASS_MAX.
+reads in cycle c and port B writes in cycle c + 3, so the pass holds the
+map for 67 counts (0 to 66) and the next pass can start after count 66.
+The pass of a sample starts at the same count in every slot that accepted
+it. Count 0 falls in the cycle after clk_core edge S + 62, where S is the
+first clk_core edge after the sample's request toggle changes (section
+2.3). A first synchronizer flop that resolves late moves S one edge later.
+The pass of the first sample of an interval writes without reading, so its
+port A stays free. The reads of a pass span 64 cycles, and the longest
+pass is reported on sts_pass_cycles and kept in PASS_MAX.
 
 A sample that reaches the slot while the front stage still holds an
 earlier sample that the map stage has not taken is lost. It is counted as
@@ -424,16 +430,55 @@ set of its bank.
 
 The samples of a run are counted from its first one, and an interval
 always closes at its L-th sample, so a stop finds 0 to L - 1 samples in
-the accumulating interval.
+the accumulating interval. A full interval closes in count 64 of the pass
+of its last sample. A stop closes the accumulating interval in the first
+cycle after ctl_stop in which neither the front stage nor the map pass
+holds a sample.
 
 6.3 Drain
 ---------
 
 The drain sends the waiting banks as records in the order that they
-closed. It reads map words on either port of each macro in every cycle
-that the map pass leaves free, and in every cycle when no pass runs.
-Words pass through a 16-word FIFO to drn\_. A bank becomes free once its
-last map word has been read.
+closed. It issues one word of a record in a cycle: the header, the direct
+lags, and then the 128 map words, those of macro 0 before those of macro
+1. The header and the direct lags can be issued in any cycle. A map word
+is read on port A in a cycle in which the pass issues no read, otherwise
+on port B in a cycle in which the pass issues no write, and never on both.
+Both ports are busy only in counts 3 to 63 of a pass, so a sample period
+of S core cycles leaves S - 61 cycles for map reads, and all S when no pass
+runs or the pass is that of an interval's first sample. A bank becomes
+free once its last map word has been read.
+
+An issued word is pushed into the drain FIFO of 16 words in the third
+cycle after its issue. A
+word is issued only while the FIFO and the words still in those three
+cycles number fewer than 16. A record's header is issued two cycles after
+its interval closes, or two cycles after the previous record's last word
+was issued, whichever is later, and no word is issued in the cycle
+between two records. The FIFO passes its oldest word to drn\_ in each
+cycle in which the slot's registered copy of drn_ready is high, and the
+word is on drn_valid in the next cycle.
+
+The drain rate that follows for one slot, with the stream taking every
+word, is given in the following table (Caerleon-ROC Sizes and Margins,
+section 3).
+
+.. list-table:: Map reads of one slot's drain
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - clk_core
+     - Mean sample period
+     - Map reads per sample
+     - One record's 128 map words
+   * - 140 MHz (7.142 ns)
+     - 68.36 cycles
+     - 7.36
+     - 17.4 sample periods
+   * - 160 MHz (6.25 ns)
+     - 78.13 cycles
+     - 17.13
+     - 7.5 sample periods
 
 7. Clocks
 =========
