@@ -528,8 +528,8 @@ never overflows.
 The arbiter grants the stream to one slot at a time for a burst of at most
 16 words, ending early at a record's last word or when that slot has no
 buffered word. Grants rotate over the slots in the order 0, 1, 2, 3 from the
-slot after the last one served. Words of one slot leave in the order the
-slot sent them. Records of different slots interleave by burst.
+slot after the last one served, and from slot 0 after core reset. Words of
+one slot leave in the order the slot sent them. Records of different slots interleave by burst.
 
 A grant is made in a cycle without one, to the first slot in rotation that
 has a buffered word, and its burst moves words from the next cycle on. A
