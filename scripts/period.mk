@@ -10,7 +10,7 @@
 # sign-off on them, the bench group as the sign-off runs it. The committed
 # files keep the release's 7.142 ns.
 
-.PHONY: bench-period faults-period $(addprefix bench-period-,$(LEVELS)) $(addprefix faults-period-,$(LEVELS))
+.PHONY: bench-period slot-bench-period faults-period $(addprefix bench-period-,$(LEVELS)) $(addprefix faults-period-,$(LEVELS))
 
 BENCH_PERIOD ?= 6.25
 PERIOD_DIR    = build/period/$(BENCH_PERIOD)
@@ -19,7 +19,11 @@ PERIOD_INPUTS = scripts/period_config.py $(wildcard designs/*.json) $(wildcard s
 $(PERIOD_DIR)/%.toml: $(PERIOD_INPUTS)
 	$(PYTHON) scripts/period_config.py --level $* --period $(BENCH_PERIOD) --out $(PERIOD_DIR)
 
-bench-period: $(addprefix bench-period-,$(LEVELS))
+bench-period: $(addprefix bench-period-,$(LEVELS)) slot-bench-period
+
+# The slot bench runs in the sign-off only inside coverage and mutants
+slot-bench-period:
+	$(MAKE) check-slot-bench CORE_PERIOD=$(BENCH_PERIOD)
 
 $(addprefix bench-period-,$(LEVELS)): bench-period-%: $(PERIOD_DIR)/%.toml
 	$(SIGNOFF) run $(PERIOD_DIR)/$*.toml --only design,bench -j $(SO_CORES) \
