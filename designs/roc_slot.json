@@ -59,6 +59,7 @@
       "tb/roc_ref_pkg.sv",
       "tb/roc_sb_pkg.sv",
       "tb/roc_tb_pkg.sv",
+      "tb/roc_drain_pkg.sv",
       "tb/caerleon_roc_tb.sv"
     ],
     "inc": [],

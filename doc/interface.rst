@@ -539,7 +539,8 @@ word in any cycle in which that second place is empty. A burst that ends
 at its 16th word or at a record's last word leaves the next cycle without
 a grant, so the next burst moves its first word two cycles after the last
 word of the one before. A burst that finds its buffer empty ends in that
-cycle, and the next one moves its first word two cycles later.
+cycle, whether or not the output stage could take a word, and the next
+one moves its first word two cycles later.
 
 res_tvalid, res_tdata, res_tid and res_tlast follow AXI4-Stream rules: once
 res_tvalid is high it stays high, with the data unchanged, until res_tready

@@ -197,9 +197,11 @@ The next read of a word comes with the next sample. The first sample of
 each interval writes without reading, so no clearing pass is needed and no
 stale or unknown word is ever added.
 
-The drain reads waiting banks on either port in every cycle that the pass
-leaves free, and in every cycle while no pass runs. It reads macro 0 before
-macro 1, in record order. Between the slot and roc_drain_arb, drn_valid is
+The drain reads one word of a waiting bank in every cycle in which the
+pass leaves a port free, port A first, and in every cycle while no pass
+runs. Both ports are busy in 61 cycles of a pass, so a sample period of S
+cycles gives S - 61 reads. It reads macro 0 before macro 1, in record
+order. Between the slot and roc_drain_arb, drn_valid is
 a push and drn_ready a permission, as given in Caerleon-ROC Ports and
 Registers, section 5.2. A stop takes effect at a sample boundary, every
 accepted sample finishes, and an interval with no sample sends no record.

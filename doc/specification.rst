@@ -432,8 +432,8 @@ The samples of a run are counted from its first one, and an interval
 always closes at its L-th sample, so a stop finds 0 to L - 1 samples in
 the accumulating interval. A full interval closes in count 64 of the pass
 of its last sample. A stop closes the accumulating interval in the first
-cycle after ctl_stop in which neither the front stage nor the map pass
-holds a sample.
+cycle after the one in which ctl_stop reaches the slot's input register
+in which neither the front stage nor the map pass holds a sample.
 
 6.3 Drain
 ---------
@@ -445,12 +445,12 @@ lags, and then the 128 map words, those of macro 0 before those of macro
 is read on port A in a cycle in which the pass issues no read, otherwise
 on port B in a cycle in which the pass issues no write, and never on both.
 Both ports are busy only in counts 3 to 63 of a pass, so a sample period
-of S core cycles leaves S - 61 cycles for map reads, and all S when no pass
+of P core cycles leaves P - 61 cycles for map reads, and all P when no pass
 runs or the pass is that of an interval's first sample. A bank becomes
 free once its last map word has been read.
 
 An issued word is pushed into the drain FIFO of 16 words in the third
-cycle after its issue. A
+cycle after its issue, and can leave it from the next cycle on. A
 word is issued only while the FIFO and the words still in those three
 cycles number fewer than 16. A record's header is issued two cycles after
 its interval closes, or two cycles after the previous record's last word

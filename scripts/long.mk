@@ -12,7 +12,7 @@
 .PHONY: long-test long-test-bad
 
 LONG_DIR      := build/long
-LONG_BENCH    := $(addprefix tb/,roc_ref_pkg.sv roc_sb_pkg.sv roc_tb_pkg.sv caerleon_roc_tb.sv)
+LONG_BENCH    := $(addprefix tb/,roc_ref_pkg.sv roc_sb_pkg.sv roc_tb_pkg.sv roc_drain_pkg.sv caerleon_roc_tb.sv)
 LONG_SOURCES  := $(RTL_LIB) $(RTL_SLOT) $(RTL_TOP) $(LONG_BENCH)
 LONG_MODELS   := $(CELL_MODELS)/sg13g2_udp.v $(CELL_MODELS)/sg13g2_stdcell.v $(MAP_MODELS) $(COEF_MODELS)
 LONG_PLUSARGS := +test=long +period_ns=7.142

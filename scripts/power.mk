@@ -57,7 +57,7 @@ power-groups-bad: scripts/power_cells.tcl scripts/power_groups.py
 # The RTL with the probe bound into it, run on the testbench's workload at
 # the clk_core period of the sign-off's power run
 ENABLE_DIR        = $(POWER_DIR)/enable
-ENABLE_BENCH      = $(addprefix $(CHECK_BENCH)/,roc_ref_pkg.sv roc_sb_pkg.sv roc_tb_pkg.sv caerleon_roc_tb.sv)
+ENABLE_BENCH      = $(addprefix $(CHECK_BENCH)/,roc_ref_pkg.sv roc_sb_pkg.sv roc_tb_pkg.sv roc_drain_pkg.sv caerleon_roc_tb.sv)
 ENABLE_FILES      = $(CELL_MODELS)/sg13g2_udp.v $(CELL_MODELS)/sg13g2_stdcell.v $(MAP_MODELS) $(COEF_MODELS) \
 	$(CHECK_RTL_LIB) $(CHECK_RTL_SLOT) $(CHECK_RTL_TOP) $(ENABLE_BENCH) scripts/enable_probe.sv
 ENABLE_PLUSARGS  := +test=workload +period_ns=7.142

@@ -244,3 +244,39 @@ fails = "bench:run/test=reset_all,seed=7"
 [[fault]]
 patch = "tests/cases/fault_top5_outvalid_hold.patch"
 fails = "bench:run/test=resets"
+
+# Planted slow drains, each against the drain model of the named run
+# Port B never takes a drain read
+[[fault]]
+patch = "tests/cases/fault_drain_port_a_only.patch"
+fails = "bench:run/test=workload"
+
+# A map read in every other free cycle only
+[[fault]]
+patch = "tests/cases/fault_drain_alternate_reads.patch"
+fails = "bench:run/test=workload"
+
+# FIFO credit of 12 words in place of 16
+[[fault]]
+patch = "tests/cases/fault_drain_fifo_credit.patch"
+fails = "bench:run/test=backpressure,seed=3"
+
+# drn_ready only after a buffer of at most one word
+[[fault]]
+patch = "tests/cases/fault_arb_ready_limit.patch"
+fails = "bench:run/test=workload"
+
+# Bursts of at most eight words
+[[fault]]
+patch = "tests/cases/fault_arb_short_bursts.patch"
+fails = "bench:run/test=backpressure,seed=3"
+
+# Two cycles without a grant after every burst
+[[fault]]
+patch = "tests/cases/fault_arb_regrant_cycle.patch"
+fails = "bench:run/test=workload"
+
+# Three cycles from a record's last word to the next header, missed at 7.142 ns
+[[fault]]
+patch = "tests/cases/fault_drain_record_gap.patch"
+fails = "bench:run/test=backpressure,seed=3"
