@@ -280,3 +280,17 @@ fails = "bench:run/test=workload"
 [[fault]]
 patch = "tests/cases/fault_drain_record_gap.patch"
 fails = "bench:run/test=backpressure,seed=3"
+
+# The decimation counter keeps a count of 9 through a front reset, which
+# shows only when rst_adc_n falls in the last clk_adc cycle of a sample
+# period: offsets 62 to 68 of the rst_adc_n sweep at 7.142 ns, and 71 to 78
+# at 6.25 ns.
+[[fault]]
+patch = "tests/cases/fault_cic_count_keeps_nine.patch"
+fails = "bench:run/test=resets"
+
+# The workload's tail runs to sample 1,200, so the run passes 100,000 core
+# cycles at either clk_core period and its core-cycle limit must fail it.
+[[fault]]
+patch = "tests/cases/bench_workload_past_limit.patch"
+fails = "bench:run/test=workload"

@@ -123,12 +123,10 @@ fails = "bench:run/test=reset_all,seed=7"
 # ports: a coefficient load that ends on word 1, a run whose first entry
 # lacks the specular delay word after a slot reset, and sts_idle while
 # active, and a drain word that holds its value through a slot reset.
-# The words of a record depend on the clk_core period, so the first entry
-# names only the record and the word at which the bench fails.
 [[fault]]
 patch   = "tests/cases/mutant_seed2_slot0_coef_hit.patch"
 command = "make check-slot-bench"
-says    = "record 1 (header 40020002): word 1 is "
+says    = "record 1 (header 40020002): word 1 is fff300c7, model 0152003c"
 
 [[fault]]
 patch   = "tests/cases/mutant_seed2_slot11_ring_reset.patch"
