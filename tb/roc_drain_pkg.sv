@@ -101,6 +101,13 @@ package roc_drain_pkg;
         int     buffer        [4];
         int     discarded     [4];
 
+        // records that a longer rest between records would delay
+        bit     behind        [4];
+        longint header_cycle  [4];
+        int     streak        [4];
+        int     tight_starts;
+        int     tight_row;
+
         // arbiter and output stage
         bit     granted;
         int     grant;
@@ -152,6 +159,8 @@ package roc_drain_pkg;
             all_low      = 0;
             all_high     = 0;
             largest_limit = 0.0;
+            tight_starts  = 0;
+            tight_row     = 0;
             for (int s = 0; s < 4; s++) begin
                 run_index[s]     = sb.runs[s].size();
                 next_interval[s] = 0;
@@ -172,6 +181,9 @@ package roc_drain_pkg;
                 in_valid[s]      = 1'b0;
                 buffer[s]        = 0;
                 discarded[s]     = 0;
+                behind[s]        = 1'b0;
+                header_cycle[s]  = 0;
+                streak[s]        = 0;
                 measured[s].delete();
                 claims[s].delete();
                 worst[s]         = 0.0;
@@ -405,6 +417,28 @@ package roc_drain_pkg;
             return 1'b1;
         endfunction
 
+        // Records whose header follows the previous record's last word by
+        // exactly HEADER_WAIT cycles and whose first map word is read in the
+        // cycle after the lags. A longer rest between records would cost
+        // each of them a map read.
+        function void note_start(int s, longint t, drain_record_t record, int word);
+            if (word == 0) begin
+                behind[s]       = record.closed <= last_issue[s] && t == last_issue[s] + HEADER_WAIT;
+                header_cycle[s] = t;
+                if (!behind[s])
+                    streak[s] = 0;
+            end else if (word == sb.lags + 1) begin
+                if (behind[s] && t == header_cycle[s] + 1 + sb.lags) begin
+                    tight_starts++;
+                    streak[s]++;
+                    if (streak[s] > tight_row)
+                        tight_row = streak[s];
+                end else begin
+                    streak[s] = 0;
+                end
+            end
+        endfunction
+
         function void step(longint t);
             bit  ready;
             bit  issue [4];
@@ -442,6 +476,7 @@ package roc_drain_pkg;
                         issue[s] = !map_busy(s, t);
                 end
                 if (issue[s]) begin
+                    note_start(s, t, record, word);
                     last = records[s][head[s]].issued == record_words() - 1;
                     records[s][head[s]].issued++;
                     word_last[s].push_back(last);
@@ -584,8 +619,8 @@ package roc_drain_pkg;
                         worst_record[s] = entry.number;
                     end
                     if (diff > TOLERANCE)
-                        sb.fail($sformatf("%0.1f ns: slot %0d record %0d: drained %0.1f sample periods after its interval closed, limit %0.1f (model)",
-                                          $realtime, s, entry.number, periods, limit));
+                        sb.fail($sformatf("%0.1f ns: slot %0d record %0d: drained %0.1f sample periods after its interval closed, limit %0.1f (model), %0d core cycles after the model",
+                                          $realtime, s, entry.number, periods, limit, diff));
                 end
             end
         endfunction
@@ -620,6 +655,8 @@ package roc_drain_pkg;
                      what, compared, diff_low, diff_high, TOLERANCE);
             $display("%sdrain model: %0d records of all kinds, measured minus model %0d to %0d core cycles",
                      what, all_compared, all_low, all_high);
+            $display("%sdrain model: %0d records started right behind the one before with a map read after their lags, at most %0d in a row",
+                     what, tight_starts, tight_row);
             if (ties > 0)
                 $display("note: drain model: %0d samples formed on a clk_core edge, taken at the later edge", ties);
             if (compared == 0)
