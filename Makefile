@@ -311,8 +311,8 @@ SO_CORES ?= 8
 	signoff-slot signoff-top
 
 # Every level to GDS and its hand-off views, the sign-off of the slot and
-# then of the top, which reads the slot's verdict, the placed slot's proof
-# and the own checks. Every part runs even when an earlier one fails, and
+# then of the top, which reads the slot's verdict, the placed slot's proof,
+# the own checks, and the bench and planted faults at the 160 MHz period. Every part runs even when an earlier one fails, and
 # the target fails at the end if any did. SO_OPTIONS adds options of the
 # command, such as --record for a release.
 SO_OPTIONS ?=
@@ -323,7 +323,7 @@ signoff: handoff
 	$(MAKE) signoff-top || status=1; \
 	$(MAKE) -k eq-slot checks check-floorplan check-floorplan-routed check-views cell-classes \
 		coverage-toggle compare-timing spare-pictures model-test check-clock-share-bad \
-		|| status=1; \
+		bench-period faults-period || status=1; \
 	exit $$status
 
 # Whole sign-off of each level on its final layout, one level at a time

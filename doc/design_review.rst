@@ -28,7 +28,12 @@ budgets. M1 to M3 come from a seventh review, of the plan of release 1.5,
 the metal-only ECO on release 1.4's top, which its commit 2a9a12d keeps.
 B1 to B5 come from an eighth review, of the plan of release 1.6 (section
 17), which looked for failures in ordinary operation, at limits and mode
-changes, and against the budgets.
+changes, and against the budgets. A ninth review read the requirements,
+the plan, the 160 MHz scoping record t01, the testbench, the drain RTL and
+a trial of the testbench with clk_core at 6.25 ns, before the testbench is
+locked for a 160 MHz speed grade of revision 3 (section 18). Its findings
+carry the names G1 to G6 of that review and are listed in a table of
+their own, apart from the fourth review's G1 to G9.
 
 The first review also recomputed and found sound the restart count, the
 read-modify-write spacing, the bank sizes, the coefficient ring and its
@@ -588,3 +593,93 @@ Log, and an open status names what is still to run.
        7.142 ns.
      - Scoping record t01
      - Covered (t01)
+
+The findings of the ninth review are listed in the following table in the
+same form. G1 to G3 are faults of the testbench, and G4 to G6 lesser
+findings that the plan fixes as well.
+
+.. list-table:: Findings of the ninth review
+   :header-rows: 1
+   :widths: 5 26 8 23 18 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covering test or run
+     - Status
+   * - G1
+     - The rst_adc_n and rst_core_n sweeps stop at core-cycle offset 67,
+       which is the whole sample period only at 7.142 ns. At 6.25 ns a
+       sample period holds 78.1 cycles, so offsets 68 to 77, the last
+       69 ns before a sample forms, are never reset. The core sweep also
+       skipped offsets, and its parity counted samples rather than the
+       transfer toggle.
+     - High
+     - Both sweeps cover ceil(SAMPLE_NS / period) offsets (69 at
+       7.142 ns, 79 at 6.25 ns) at both toggle levels, record each offset
+       that a reset reached, and fail on one not reached.
+     - test=resets at both periods with the offsets reached printed; the
+       planted fault fault_cic_count_keeps_nine, which only a reset in the
+       last clk_adc cycle of a sample period catches (offsets 62 to 68 at
+       7.142 ns, 71 to 78 at 6.25 ns)
+     - Covered (b10)
+   * - G2
+     - The larger of a map-side and a stream-side figure does not bound a
+       record's drain. At 6.25 ns test=backpressure,seed=3 failed the old
+       limit of 10.5 sample periods with drains of 11.2 to 12.5, and the
+       workload met it with 0.1 left. The sizes counted two map reads a
+       cycle where the RTL issues one.
+     - High
+     - One cycle model of the drain, the arbiter and the run's own
+       res_tready, built from the specification's drain and arbitration
+       statements, gives each full record's limit with one cycle of
+       tolerance.
+     - test=workload and test=backpressure,seed=3 at both periods, with
+       the model's agreement printed; seven planted slow drains, port B
+       unused among them, each caught at both periods
+     - Covered (b10)
+   * - G3
+     - The workload is timed by the sample clock, so at 6.25 ns it took
+       99,522 core cycles of the 100,000 allowed, and no check held the
+       limit.
+     - Medium
+     - The run fails at 100,000 core cycles or more, and its settling tail
+       is shorter, so that it ends near 96,000 at 6.25 ns. Every stop,
+       restart and check stays.
+     - test=workload at both periods with its core cycles and records per
+       slot; the planted bench_workload_past_limit, which the run fails at
+       both periods
+     - Covered (b10)
+   * - G4
+     - The overrun case's refill word and other stimulus points were tuned
+       at 140 MHz, so at 6.25 ns a case could be missed and its planted
+       fault pass.
+     - Low
+     - Each point that counts core cycles against the sample period is
+       derived from the period, or shown to reach its case at both periods
+       by a bench check and its planted fault.
+     - The faults check of both configurations at both periods
+     - Covered (b10)
+   * - G5
+     - The outline is kept, so synthesis at 6.25 ns may add only about
+       0.6% of cell area in the slot and 0.4% at the top within the
+       floorplan check's tolerance.
+     - Low
+     - Synthesis recovers area on paths with slack, and a miss is listed
+       with its figure, never met by a new outline.
+     - The floorplan check on every trial build of the speed grade, which
+       is that release's own work
+     - Open until the speed grade's builds
+   * - G6
+     - The sizes counted the drain at two map reads a cycle, on both
+       ports, where the RTL reads one in each cycle that the pass leaves
+       free.
+     - Low
+     - The specification states the RTL's drain rate, one read a free
+       cycle and P - 61 a sample period of P cycles (Caerleon-ROC
+       Functional Specification, section 6.3), and the sizes and the
+       drain model start from it.
+     - The specification's drain section, Caerleon-ROC Sizes and Margins,
+       section 3, and the testbench's drain model in run b10
+     - Covered (b10)

@@ -760,15 +760,19 @@ simulator.
 ====================  ==========================================================
 Run                   Case
 ====================  ==========================================================
-test=workload         Sustained run on 32-sample intervals under 100,000 core
-                      cycles, each slot stopped and restarted twice while the
-                      rest run. Outputs bit-exact with the model and no slot
-                      output unknown after restart. Prints FIGURE lines
+test=workload         Sustained run on 32-sample intervals, timed by the
+                      sample clock and failed at 100,000 core cycles or more,
+                      each slot stopped and restarted twice while the rest
+                      run. Outputs bit-exact with the model, no slot output
+                      unknown after restart, and every full record's drain
+                      within the drain model's. Prints FIGURE lines
                       map_cycles_per_sample, dropped_samples and
                       restart_cycles
 test=backpressure     The workload with res_tready low in 25% of cycles. An
                       assertion checks that no slot ever holds three waiting
-                      banks
+                      banks. One slot then drains three held records back
+                      to back with a slowed front, each judged by the drain
+                      model
 test=allclose         All four slots close an interval on the same sample. A
                       backlog of three records a slot, a slow drain whose
                       bursts must rotate and hold 16 words, and START_EPOCH
@@ -779,9 +783,10 @@ test=xstart           Map SRAM models start unknown. Starts at epoch length 100
 test=cubic            An epoch with a non-zero cubic Doppler term, carrier
                       phase checked at the last sample and across the boundary
 test=resets           Each reset alone at 250 ns, at each core-cycle offset of
-                      a sample transfer and in each APB phase, after odd and
-                      even transfer counts, with clk_adc running and stopped,
-                      then an access in the first cycle after release
+                      a sample period at both transfer-toggle levels (69 x 2
+                      at 7.142 ns, 79 x 2 at 6.25 ns) and in each APB phase,
+                      with clk_adc running and stopped, then an access in the
+                      first cycle after release
 test=reset_all        All resets together at 250 ns from a random start state.
                       Core resets with every slot running, mid-record and in
                       the cycle where the slots fold a code index
@@ -1089,3 +1094,39 @@ with the count of failing endpoints, recovery and removal on every reset
 checks of the slot root gates and of the store's four gates, each beside
 its figure at 7.142 ns. It is an analysis only and changes nothing in
 release 1.6 (run t01).
+
+18. Testbench at Any clk_core Period
+====================================
+
+A 160 MHz speed grade of revision 3 runs the same RTL with clk_core at
+6.25 ns. The testbench was written at 140 MHz, so before it is locked for
+that grade it must hold at any period from 6.25 to 7.142 ns, with the
+RTL locked and nothing else of the design changed. A sample period is
+68.4 core cycles at 7.142 ns and 78.1 at 6.25 ns.
+
+- The rst_adc_n and rst_core_n sweeps of test=resets cover every
+  core-cycle offset of a sample period, ceil(SAMPLE_NS / period) of them
+  (69 at 7.142 ns, 79 at 6.25 ns), at both levels of the transfer toggle,
+  and fail on an offset that no reset reached.
+- Each full record's drain is judged against a cycle model of the drain
+  and the arbiter built from Caerleon-ROC Functional Specification,
+  sections 2.3 and 6.1 to 6.3, and Caerleon-ROC Ports and Registers,
+  sections 5.2 and 5.3, run on the run's own samples, stops and
+  res_tready. A record may finish one cycle after the model, for a first
+  synchronizer flop that resolves late.
+- test=workload is timed by the sample clock and fails at 100,000 core
+  cycles or more. Its settling tail ends at sample 953, near 96,000 core
+  cycles at 6.25 ns, and test=backpressure keeps its tail to sample 1,000.
+- Stimulus points that count core cycles against the sample period (the
+  stop counts and edge-stop targets of test=stopmid, the start lead and
+  the running-slot reset of test=reset_all, the slot bench's reset) are
+  derived from the period, and the overrun case's refill word is shown to
+  reach its case at both periods by a bench check and its planted fault.
+
+make bench-period writes each level's design description, limits and
+configuration with clk_core at BENCH_PERIOD (6.25 ns by default) under
+build/period/, runs the sign-off's design and bench groups on both levels
+and the slot bench at that period, and make faults-period runs the
+faults check there. Both run in make signoff, and the bench at 6.25 ns
+runs in CI. The committed design descriptions and limits keep 7.142 ns
+for release 1.6.
