@@ -623,7 +623,7 @@ findings that the plan fixes as well.
        planted fault fault_cic_count_keeps_nine, which only a reset in the
        last clk_adc cycle of a sample period catches (offsets 62 to 68 at
        7.142 ns, 71 to 78 at 6.25 ns)
-     - Covered (b10)
+     - Covered (b10, s12)
    * - G2
      - The larger of a map-side and a stream-side figure does not bound a
        record's drain. At 6.25 ns test=backpressure,seed=3 failed the old

@@ -10,8 +10,9 @@ c02 Top Flop Spread and Placed Cells, 1.5 and 1.6
 1. Flop Spread of Release 1.5
 =============================
 
-The own clock-tree check (make check-clock-tree-top) was run on release
-1.5's final top, the metal-only ECO database with its own extraction, with
+Both parts of this run used the check scripts of commit 12dda60, which
+are release 1.6's. The own clock-tree check (make check-clock-tree-top)
+was run on release 1.5's final top, the metal-only ECO database with its own extraction, with
 the shares of Caerleon-ROC Sizes and Margins, section 10.6. It reads at
 slow and fast::
 

@@ -362,6 +362,36 @@ markers, and the slack is the worst of every mode and corner.
      - -
      - -
      - -
+   * - c02
+     - top
+     - checks on kept databases
+     - 12dda60
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - b10
+     - both
+     - function checks at 7.142 and 6.25 ns
+     - 25256df
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - s12
+     - both
+     - signoff, main
+     - dd946fa
+     - +0.824, +0.749
+     - 0.000
+     - +0.034, +0.028
+     - 0
+     - 0
+     - 361,158, 342,031
 
 The r06, s03, r07, s04, s05, s06, s07, r09, r10, s08, s09, s10, s11 and t01 rows give the
 slot's figure and then the top's, the r06 row from the layout flow's own reports and the r07
@@ -614,3 +644,19 @@ The record of each run that decided something is listed below.
      - b09_revision3_mutants.rst
      - Mutant draw and coverage of revision 3's top, and the slot's
        checked again
+   * - c02
+     - c02_placed_cells.rst
+     - Release 1.5's own-flop spread is 0.227 ns, not 0.310; the top's
+       520 fewer placed cells in release 1.6 are repair, hold and tree
+       cells that the flow's clock changes saved
+   * - s12
+     - s12_signoff.rst
+     - Main with the corrected testbench signed off from a clean checkout
+       at both levels, its bench and planted faults passing at 6.25 ns,
+       the final DEFs those of run s11
+   * - b10
+     - b10_bench_any_period.rst
+     - Testbench at any clk_core period: full reset sweeps, a drain model
+       in place of the map-side limit, the workload held under 100,000
+       core cycles, nine planted faults; every run and fault passes at
+       7.142 and 6.25 ns

@@ -10,7 +10,7 @@ caerleon_roc,exceptions,22
 caerleon_roc,hold_slack_ns,0.027937
 caerleon_roc,max_delays_ns,27.142
 caerleon_roc,period_ns,7.142
-caerleon_roc,power_mw,67.2169
+caerleon_roc,power_mw,65.6879
 caerleon_roc,setup_slack_ns,0.748981
 caerleon_roc,synth_cells,10537
 caerleon_roc,timed_endpoints,18029
@@ -26,7 +26,7 @@ roc_slot,exceptions,8
 roc_slot,hold_slack_ns,0.03375
 roc_slot,max_delays_ns,23.571
 roc_slot,period_ns,7.142
-roc_slot,power_mw,14.7905
+roc_slot,power_mw,14.4104
 roc_slot,setup_slack_ns,0.82423
 roc_slot,synth_cells,12214
 roc_slot,timed_endpoints,19133
