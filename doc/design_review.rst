@@ -670,7 +670,8 @@ findings that the plan fixes as well.
        with its figure, never met by a new outline.
      - The floorplan check on every trial build of the speed grade, which
        is that release's own work
-     - Open until the speed grade's builds
+     - Covered by the speed grade's own floorplan checks, which have not
+       run yet
    * - G6
      - The sizes counted the drain at two map reads a cycle, on both
        ports, where the RTL reads one in each cycle that the pass leaves
