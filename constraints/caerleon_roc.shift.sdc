@@ -40,9 +40,6 @@ set_output_delay {*}$test_edge -max 10.0 $data_outputs
 set_output_delay {*}$test_edge -min 0.0  $data_outputs
 
 # Reset inputs
-# test_mode holds every domain out of reset, but the reset inputs still clear
-# their synchronizers. Each keeps a bound of half the period to them.
-set reset_inputs [get_ports {rst_core_n rst_adc_n presetn rst_sys_n}]
-set_max_delay 20.0 -ignore_clock_latency -from $reset_inputs
-# The synchronizers take the release, so the reset inputs have no hold check.
-set_false_path -hold -from $reset_inputs
+# test_mode holds the clear of every reset synchronizer's own flops off as
+# well, so in shift mode rst_core_n, rst_adc_n, presetn and rst_sys_n reach
+# no register and take no constraint.

@@ -35,8 +35,5 @@ set_output_delay {*}$test_edge -max 20.0 $slot_outputs
 set_output_delay {*}$test_edge -min 0.0  $slot_outputs
 
 # Raw slot reset
-# rst_n still clears the reset synchronizer while test_mode holds the slot's
-# flops out of reset. It keeps a bound of half the period.
-set_max_delay 20.0 -ignore_clock_latency -from [get_ports rst_n]
-# The synchronizer takes the release, so the reset input has no hold check.
-set_false_path -hold -from [get_ports rst_n]
+# test_mode holds the clear of the reset synchronizer's own flops off as
+# well, so in shift mode rst_n reaches no register and takes no constraint.

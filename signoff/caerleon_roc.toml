@@ -46,6 +46,17 @@ from   = ["u_sample_cdc.request_toggle", "u_reg_bridge.request_toggle", "u_reg_b
 modes  = ["func"]
 reason = "toggle requests and acknowledges, and the reset copy of each crossing half"
 
+# Core reset into the sample front
+# The synchronized core reset also clears the front's two-flop copy of
+# itself, so that the copy asserts at once while clk_adc is stopped. The
+# chain releases it at the second clk_adc edge.
+[[crossing]]
+scheme = "reset"
+from   = ["u_clk_rst.u_rst_core_sync.stage2"]
+to     = ["u_sample_cdc.u_core_reset_sync.stage1", "u_sample_cdc.u_core_reset_sync.q"]
+modes  = ["func"]
+reason = "core reset clearing the sample front's copy of it, released by that copy's two clk_adc flops"
+
 # Held data
 # Sample, command and response words are held steady from before their
 # toggle changes until the far side has taken them, and the far side loads

@@ -30,12 +30,24 @@ proc reset_root_net {inst_name pin_name} {
     return $net
 }
 
+# Flop of a synchronizer stage. Synthesis names it after the polarity of
+# its clear, which test_mode joins.
+proc sync_stage {name} {
+    set block [ord::get_db_block]
+    foreach suffix {{$_DFF_PN0_} {$_DFF_PP0_}} {
+        set inst [$block findInst $name$suffix]
+        if {$inst ne "NULL"} {
+            return $inst
+        }
+    }
+    return NULL
+}
+
 # Cells of the slot's reset synchronizer: its two stages and the gate that
 # joins test_mode, whose output is the root of the slot reset tree
 proc slot_reset_cells {} {
-    set block  [ord::get_db_block]
-    set stage1 [$block findInst {u_reset_sync.stage1$_DFF_PN0_}]
-    set stage2 [$block findInst {u_reset_sync.stage2$_DFF_PN0_}]
+    set stage1 [sync_stage u_reset_sync.stage1]
+    set stage2 [sync_stage u_reset_sync.stage2]
     if {$stage1 eq "NULL" || $stage2 eq "NULL"} {
         utl::error FLW 53 "no slot reset synchronizer"
     }

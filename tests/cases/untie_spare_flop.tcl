@@ -7,7 +7,7 @@ read_db $::env(BAD_IN)
 set block [ord::get_db_block]
 
 set flop [$block findInst spare_g00_flop_0]
-set stage [$block findInst {u_reset_sync.stage2$_DFF_PN0_}]
+set stage [$block findInst {u_reset_sync.stage2$_DFF_PP0_}]
 if {$flop eq "NULL" || $stage eq "NULL"} {
     error "no spare_g00_flop_0 or reset synchronizer in $::env(BAD_IN)"
 }
