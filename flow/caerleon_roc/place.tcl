@@ -44,14 +44,14 @@ utl::info FLW 58 "$tie_count tied SRAM pins given tie cells of their own"
 global_placement -timing_driven -density 0.70
 
 estimate_parasitics -placement
-repair_design
+repair_design_test_free $test_held
 detailed_placement
 improve_placement
 
 # Legalizing and improving move cells, so slew and load are repaired once
 # more at their places, with a tenth of each limit kept for the last moves.
 estimate_parasitics -placement
-repair_design -slew_margin 10 -cap_margin 10
+repair_design_test_free $test_held -slew_margin 10 -cap_margin 10
 detailed_placement
 check_placement
 check_supplies

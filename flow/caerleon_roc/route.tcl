@@ -45,9 +45,9 @@ report_slack_table "caerleon_roc func, global route" func {slow fast}
 # therefore keep a tenth and a quarter of each limit in hand, also on the
 # buffers that timing repair adds.
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 25
+repair_design_test_free $test_held -slew_margin 10 -cap_margin 25
 repair_timing -setup -hold -hold_margin 0.1
-repair_design -slew_margin 10 -cap_margin 25
+repair_design_test_free $test_held -slew_margin 10 -cap_margin 25
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/7_congestion_repaired.rpt
 

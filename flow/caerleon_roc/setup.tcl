@@ -19,6 +19,9 @@ set func_sdc   constraints/caerleon_roc.func.sdc
 set shift_sdc  constraints/caerleon_roc.shift.sdc
 set coef_macro RM_IHPSG13_1P_256x64_c2_bm_bist
 
+# Test ports as each mode's constraints hold them
+set test_held {func {scan_en 0 test_mode 0} shift {scan_en 1 test_mode 1}}
+
 # The slot comes as its placed abstract, one timing view for each corner
 set slot_views build/roc_slot/abstract
 set slot_block [list roc_slot $slot_views/roc_slot.lef \

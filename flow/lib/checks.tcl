@@ -141,3 +141,26 @@ proc define_shift_scenes {corners} {
             -liberty [lmap lib [get_libs *$corner*] {get_name $lib}]
     }
 }
+
+# Slew and load repair with the test ports free. scan_en and test_mode are
+# held by case analysis in every mode, which leaves their nets without a
+# driver slew, yet they switch on the tester and the sign-off holds their
+# nets to the limits. held gives each mode's values, restored afterwards.
+# Leaves the session in func.
+proc repair_design_test_free {held args} {
+    dict for {mode values} $held {
+        set_mode $mode
+        dict for {port value} $values {
+            unset_case_analysis [get_ports $port]
+        }
+    }
+    set_mode func
+    repair_design {*}$args
+    dict for {mode values} $held {
+        set_mode $mode
+        dict for {port value} $values {
+            set_case_analysis $value [get_ports $port]
+        }
+    }
+    set_mode func
+}

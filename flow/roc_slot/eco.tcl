@@ -37,12 +37,15 @@ report_slack_table "roc_slot shift, routed" shift {shift_slow shift_fast}
 # ----------------------------------------------------------------------------
 # Repair rounds
 # ----------------------------------------------------------------------------
-# On the same timing views this extraction read setup at most 7 ps better
-# than the sign-off's own parasitics, and hold at most 32 ps better where
-# hold slack was under 0.5 ns (11 ps under 0.3 ns), so the margins cover
-# it. The cell Liberty that the flow reads is the kit's newer one, and with
-# it every worst endpoint of both levels read worse than at sign-off. A
-# round that leaves more than it found is taken back.
+# The flow and the sign-off read the same cell Liberty. On the final
+# layouts of run s13 this extraction, timed one corner a session, read the
+# 20 worst sign-off endpoints of each mode and corner of both levels at
+# most 5 ps better than the sign-off for setup and 2 ps for hold
+# (compare-timing). The routed state of this stage read the worst setup of
+# the top 57 ps and of the slot 4 ps below the sign-off's, and the worst
+# hold of the top 3 ps above it and of the slot 6 ps below. The margins of
+# 10 ps for setup and 30 ps for hold cover that with room. A round that
+# leaves more than it found is taken back.
 set setup_margin 0.01
 set hold_margin  0.03
 set rounds       3
