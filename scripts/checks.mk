@@ -11,17 +11,17 @@
 # the flow has left and fail while these are missing.
 
 .PHONY: checks checks-bad check-scan check-scan-slot check-scan-top check-scan-bad \
-	check-scan-gate-bad check-xreset check-xreset-bad check-tm2 check-tm2-bad \
+	check-scan-gate-bad check-xreset check-xreset-bad check-coef-reset check-coef-reset-bad check-tm2 check-tm2-bad \
 	check-clock-tree check-clock-tree-slot check-clock-tree-top check-clock-tree-bad check-clock-share-bad \
 	check-clock-edge-bad check-reset-tree check-reset-tree-slot check-reset-tree-top \
 	check-reset-tree-bad check-spare-flop-bad check-flat-timing check-flat-timing-bad check-em check-em-bad \
 	check-slot-bench check-discard-sweep check-direct-close check-direct-close-bad
 
-checks: check-scan check-xreset check-tm2 check-clock-tree check-reset-tree check-flat-timing check-em \
+checks: check-scan check-xreset check-coef-reset check-tm2 check-clock-tree check-reset-tree check-flat-timing check-em \
 	check-direct-close check-slot-bench check-discard-sweep
 
 checks-bad: check-floorplan-bad check-spares-bad check-spare-pins-bad check-scan-bad check-scan-gate-bad \
-	check-xreset-bad check-tm2-bad check-clock-tree-bad check-clock-share-bad check-clock-edge-bad \
+	check-xreset-bad check-coef-reset-bad check-tm2-bad check-clock-tree-bad check-clock-share-bad check-clock-edge-bad \
 	check-reset-tree-bad check-spare-flop-bad check-flat-timing-bad check-em-bad eq-slot-bad \
 	check-direct-close-bad compare-timing-bad
 
@@ -76,12 +76,17 @@ SCAN_TOP_NETLIST  ?= $(firstword $(wildcard $(TOP_LAYOUT)/8_final.v) $(TOP_LAYOU
 SCAN_SLOT_BENCH = --top roc_slot --lengths $(SLOT_STITCH) --clock clk \
 	--hold 1:rst_n,test_mode,scan_en --macro-models $(MAP_MODELS)
 
-# Resets are held off at the pins, as the synchronizers' own flops need.
-SCAN_TOP_BENCH = --top caerleon_roc --netlist $(SCAN_TOP_NETLIST) --extra $(SCAN_SLOT_NETLIST) \
+# The top shifts twice: with the reset pins high, and with them low, so that
+# test_mode alone must hold every reset off, the synchronizers' own flops
+# included (Ports and Registers, section 6).
+SCAN_TOP_COMMON = --top caerleon_roc --netlist $(SCAN_TOP_NETLIST) --extra $(SCAN_SLOT_NETLIST) \
 	--lengths $(SLOT_STITCH):0-23 $(TOP_STITCH) \
 	--flops $(SCAN_SLOT_NETLIST):roc_slot:0-5 $(SCAN_TOP_NETLIST):caerleon_roc:24-29 \
-	--clock test_clk --hold 1:rst_core_n,rst_adc_n,presetn,rst_sys_n,test_mode,scan_en \
-	0:clk_core,clk_adc,pclk,clk_sys --macro-models $(MAP_MODELS) $(COEF_MODELS)
+	--clock test_clk --macro-models $(MAP_MODELS) $(COEF_MODELS)
+SCAN_TOP_BENCH = $(SCAN_TOP_COMMON) --hold 1:rst_core_n,rst_adc_n,presetn,rst_sys_n,test_mode,scan_en \
+	0:clk_core,clk_adc,pclk,clk_sys
+SCAN_TOP_LOW_BENCH = $(SCAN_TOP_COMMON) --hold 1:test_mode,scan_en \
+	0:rst_core_n,rst_adc_n,presetn,rst_sys_n,clk_core,clk_adc,pclk,clk_sys
 
 # $(call scan_bench,WORK_DIR,REPORT,BENCH_OPTIONS)
 scan_bench = rm -rf $(1) $(2) && mkdir -p $(1) $(dir $(2)) && \
@@ -106,6 +111,8 @@ check-scan-slot: scripts/check_scan.py
 
 check-scan-top: scripts/check_scan.py
 	$(call scan_check,caerleon_roc,$(TOP_CHECKS)/checks/scan,$(TOP_CHECKS)/reports/scan.rpt,$(SCAN_TOP_BENCH))
+	$(call scan_check,caerleon_roc,$(TOP_CHECKS)/checks/scan_resets_low,\
+		$(TOP_CHECKS)/reports/scan_resets_low.rpt,$(SCAN_TOP_LOW_BENCH))
 
 # Flop 300 of chain 2 bypassed, so that chain comes out one shift early
 SCAN_BAD := $(SLOT)/checks/scan_bad
@@ -170,6 +177,46 @@ check-xreset-bad: tests/xreset_tb.sv tests/cases/xreset_no_active_reset.sed $(RT
 		$(filter-out rtl/slot/slot_ctrl.sv,$(RTL_LIB) $(RTL_SLOT) $(RTL_TOP)) $(XRESET_BAD)/slot_ctrl.sv)
 	! ( $(call xreset_run,$(XRESET_BAD)/run,$(XRESET_BAD)/xreset.rpt) )
 	$(call caught,$(XRESET_BAD)/xreset.rpt,^FAIL  xreset  after reset: u_slot0 outputs unknown)
+
+# ----------------------------------------------------------------------------
+# Coefficient SRAMs through a core reset
+# ----------------------------------------------------------------------------
+# rst_core_n falls between clk_core edges during coefficient writes and
+# epoch fetches. Every input of both coefficient SRAMs must change only at a
+# rising edge of its clock, and every stored word must survive, the word of
+# a cut write holding its old or its new value.
+COEF_RESET_RTL = $(CHECK_RTL_LIB) $(CHECK_RTL_SLOT) $(CHECK_RTL_TOP)
+
+# $(call coef_reset_files,WORK_DIR,REPORT,RTL_FILES)
+coef_reset_files = rm -rf $(1) && mkdir -p $(1) $(dir $(2)) && \
+	printf '%s\n' $(abspath $(XRESET_MODELS) $(3) tests/coef_reset_tb.sv) > $(1)/files.f
+
+# $(call coef_reset_run,WORK_DIR,REPORT)
+coef_reset_run = $(call simulate,$(1)/files.f,coef_reset_tb,$(1)/sim.log,$(SIM_RTL_OPTIONS)); status=$$?; \
+	grep "^PASS\|^FAIL" $(1)/sim.log | tee $(2); \
+	if [ $$status -ne 0 ] || grep -q "^FAIL" $(1)/sim.log || ! grep -q "^PASS  coef-reset  summary" $(1)/sim.log; then \
+		echo "FAIL  coef-reset  simulation status $$status, log $(1)/sim.log" | tee -a $(2); exit 1; fi
+
+check-coef-reset: tests/coef_reset_tb.sv $(COEF_RESET_RTL)
+	$(call coef_reset_files,$(TOP_CHECKS)/checks/coef_reset,$(TOP_CHECKS)/reports/coef_reset.rpt,$(COEF_RESET_RTL))
+	$(call coef_reset_run,$(TOP_CHECKS)/checks/coef_reset,$(TOP_CHECKS)/reports/coef_reset.rpt)
+
+# The coefficient port registers, write address and data cleared by the
+# core reset between edges again
+COEF_RESET_BAD     := $(TOP)/checks/coef_reset_bad
+COEF_RESET_EDITED  := rtl/top/roc_coef_store.sv rtl/top/roc_regs.sv
+
+check-coef-reset-bad: tests/coef_reset_tb.sv tests/cases/coef_reset_async_clear.sed $(RTL_LIB) $(RTL_SLOT) $(RTL_TOP)
+	rm -rf $(COEF_RESET_BAD) && mkdir -p $(COEF_RESET_BAD)
+	cp -r rtl $(COEF_RESET_BAD)/
+	for file in $(COEF_RESET_EDITED); do \
+		sed -f tests/cases/coef_reset_async_clear.sed $$file > $(COEF_RESET_BAD)/$$file && \
+		! cmp -s $$file $(COEF_RESET_BAD)/$$file || exit 1; \
+	done
+	$(call coef_reset_files,$(COEF_RESET_BAD)/run,$(COEF_RESET_BAD)/coef_reset.rpt,\
+		$(addprefix $(COEF_RESET_BAD)/,$(RTL_LIB) $(RTL_SLOT) $(RTL_TOP)))
+	! ( $(call coef_reset_run,$(COEF_RESET_BAD)/run,$(COEF_RESET_BAD)/coef_reset.rpt) )
+	$(call caught,$(COEF_RESET_BAD)/coef_reset.rpt,^FAIL  coef-reset  rst_core_n .* pin changes between clock edges)
 
 # ----------------------------------------------------------------------------
 # Slot bench at the partition's own ports

@@ -300,6 +300,14 @@ fails = "bench:run/test=backpressure,seed=3"
 patch = "tests/cases/fault_cic_count_keeps_nine.patch"
 fails = "bench:run/test=resets"
 
+# The front's copy of the core reset is cleared by rst_adc_n alone, so a
+# core reset while clk_adc stands lets the samples of the first two clk_adc
+# edges after the restart through. The front-off run pulses rst_core_n with
+# the next sample 1 to 4 edges ahead and fails at 1 and 2.
+[[fault]]
+patch = "tests/cases/fault_front_copy_adc_reset_only.patch"
+fails = "bench:run/test=frontoff"
+
 # The workload's tail runs to sample 1,200, so the run passes 100,000 core
 # cycles at either clk_core period and its core-cycle limit must fail it.
 [[fault]]
