@@ -154,9 +154,10 @@ The slots are stopped and restarted inside the block, by their SLOT_RUN
 bits, and need nothing at the pins. A stopping slot finishes its samples
 and drains its records, its clock gate closes and its reset is asserted.
 A restart opens the gate, waits two clock edges and releases the slot
-reset, which reaches every slot flop within one clk_core cycle. The slot
-is ready at most 48 core cycles after the APB write (22 measured, run
-b03), and starts at the next epoch boundary. The order is given in
+reset, which reaches every slot flop within one clk_core cycle. A slot
+that is off is ready at most 48 core cycles after the APB write (22
+measured, run b03), and starts at the next epoch boundary. A run bit set
+while the slot is stopping waits for OFF first. The order is given in
 Caerleon-ROC Ports and Registers, section 4, and the software steps in
 section 11 below.
 
@@ -259,8 +260,11 @@ the overrun flag in the next header.
 10. Test Mode and Scan
 ======================
 
-test_mode selects the test configuration and must stay static. In
-functional use test_mode and scan_en are held low. With test_mode high
+test_mode selects the test configuration. It changes only while every
+clock is stopped, and every register keeps its value across the change,
+STATUS included. When test_mode falls, a reset whose pin is low, or whose
+synchronizer or slot release flop holds 0, then asserts. In functional
+use test_mode and scan_en are held low. With test_mode high
 every functional root selects test_clk, every slot clock gate is open and
 every reset is held inactive. Shift runs with scan_en high at up to
 25 MHz.
@@ -310,9 +314,9 @@ section 4.1.
    after the current EPOCH_NUM.
 4. Write CFG_PRN, CFG_INTERVAL and CFG_BIN_STEP of each slot while its
    run bit is clear. Writes while the slot runs are ignored.
-5. Set the slot's bit in SLOT_RUN. STATUS.READY rises within 48 core
-   cycles, and the slot starts at the next epoch boundary, which
-   START_EPOCH then records.
+5. Set the slot's bit in SLOT_RUN. For a slot that is off, STATUS.READY
+   rises within 48 core cycles, and the slot starts at the next epoch
+   boundary, which START_EPOCH then records.
 6. While the slot runs, keep each coefficient entry written one epoch or
    more ahead of its use.
 7. To stop a slot, clear its run bit. STATUS.STOPPING stays high until the

@@ -267,7 +267,7 @@ pulses last one clk cycle.
    * - sts_idle
      - out
      - 1
-     - Level, not active, no sample in flight, no bank waiting, drain FIFO empty
+     - Level, not active, no sample in flight, no bank waiting, drain FIFO empty. It falls one cycle after sts_active rises
    * - sts_first
      - out
      - 1
@@ -299,8 +299,9 @@ pulses last one clk cycle.
 Every register is 32 bits wide and lies in the clk_core domain, behind the
 register bridge. Offsets are byte addresses. Unlisted bits read as zero and
 ignore writes. An access to an unlisted address completes with apb_slverr
-high, reads zero and writes nothing. While the shared core is in reset,
-every access completes with apb_slverr high and reads zero.
+high, reads zero and writes nothing. A write to a read-only register
+completes without error and changes nothing. While the shared core is in
+reset, every access completes with apb_slverr high and reads zero.
 
 The global registers are listed in the following table.
 
@@ -372,8 +373,8 @@ Revision  ID          Release     Silicon
 ========  ==========  ==========  ==========================================
 
 Each slot n has a block of registers at 0x100 + 0x40 times n, listed in the
-following table. The CFG registers ignore writes while the slot's run bit
-is set or the slot is not yet idle. The four counters are sticky. A slot
+following table. The CFG registers ignore writes unless the slot's run
+bit is clear and STATUS.OFF is set. The four counters are sticky. A slot
 reset does not clear them, only a core reset or a write of any value to
 the register.
 
@@ -425,12 +426,12 @@ the register.
      - RESTART_MAX
      - RO, write clears
      - 0
-     - Bits 7:0, longest restart, in core cycles from the write's arrival in the core to READY
+     - Bits 7:0, longest restart, in core cycles from the write's arrival in the core to READY, a wait for OFF included, saturating at 255
    * - 0x20
      - START_EPOCH
      - RO
      - 0
-     - EPOCH_NUM at which the slot accepted the first sample of its current run
+     - EPOCH_NUM at which the slot accepted the first sample of its current run. It keeps the previous run's value until then, and reads 0 after a core reset
 
 4. Slot Run Control
 ===================
@@ -452,9 +453,10 @@ is asserted. STATUS.OFF rises. STATUS.STOPPING is high from the clearing of
 the run bit until OFF rises.
 
 A run bit set again while the slot is stopping takes effect once OFF has
-risen. Writes to SLOT_RUN that change no bit have no effect.
+risen, if it is still set then. Writes to SLOT_RUN that change no bit have no effect.
 
-The restart takes at most 48 core cycles from the APB write to READY.
+The restart of a slot that is off takes at most 48 core cycles from the
+APB write to READY.
 
 5. Result Stream
 ================
@@ -616,3 +618,6 @@ address or resource.
        has completed in the core.
    * - Counter clear by write against an increment in the same cycle
      - The counter reads zero afterwards. The increment is lost.
+   * - EPOCH_LEN write against a sample's acceptance
+     - The order is free. That sample uses the old or the new length, and
+       every later sample the new one.

@@ -399,7 +399,9 @@ first clk_core edge after the sample's request toggle changes (section
 2.3). A first synchronizer flop that resolves late moves S one edge later.
 The pass of the first sample of an interval writes without reading, so its
 port A stays free. The reads of a pass span 64 cycles, and the longest
-pass is reported on sts_pass_cycles and kept in PASS_MAX.
+pass is reported on sts_pass_cycles and kept in PASS_MAX. Every pass
+pulses sts_pass_valid, and the pass of an interval's first sample reports
+64 as well.
 
 A sample that reaches the slot while the front stage still holds an
 earlier sample that the map stage has not taken is lost. It is counted as
@@ -417,7 +419,8 @@ and up to three waiting for the drain, served in the order that they
 closed. When an interval closes after its last map write, it joins the
 drain queue and the bank after it in the cycle 0, 1, 2, 3, 0 accumulates
 the next interval, so the bank field of the headers advances by one with
-each kept interval, whatever the drain timing. If three banks are already
+each kept interval, whatever the drain timing. A run's first interval
+accumulates in bank 0. If three banks are already
 waiting, the closed interval is discarded, its bank accumulates the next
 interval, sts_overrun pulses, and its samples are reported on
 sts_drop_count. The overrun flag goes on the record of the next interval
@@ -447,7 +450,7 @@ on port B in a cycle in which the pass issues no write, and never on both.
 Both ports are busy only in counts 3 to 63 of a pass, so a sample period
 of P core cycles leaves P - 61 cycles for map reads, and all P when no pass
 runs or the pass is that of an interval's first sample. A bank becomes
-free once its last map word has been read.
+free in the cycle after the one that issues its last map word.
 
 An issued word is pushed into the drain FIFO of 16 words in the third
 cycle after its issue, and can leave it from the next cycle on. A
@@ -620,8 +623,11 @@ half in each clock. A half is never cleared by the other domain's reset.
 Instead it sees a synchronized copy of that reset, which reaches it before
 any change of the toggle can, because the toggle passes three flops and the
 reset copy two. While the copy is asserted the half accepts no transfer,
-and its previous-toggle flop follows the synchronized toggle. The
-crossings' held-sample and held-command flops have no reset. So a reset of one side never makes the other side see
+and its previous-toggle flop follows the synchronized toggle. The sample
+front's copy of the core reset is also cleared by the core reset itself,
+so it asserts at once even while clk_adc is stopped, and is released by
+its two clk_adc flops. The crossings' held-sample and held-command flops
+have no reset. So a reset of one side never makes the other side see
 a transfer that was not sent, or repeat the last one.
 
 The effect of each reset alone is listed in the following table.
@@ -647,7 +653,11 @@ The effect of each reset alone is listed in the following table.
        (root gate closed, slot reset asserted), res_tvalid is low, and the
        next sample accepted after release is sample 0 of epoch 0. APB
        accesses to core registers complete with apb_slverr high while the
-       core is in reset. The coefficient SRAMs keep their contents.
+       core is in reset. The coefficient SRAMs keep their contents: their
+       port registers, the registers that load them and COEF_LO and
+       COEF_HI take the reset through two clk_core flops, so every SRAM pin
+       changes only at a clk_core edge, and a write that the reset cuts
+       leaves its word old or new.
    * - rst_sys_n
      - nav_out_valid is low during the reset and for two clk_sys cycles
        after its synchronized release. The bus carries on afterwards.
@@ -671,5 +681,5 @@ The sustained workload reports three figures, each from the registers.
      - Sum of DROPPED over the slots
      - 0
    * - restart_cycles
-     - Core cycles from an APB restart write to READY, worst of all restarts
+     - Core cycles from an APB restart write to READY, worst of all restarts of a slot that is off
      - at most 48
