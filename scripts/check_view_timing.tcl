@@ -235,6 +235,12 @@ proc check::flat_inputs {port clock_ports} {
             }
             set clock [$end target_clk]
             if {$clock eq "NULL" || $clock eq ""} {
+                # An input's bound also ends at loads that drive nothing,
+                # such as an antenna diode on its net, which no view holds
+                set cell [get_cells -of_objects [$end endpoint]]
+                if {[$end is_path_delay] && ![llength [get_pins -quiet -of_objects $cell -filter "direction==output"]]} {
+                    continue
+                }
                 keep result [list unclocked [get_full_name [$end endpoint]] $transition $bound] 0 max
                 continue
             }

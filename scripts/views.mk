@@ -50,7 +50,9 @@ $(VIEW_TIMING): check-view-timing-%: $(VIEW_TCL)
 	$(call view_timing,$*,$(VIEW_TOP)/caerleon_roc_$*.lib,$(VIEW_CHECKS)/checks/views_$*.log,$(VIEW_CHECKS)/reports/views_$*.rpt)
 
 # The setup of apb_sel at the slow corner raised by 100 ps, twice the
-# tolerance. Only that port is compared, so the failure is the edit's.
+# tolerance. Only that port is compared, so the failure is the edit's. The
+# reported difference is the edit plus the view's own, which lies within
+# the tolerance.
 VIEW_BAD     = $(TOP)/checks/views_bad
 VIEW_BAD_LIB = $(VIEW_BAD)/timing/caerleon_roc_slow.lib
 
@@ -60,7 +62,7 @@ check-view-timing-bad: $(VIEW_TCL) tests/cases/edit_liberty_value.py
 		$(VIEW_BAD_LIB) --pin apb_sel --type setup_rising \
 		--table rise_constraint --add 0.1
 	! ( $(call view_timing,slow,$(VIEW_BAD_LIB),$(VIEW_BAD)/timing/check.log,$(VIEW_BAD)/timing/views.rpt,apb_sel) )
-	$(call caught,$(VIEW_BAD)/timing/views.rpt,^FAIL  views  apb_sel  *setup_rising pclk  *rise: view .* difference 0.100 ns)
+	$(call caught,$(VIEW_BAD)/timing/views.rpt,^FAIL  views  apb_sel  *setup_rising pclk  *rise: view .* difference 0\.\(0[5-9]\|1[0-4]\)[0-9] ns)
 
 # ----------------------------------------------------------------------------
 # LEF pins
