@@ -39,7 +39,7 @@ report_slack_table "caerleon_roc shift, routed" shift {shift_slow shift_fast}
 # Repair rounds
 # ----------------------------------------------------------------------------
 # The flow and the sign-off read the same cell Liberty. On the final
-# layouts of run s13 this extraction, timed one corner a session, read the
+# layouts of run r12 this extraction, timed one corner a session, read the
 # 20 worst sign-off endpoints of each mode and corner of both levels at
 # most 5 ps better than the sign-off for setup and 2 ps for hold
 # (compare-timing). The routed state of this stage read the worst setup of
