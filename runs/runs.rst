@@ -392,8 +392,68 @@ markers, and the slack is the worst of every mode and corner.
      - 0
      - 0
      - 361,158, 342,031
+   * - r12
+     - both
+     - sign-off groups, relaid with the mended resets
+     - e06434d
+     - +0.862, +0.191
+     - 0.000
+     - +0.071, +0.077
+     - 0
+     - -
+     - 364,976, 344,593
+   * - b11
+     - top
+     - function checks
+     - 93990e0
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - s13
+     - both
+     - signoff, stopped in the own checks
+     - a24dd51
+     - +0.862, +0.191
+     - 0.000
+     - +0.071, +0.077
+     - 0
+     - 0
+     - 364,976, 344,593
+   * - s14
+     - both
+     - signoff, stopped in the flow
+     - a53e83f
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - s15
+     - both
+     - signoff, main
+     - 93990e0
+     - +0.862, +0.191
+     - 0.000
+     - +0.071, +0.077
+     - 0
+     - 0
+     - 364,976, 344,593
+   * - s16
+     - both
+     - trial, stopped in the own checks
+     - be6367e
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
-The r06, s03, r07, s04, s05, s06, s07, r09, r10, s08, s09, s10, s11 and t01 rows give the
+The r06, s03, r07, s04, s05, s06, s07, r09, r10, s08, s09, s10, s11, t01, s12, r12, s13 and s15 rows give the
 slot's figure and then the top's, the r06 row from the layout flow's own reports and the r07
 row from the sign-off's timing group alone. The s07 row gives the ECO
 levels. Run r07 was made on the working tree
@@ -414,7 +474,14 @@ checks on the working tree over commit b13ee80, with five threads. The
 r11 row gives trial t3 of the top, with release 1.4's slot, from the
 sign-off's logic, timing and layout groups without the decks. The t01
 row gives the release layouts timed with clk_core at 6.25 ns, an
-analysis that signs off nothing.
+analysis that signs off nothing. The r12 row gives the second build of
+the mended RTL in the working tree, from the sign-off's crossings,
+electrical, slack, clocks, structure and equiv checks. Run b11 ran its
+tests on the previous and the mended RTL and on release 1.6's rebuilt
+layout. Runs s13 and s14 were stopped, s13 after both sign-offs had
+passed and s14 in its flow, each for a fix that run s15 carries. Run s16
+rebuilt the top alone with a smaller mend in the build of run s15 and was
+stopped in the own checks; main keeps run s15's layouts.
 
 The top's clock figures of run r11's trial builds and of the release
 build are listed in the following table, at slow and fast: the spread of
@@ -660,3 +727,24 @@ The record of each run that decided something is listed below.
        in place of the map-side limit, the workload held under 100,000
        core cycles, nine planted faults; every run and fault passes at
        7.142 and 6.25 ns
+   * - r12
+     - r12_reset_mend_layout.rst
+     - Both levels laid out again with the mended resets: the sample
+       front's core reset copy, the synchronizers held by test_mode, the
+       coefficient SRAM pins at clk_core edges; slew repair made to see
+       the scan_en and test_mode nets
+   * - b11
+     - b11_reset_mend_tests.rst
+     - Tests of the three mended faults, each failing on release 1.6 and
+       passing on main; the new mutant survivor caught by equal
+       RESTART_MAX in every slot
+   * - s15
+     - s15_signoff.rst
+     - Main with the mended resets signed off from a clean checkout at
+       both levels, with the 6.25 ns bench and faults; every own check
+       passes but the top's starting utilization, 0.01 points over
+   * - s16
+     - s16_signoff.rst
+     - A smaller mend brings the top's start into the utilization window
+       but spreads its own flops over 0.279 ns; main keeps run s15's
+       layouts
