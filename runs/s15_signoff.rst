@@ -96,3 +96,13 @@ eight core resets. compare-timing reads the 20 worst endpoints of each
 mode and corner within +0.005 ns (flow minus sign-off) at the top and
 +0.001 ns at the slot, the figures that the ECO stage's margin comment
 gives from run r12.
+
+3. CI Dry Run
+=============
+
+A fresh clone of commit 43aab0c, whose build files equal 93990e0's, ran
+.ci/run with an empty HOME: 7 of 8 steps passed in 15 minutes 10 seconds
+(function checks 622 s, bench at 6.25 ns 175 s, coefficient reset check
+and its planted fault, model tests 12 s, slot early 17 s, top early
+13 s). The slot-flow step failed on the floorplan check's one open item,
+the top's starting utilization of 54.51%; its other items passed.
