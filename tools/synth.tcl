@@ -46,7 +46,11 @@ foreach box $boxes {
 read_rtl -top $top {*}$box_options {*}$rtl_files
 read_sdc -read_dir /opt/signoff $sdc_file
 
-synthesize -stages $out_dir/stages
+# The effort is the level's. At the top, high effort meets the same clock
+# in 3,182 um2 less cell area, which keeps the scan-inserted netlist inside
+# the starting utilization (53.9% against 54.0 +- 0.5; medium effort left
+# it at 54.51%).
+synthesize -effort $env(SYNTH_EFFORT) -stages $out_dir/stages
 
 report_results
 report_cell_usage -flat > $out_dir/synth_cells.rpt
