@@ -31,9 +31,86 @@ read_corner_spefs $build_dir/7_eco $corners
 
 set start [cell_states]
 set state [eco_state]
+set rerouted {}
 report_eco_state "routed" $state
 report_slack_table "caerleon_roc func, routed" func {slow fast}
 report_slack_table "caerleon_roc shift, routed" shift {shift_slow shift_fast}
+
+# ----------------------------------------------------------------------------
+# Clock balance
+# ----------------------------------------------------------------------------
+# The top's share of the clk_core skew is 0.2 ns over its own registers at
+# each corner, and the coefficient SRAMs' clock pins may lead the
+# registers' mean by 0.1 ns (check-clock-tree). The routed arrivals of
+# some gated subtrees come out up to 0.15 ns later, against the others,
+# than the tree step estimated (run r13), so the tree's cells are resized
+# on this extraction toward a spread of 0.15 ns, with the latest register
+# no later and the SRAM lead within 0.07 ns. The slots' registers and the
+# SRAMs stay where they are, so test_clk over every sink does not widen.
+# New wires move the arrivals by some 0.04 ns against the estimate of the
+# move, so each round is judged on a new extraction, for at most three
+# rounds: it is kept only where the spread at slow narrows, the latest
+# register at each corner comes no more than 5 ps later, the spread at fast
+# stays within the share and the lead within 0.08 ns or no wider.
+set balance_aim    0.15
+set balance_lead   0.07
+set balance_share  0.2
+set balance_rounds 3
+proc balance_figures {} {
+    set figures [own_clock_figures clk_core {slow fast}]
+    foreach scene {slow fast} {
+        lassign [dict get $figures $scene] low high mean lead
+        utl::info FLW 76 [format "own clk_core registers %s: %.3f to %.3f ns, spread %.3f, SRAM lead %.3f" \
+            $scene $low $high [expr {$high - $low}] $lead]
+    }
+    return $figures
+}
+proc balance_kept {before after share} {
+    lassign [dict get $before slow] low high - lead
+    lassign [dict get $after slow] low_after high_after - lead_after
+    lassign [dict get $before fast] fast_low fast_high
+    lassign [dict get $after fast] fast_low_after fast_high_after
+    expr {$high_after - $low_after < $high - $low - 0.001
+          && $high_after <= $high + 0.005 && $fast_high_after <= $fast_high + 0.005
+          && $fast_high_after - $fast_low_after <= max($share, $fast_high - $fast_low)
+          && $lead_after <= max(0.08, $lead)}
+}
+
+set figures [balance_figures]
+for {set round 1} {$round <= $balance_rounds} {incr round} {
+    lassign [dict get $figures slow] low high
+    if {$high - $low <= $balance_aim} break
+    round_begin
+    set before [cell_states]
+    global_route -start_incremental
+    balance_in_place clk_core {slow fast} $balance_aim $balance_lead 80 4
+    set changes [eco_reroute $before $build_dir/7_eco_drc.rpt]
+    set kept 0
+    if {[llength [dict get $changes nets]]} {
+        write_db  $build_dir/7_eco_round.odb
+        write_def $build_dir/7_eco_round.def
+        write_corner_spefs $build_dir/7_eco
+        read_corner_spefs $build_dir/7_eco $corners
+        utl::info FLW 79 "balance round $round"
+        set next [balance_figures]
+        set kept [balance_kept $figures $next $balance_share]
+    }
+    if {!$kept} {
+        round_end undo
+        file delete -force $build_dir/7_eco_round.odb $build_dir/7_eco_round.def
+        write_corner_spefs $build_dir/7_eco
+        read_corner_spefs $build_dir/7_eco $corners
+        utl::info FLW 77 "balance round $round taken back"
+        break
+    }
+    round_end keep
+    file rename -force $build_dir/7_eco_round.odb $build_dir/7_eco.odb
+    file rename -force $build_dir/7_eco_round.def $build_dir/7_eco.def
+    lappend rerouted {*}[dict get $changes nets]
+    set figures $next
+    set state [eco_state]
+    report_eco_state "balance round $round" $state
+}
 
 # ----------------------------------------------------------------------------
 # Repair rounds
@@ -51,7 +128,6 @@ set setup_margin 0.01
 set hold_margin  0.03
 set rounds       3
 
-set rerouted {}
 for {set round 1} {$round <= $rounds && [eco_left $state $setup_margin $hold_margin]} {incr round} {
     round_begin
     set changes [eco_round $setup_margin $hold_margin $build_dir/7_eco_drc.rpt]

@@ -115,6 +115,14 @@ proc eco_round {setup_margin hold_margin drc_report} {
     repair_design
     repair_timing -setup -setup_margin $setup_margin {*}$::eco_setup_options
     repair_timing -hold -hold_margin $hold_margin {*}$::eco_hold_options
+    eco_reroute $before $drc_report
+}
+
+# The end of a round whose edits began with global_route -start_incremental:
+# legalization of the new and resized cells alone, and routing of every net
+# whose pins changed or moved
+proc eco_reroute {before drc_report} {
+    set block [ord::get_db_block]
 
     # The other cells are locked, so that only these move
     set held {}

@@ -333,3 +333,284 @@ proc report_reset_release {name net scenes} {
             [expr {[llength $early] ? [format %.3f [get_property [lindex $early 0] slack]] : "-"}]]
     }
 }
+
+# ----------------------------------------------------------------------------
+# Clock balance of a level's own registers on the routed layout
+# ----------------------------------------------------------------------------
+# The tree builder balances by its estimates, and the routed wires of some
+# gated subtrees come out longer than estimated, so their registers end
+# late. These procs even out the arrivals at a level's own registers by
+# resizing the tree's buffers and inverters, which keeps the routed nets
+# and their extraction.
+
+# Sizes of a tree buffer or inverter, smallest first, or none
+proc clock_cell_sizes {master} {
+    if {![regexp {^sg13g2_(buf|inv)_([0-9]+)$} $master -> kind size]} {
+        return {}
+    }
+    lmap size {1 2 4 8 16} {string cat sg13g2_ $kind _ $size}
+}
+
+# The level's own registers of a clock; for each buffer or inverter of the
+# tree above them that may be resized, the registers below it; and for
+# every cell on the way to the root, clock gates and the root included, the
+# registers below it. The walk passes clock gates to the root. Cells above
+# a memory, a hardened block or a cell held may not be resized, so a change
+# moves no other sink. Leaves the session in func.
+proc own_clock_tree {clock} {
+    set_mode func
+    set block [ord::get_db_block]
+    set registers {}
+    set below {}
+    set reach {}
+    set fixed {}
+    set sinks {}
+    foreach pin [concat [all_registers -clock [get_clocks $clock] -clock_pins] [macro_clock_pins]] {
+        dict set sinks [get_full_name $pin] $pin
+    }
+    dict for {pin object} $sinks {
+        set iterm [sta::sta_to_db_pin $object]
+        set own [string match sg13g2_* [[[$iterm getInst] getMaster] getName]]
+        if {$own} {
+            dict set ::own_clock_pins $pin $object
+            lappend registers $pin
+        }
+        set net [$iterm getNet]
+        while {$net ne "NULL" && [set driver [net_driver $net]] ne ""} {
+            set inst [$driver getInst]
+            set master [[$inst getMaster] getName]
+            if {$own} {
+                dict lappend reach [$inst getName] $pin
+            }
+            if {[llength [clock_cell_sizes $master]]} {
+                if {$own && ![$inst isDoNotTouch]} {
+                    dict lappend below [$inst getName] $pin
+                } else {
+                    dict set fixed [$inst getName] 1
+                }
+                set net [[$inst findITerm A] getNet]
+            } elseif {[string match {sg13g2_*lgcp_*} $master]} {
+                set net [[$inst findITerm CLK] getNet]
+            } else {
+                break
+            }
+        }
+    }
+    foreach name [dict keys $fixed] {
+        dict unset below $name
+    }
+    list $registers $below $reach
+}
+
+# The registers whose arrival a new size of a tree cell changes: those
+# below the cell's driver, whose load it is
+proc clock_cell_reach {name below reach} {
+    set driver [net_driver [[[[ord::get_db_block] findInst $name] findITerm A] getNet]]
+    if {$driver ne "" && [dict exists $reach [[$driver getInst] getName]]} {
+        return [dict get $reach [[$driver getInst] getName]]
+    }
+    dict get $below $name
+}
+
+# Arrivals at the given registers in each scene, into the table
+proc clock_arrivals {table registers scenes} {
+    foreach scene $scenes {
+        foreach pin $registers {
+            dict set table $scene $pin [rise_arrival [dict get $::own_clock_pins $pin] $scene]
+        }
+    }
+    return $table
+}
+
+# How far a scene's arrivals lie outside the window [high - aim, low + aim]
+# of the state before a move, summed over registers, and their spread
+proc clock_excess {times low high aim} {
+    set excess 0.0
+    foreach time $times {
+        set excess [expr {$excess + max(0.0, $time - ($low + $aim)) + max(0.0, ($high - $aim) - $time)}]
+    }
+    lassign [spread $times] first last
+    list [expr {$last - $first}] $excess
+}
+
+# Earliest arrival at the memories' clock pins in one scene, or "" where
+# the level has none
+proc memory_clock_arrival {scene} {
+    set times {}
+    foreach pin [macro_clock_pins] {
+        if {![string match RM_IHPSG13_* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+        set time [rise_arrival $pin $scene]
+        if {$time ne ""} {
+            lappend times $time
+        }
+    }
+    expr {[llength $times] ? [tcl::mathfunc::min {*}$times] : ""}
+}
+
+# Earliest, latest and mean arrival in a table's scene, and the lead of the
+# earliest memory clock pin over the mean
+proc clock_figures {table scene memory} {
+    set times [dict values [dict get $table $scene]]
+    lassign [spread $times] low high
+    set mean [expr {[tcl::mathop::+ {*}$times] / double([llength $times])}]
+    list $low $high $mean [expr {$memory eq "" ? 0.0 : $mean - $memory}]
+}
+
+# Resizes tree cells one step at a time: up on the paths to the registers
+# within 10 ps of the latest, down on those to the registers within 10 ps
+# of the earliest, each only where no register of the other end lies below
+# it. A move is kept where it moves registers into the window that the aim
+# leaves between the two ends, widens the first scene's spread by no more
+# than 3 ps (a lighter load speeds up the cell's siblings), brings the
+# latest register no later in any scene, and keeps each other scene's
+# spread within the aim or no wider. The mean of the first scene may rise
+# only while the memories' lead over it stays within the lead given, since
+# the memories and the slots' registers, which the level does not move,
+# count in the same skew. No move may add pins over a slew or capacitance
+# limit. Cells listed as held are not resized. Returns the cells resized.
+proc balance_own_clock {clock scenes aim lead max_moves {held {}}} {
+    lassign [own_clock_tree $clock] registers below reach
+    foreach name $held {
+        dict unset below $name
+    }
+    set table [clock_arrivals {} $registers $scenes]
+    set scene [lindex $scenes 0]
+    set memory [memory_clock_arrival $scene]
+    set resized {}
+    set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+    for {set move 0} {$move < $max_moves} {incr move} {
+        set times [dict get $table $scene]
+        lassign [clock_figures $table $scene $memory] low high mean lead_now
+        if {$high - $low <= $aim} break
+        set late  [dict filter $times script {pin time} {expr {$time >= $high - 0.01}}]
+        set early [dict filter $times script {pin time} {expr {$time <= $low + 0.01}}]
+        set before {}
+        foreach other $scenes {
+            lassign [spread [dict values [dict get $table $other]]] first last
+            dict set before $other [list $first $last \
+                {*}[clock_excess [dict values [dict get $table $other]] $first $last $aim]]
+        }
+        set best ""
+        dict for {name pins} $below {
+            set has_late  0
+            set has_early 0
+            foreach pin $pins {
+                if {[dict exists $late $pin]} {
+                    set has_late 1
+                } elseif {[dict exists $early $pin]} {
+                    set has_early 1
+                }
+            }
+            if {$has_late == $has_early} continue
+            set inst [[ord::get_db_block] findInst $name]
+            set master [[$inst getMaster] getName]
+            set sizes [clock_cell_sizes $master]
+            set step [expr {[lsearch $sizes $master] + ($has_late ? 1 : -1)}]
+            if {$step < 0 || $step >= [llength $sizes]} continue
+            replace_cell $name [lindex $sizes $step]
+            set trial [clock_arrivals $table [clock_cell_reach $name $below $reach] $scenes]
+            set over [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+            replace_cell $name $master
+            if {$over > $limits} continue
+            set fit 1
+            set score 0.0
+            foreach other $scenes {
+                lassign [dict get $before $other] first last spread_before excess_before
+                set values [dict values [dict get $trial $other]]
+                lassign [clock_excess $values $first $last $aim] spread_after excess_after
+                if {[tcl::mathfunc::max {*}$values] > $last + 0.0005} {
+                    set fit 0
+                }
+                if {$other eq $scene} {
+                    if {$spread_after > $spread_before + 0.003 || $excess_after >= $excess_before - 0.0005} {
+                        set fit 0
+                    }
+                    set score $excess_after
+                } elseif {$spread_after > max($aim, $spread_before)} {
+                    set fit 0
+                }
+            }
+            set lead_after [lindex [clock_figures $trial $scene $memory] 3]
+            if {$lead_after > max($lead, $lead_now) + 0.0005} {
+                set fit 0
+            }
+            if {$fit && ($best eq "" || $score < [lindex $best 2])} {
+                set best [list $name [lindex $sizes $step] $score]
+            }
+        }
+        if {$best eq ""} break
+        lassign $best name master
+        replace_cell $name $master
+        dict set resized $name $master
+        set table [clock_arrivals $table [clock_cell_reach $name $below $reach] $scenes]
+    }
+    set table [clock_arrivals $table $registers $scenes]
+    foreach other $scenes {
+        lassign [clock_figures $table $other [memory_clock_arrival $other]] low high mean lead_now
+        utl::info FLW 74 [format "%s %s: %d own registers %.3f to %.3f ns, spread %.3f, memory lead %.3f" \
+            $clock $other [llength $registers] $low $high [expr {$high - $low}] $lead_now]
+    }
+    utl::info FLW 75 "[dict size $resized] tree cells resized"
+    return [dict keys $resized]
+}
+
+# Balance by resizing, with each resized cell kept where it stands. A cell
+# that no longer fits its place is moved by legalization, and its new wires
+# no longer match the extraction that timed the move, so such a cell gets
+# its old size and place back and is held, and the others are balanced
+# again, for at most the given count of tries. Returns the cells resized.
+proc balance_in_place {clock scenes aim lead max_moves tries} {
+    set block [ord::get_db_block]
+    set start {}
+    foreach inst [$block getInsts] {
+        dict set start [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    }
+    set held {}
+    for {set try 1} {$try <= $tries} {incr try} {
+        set resized [balance_own_clock $clock $scenes $aim $lead $max_moves $held]
+        set locked {}
+        foreach inst [$block getInsts] {
+            if {[$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $resized} {
+                $inst setPlacementStatus LOCKED
+                lappend locked $inst
+            }
+        }
+        detailed_placement
+        foreach inst $locked {
+            $inst setPlacementStatus PLACED
+        }
+        set moved {}
+        foreach name $resized {
+            set inst [$block findInst $name]
+            lassign [dict get $start $name] master location orient
+            lassign $location x0 y0
+            lassign [$inst getLocation] x1 y1
+            if {abs($x1 - $x0) + abs($y1 - $y0) > [ord::microns_to_dbu 10.0]} {
+                replace_cell $name $master
+                $inst setOrient $orient
+                $inst setLocation $x0 $y0
+                lappend moved $name
+            }
+        }
+        utl::info FLW 78 "try $try: [llength $resized] cells resized, [llength $moved] of them moved and set back"
+        if {![llength $moved]} break
+        lappend held {*}$moved
+    }
+    # Every cell whose size differs from the start
+    lmap name [dict keys $start] {
+        set inst [$block findInst $name]
+        expr {$inst ne "NULL" && [[$inst getMaster] getName] ne [lindex [dict get $start $name] 0] ? $name : [continue]}
+    }
+}
+
+# Earliest, latest and mean arrival at the level's own registers of a
+# clock, and the memories' lead over the mean, one list for each scene
+proc own_clock_figures {clock scenes} {
+    set registers [lindex [own_clock_tree $clock] 0]
+    set table [clock_arrivals {} $registers $scenes]
+    set figures {}
+    foreach scene $scenes {
+        dict set figures $scene [clock_figures $table $scene [memory_clock_arrival $scene]]
+    }
+    return $figures
+}
