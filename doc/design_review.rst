@@ -670,8 +670,9 @@ findings that the plan fixes as well.
        with its figure, never met by a new outline.
      - The floorplan check on every trial build of the speed grade, which
        is that release's own work
-     - Covered by the speed grade's own floorplan checks, which have not
-       run yet
+     - Open: the speed grade's floorplan checks have not run. Main's top
+       now starts at 53.9%, 0.6 points inside the window, since synthesis
+       builds it at high effort (run r13)
    * - G6
      - The sizes counted the drain at two map reads a cycle, on both
        ports, where the RTL reads one in each cycle that the pass leaves

@@ -250,6 +250,9 @@ The outlines were refitted to the gated netlists with four direct lags
 for release 1.1. A slot's rows hold its scan-inserted netlist of
 315,600 um2 at a starting utilization of 52.0%. The spine and stubs hold
 the top's 293,700 um2 at 54.3% of 540,699 um2 of free rows (run s04).
+The mended reset paths after release 1.6 added 1,399 um2 to the top and
+took it to 54.51%, so synthesis builds the top at its high effort, which
+meets the same clock in 3,182 um2 less and starts at 53.9% (run r13).
 The first-cut estimate of this plan, made from assumed cell areas before
 synthesis, was a slot of about 1,450 x 620 um and a die of about 3,020 x
 1,420 um. The specification's die-area limits now follow the refitted
@@ -546,6 +549,22 @@ registers' mean by more than 0.05 ns. In shift mode the tree step left the
 adc, APB and system domains 0.14 to 0.23 ns ahead of the core domain at
 the slow corner, so their muxes' test clock inputs are delayed to the core
 domain's mean arrival. The trial builds and their figures are in run r11.
+
+The own-flop spread still moved with the placement: the top's builds of
+run r11 gave 0.162 to 0.434 ns, and run s16's 0.279 ns, because the
+routed arrivals of single gated subtrees came out up to 0.15 ns later,
+against the others, than the tree step estimated. The top's ECO stage
+therefore balances the top's own clk_core registers on its own
+extraction after routing (run r13). It resizes the tree's buffers and
+inverters one step at a time, up on the paths to the latest registers and
+down on those to the earliest, aiming at a spread of 0.15 ns, with the
+latest register no later, the SRAM lead within 0.07 ns and no new slew or
+load fault. Cells that also feed an SRAM or a slot stay as built, and a
+resized cell that legalization would move more than 10 um keeps its old
+size and place. Each round is judged on a new extraction and taken back
+unless it narrows the spread without worsening the other clock figures.
+On run s16's layout it brought the spread from 0.279 to 0.150 ns and
+test_clk over every sink from 0.289 to 0.228 ns.
 
 From release 1.6 the project's own clock-tree check holds three figures
 at the slow and the fast corner, tighter than the specification's limits

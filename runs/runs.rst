@@ -452,6 +452,16 @@ markers, and the slack is the worst of every mode and corner.
      - -
      - -
      - -
+   * - r13
+     - top
+     - trials, ECO stage with clock balance
+     - 6855f8e
+     - +0.617
+     - 0.000
+     - +0.041
+     - -
+     - -
+     - -
 
 The r06, s03, r07, s04, s05, s06, s07, r09, r10, s08, s09, s10, s11, t01, s12, r12, s13 and s15 rows give the
 slot's figure and then the top's, the r06 row from the layout flow's own reports and the r07
@@ -481,7 +491,9 @@ tests on the previous and the mended RTL and on release 1.6's rebuilt
 layout. Runs s13 and s14 were stopped, s13 after both sign-offs had
 passed and s14 in its flow, each for a fix that run s15 carries. Run s16
 rebuilt the top alone with a smaller mend in the build of run s15 and was
-stopped in the own checks; main keeps run s15's layouts.
+stopped in the own checks. The r13 row gives the ECO stage's repaired
+state of the top synthesized at high effort, from the flow's own report,
+whose trials of the clock balance ran on run s16's layout and that top.
 
 The top's clock figures of run r11's trial builds and of the release
 build are listed in the following table, at slow and fast: the spread of
@@ -748,3 +760,8 @@ The record of each run that decided something is listed below.
      - A smaller mend brings the top's start into the utilization window
        but spreads its own flops over 0.279 ns; main keeps run s15's
        layouts
+   * - r13
+     - r13_clock_balance.rst
+     - The top at high synthesis effort starts at 53.9%; the ECO stage
+       balances the top's own clk_core registers on its extraction, 0.279
+       to 0.150 ns on run s16's layout
