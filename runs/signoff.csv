@@ -2,19 +2,19 @@ name,figure,value
 caerleon_roc,bench_dropped_samples,0
 caerleon_roc,bench_map_cycles_per_sample,64
 caerleon_roc,bench_restart_cycles,22
-caerleon_roc,cell_area_um2,344593
+caerleon_roc,cell_area_um2,338870
 caerleon_roc,core_area_um2,4.33141e+06
 caerleon_roc,die_area_um2,4.36022e+06
-caerleon_roc,excepted_endpoints,220
+caerleon_roc,excepted_endpoints,218
 caerleon_roc,exceptions,20
-caerleon_roc,hold_slack_ns,0.077262
+caerleon_roc,hold_slack_ns,0.040218
 caerleon_roc,max_delays_ns,7.142
 caerleon_roc,period_ns,7.142
-caerleon_roc,power_mw,67.5603
-caerleon_roc,setup_slack_ns,0.190899
-caerleon_roc,synth_cells,10661
-caerleon_roc,timed_endpoints,17924
-caerleon_roc,wire_length_um,2.28679e+06
+caerleon_roc,power_mw,67.395
+caerleon_roc,setup_slack_ns,0.640341
+caerleon_roc,synth_cells,10324
+caerleon_roc,timed_endpoints,17923
+caerleon_roc,wire_length_um,2.12382e+06
 roc_slot,bench_dropped_samples,0
 roc_slot,bench_map_cycles_per_sample,64
 roc_slot,bench_restart_cycles,22
