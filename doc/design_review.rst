@@ -165,10 +165,10 @@ Log, and an open status names what is still to run.
        toggle detector at slightly different times, so the other domain
        can see a false sample or register write.
      - High
-     - A half is never cleared by the other domain's reset. It sees a
-       two-flop synchronized copy of it, ahead of the three-flop toggle
-       path, and no clearing crosses domains. Held data have no reset
-       (Caerleon-ROC Functional Specification, section 8.2).
+     - A half sees a two-flop synchronized copy of the other domain's
+       reset, ahead of the three-flop toggle path, and no other flop of the
+       half is cleared by that reset. Held data have no reset (Caerleon-ROC
+       Functional Specification, section 8.2).
      - test=resets. A zero-delay simulation cannot show the reset-skew
        race itself, so the structure is also held by the sign-off
        command's crossing check
@@ -670,9 +670,9 @@ findings that the plan fixes as well.
        with its figure, never met by a new outline.
      - The floorplan check on every trial build of the speed grade, which
        is that release's own work
-     - Open: the speed grade's floorplan checks have not run. Main's top
-       now starts at 53.9%, 0.6 points inside the window, since synthesis
-       builds it at high effort (run r13)
+     - Open: the speed grade's floorplan checks have not run. Main's top,
+       synthesized at high effort, starts at 53.9%, 0.6 points below the
+       window's upper edge (run s17)
    * - G6
      - The sizes counted the drain at two map reads a cycle, on both
        ports, where the RTL reads one in each cycle that the pass leaves

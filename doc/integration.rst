@@ -337,7 +337,7 @@ It is a new mask set, and every layer may differ from release 1.5's.
 The main line after release 1.6 mends three faults of its top's resets
 (Caerleon-ROC Functional Specification, sections 8.1 and 8.2) and is laid
 out again and signed off, but not released. Its figures are those of run
-s15, and the figures below are release 1.6's.
+s17, and the figures below are release 1.6's.
 Release 1.5 (commit 2a9a12d) was a metal-only ECO on release 1.4's top,
 and release 1.4 is commit d8f173c (run s08). Release 1.0 (commit
 2aef2e3, 3,114.24 x 1,549.80 um) had another outline.

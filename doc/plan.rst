@@ -94,9 +94,11 @@ is held inactive by test_mode. Only test_clk is defined in that mode.
 ===============================
 
 Every reset asserts asynchronously and is released by a two-flop
-synchronizer wrapper in its domain's own clock. The domains are listed in
-the following table. The effect of each reset, alone or with others, is
-given in the Caerleon-ROC Functional Specification, sections 8.1 and 8.2.
+synchronizer wrapper in its domain's own clock. The coefficient SRAM path
+takes the core reset through two clk_core flops (Caerleon-ROC Functional
+Specification, section 8.2). The domains are listed in the following table.
+The effect of each reset, alone or with others, is given in the
+Caerleon-ROC Functional Specification, sections 8.1 and 8.2.
 
 ============  ===========================  ==============  =====================
 Domain        Source                       Clock           Release synchronizer
@@ -110,10 +112,12 @@ Through bus   rst_sys_n                    clk_sys         Spine, west third
 ============  ===========================  ==============  =====================
 
 Each toggle crossing (the sample crossing and the register bridge) has a
-half in each clock. A half is never cleared by the other domain's reset.
-It sees a two-flop synchronized copy of that reset, which arrives before
-any toggle change can, because the toggle passes three flops. The
-crossings' held-sample and held-command flops have no reset.
+half in each clock. A half sees a two-flop synchronized copy of the other
+domain's reset, and no other flop of the half is cleared by that reset. The
+copy arrives before any toggle change can, because the toggle passes three
+flops. The sample front's copy of the core reset is also cleared by the
+core reset, so that it asserts while clk_adc is stopped. The crossings'
+held-sample and held-command flops have no reset.
 
 A slot is stopped and restarted by roc_clk_rst in the order given in
 Caerleon-ROC Ports and Registers, section 4. A stopping slot finishes
@@ -248,11 +252,11 @@ height is a macro, its 40 um halo and 111 rows of 3.78 um (419.58 um).
 
 The outlines were refitted to the gated netlists with four direct lags
 for release 1.1. A slot's rows hold its scan-inserted netlist of
-315,600 um2 at a starting utilization of 52.0%. The spine and stubs hold
-the top's 293,700 um2 at 54.3% of 540,699 um2 of free rows (run s04).
-The mended reset paths after release 1.6 added 1,399 um2 to the top and
-took it to 54.51%, so synthesis builds the top at its high effort, which
-meets the same clock in 3,182 um2 less and starts at 53.9% (run r13).
+315,600 um2 at a starting utilization of 52.0% (run s04). Synthesis
+builds the slot at its medium effort and the top at its high effort. The
+top's scan-inserted netlist fills 53.9% of the 540,699 um2 of free rows of
+the spine and stubs at the start, within the floorplan check's window of
+54.0 +- 0.5 (run s17).
 The first-cut estimate of this plan, made from assumed cell areas before
 synthesis, was a slot of about 1,450 x 620 um and a die of about 3,020 x
 1,420 um. The specification's die-area limits now follow the refitted
@@ -550,21 +554,19 @@ adc, APB and system domains 0.14 to 0.23 ns ahead of the core domain at
 the slow corner, so their muxes' test clock inputs are delayed to the core
 domain's mean arrival. The trial builds and their figures are in run r11.
 
-The own-flop spread still moved with the placement: the top's builds of
-run r11 gave 0.162 to 0.434 ns, and run s16's 0.279 ns, because the
-routed arrivals of single gated subtrees came out up to 0.15 ns later,
-against the others, than the tree step estimated. The top's ECO stage
-therefore balances the top's own clk_core registers on its own
-extraction after routing (run r13). It resizes the tree's buffers and
-inverters one step at a time, up on the paths to the latest registers and
-down on those to the earliest, aiming at a spread of 0.15 ns, with the
-latest register no later, the SRAM lead within 0.07 ns and no new slew or
-load fault. Cells that also feed an SRAM or a slot stay as built, and a
-resized cell that legalization would move more than 10 um keeps its old
-size and place. Each round is judged on a new extraction and taken back
+The routed arrivals of single gated subtrees can come out up to 0.15 ns
+later, against the others, than the tree step estimates, so the top's ECO
+stage balances the top's own clk_core registers on its own extraction
+after routing. It resizes the tree's buffers and inverters one step at a
+time, up on the paths to the latest registers and down on those to the
+earliest, aiming at a spread of 0.15 ns, with the latest register no
+later, the SRAM lead within 0.07 ns and no new slew or load fault. Cells
+that also feed an SRAM or a slot stay as built, and a resized cell that
+legalization would move more than 10 um keeps its old size and place.
+Each of up to three rounds is judged on a new extraction and taken back
 unless it narrows the spread without worsening the other clock figures.
-On run s16's layout it brought the spread from 0.279 to 0.150 ns and
-test_clk over every sink from 0.289 to 0.228 ns.
+On main's layout the top's own flops spread 0.157 ns at the slow corner
+(run s17).
 
 From release 1.6 the project's own clock-tree check holds three figures
 at the slow and the fast corner, tighter than the specification's limits

@@ -619,16 +619,16 @@ rst_adc_n rises.
 -------------------------------
 
 Each toggle crossing (the sample crossing and the register bridge) has a
-half in each clock. A half is never cleared by the other domain's reset.
-Instead it sees a synchronized copy of that reset, which reaches it before
-any change of the toggle can, because the toggle passes three flops and the
-reset copy two. While the copy is asserted the half accepts no transfer,
-and its previous-toggle flop follows the synchronized toggle. The sample
-front's copy of the core reset is also cleared by the core reset itself,
-so it asserts at once even while clk_adc is stopped, and is released by
-its two clk_adc flops. The crossings' held-sample and held-command flops
-have no reset. So a reset of one side never makes the other side see
-a transfer that was not sent, or repeat the last one.
+half in each clock. A half sees a synchronized copy of the other domain's
+reset, and no other flop of the half is cleared by that reset, which
+reaches it before any change of the toggle can, because the toggle passes
+three flops and the reset copy two. While the copy is asserted the half
+accepts no transfer, and its previous-toggle flop follows the synchronized
+toggle. The sample front's copy of the core reset is also cleared by the
+core reset itself, so it asserts at once even while clk_adc is stopped, and
+is released by its two clk_adc flops. The crossings' held-sample and
+held-command flops have no reset. So a reset of one side never makes the
+other side see a transfer that was not sent, or repeat the last one.
 
 The effect of each reset alone is listed in the following table.
 
