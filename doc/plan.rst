@@ -807,7 +807,10 @@ test=resets           Each reset alone at 250 ns, at each core-cycle offset of
                       a sample period at both transfer-toggle levels (69 x 2
                       at 7.142 ns, 79 x 2 at 6.25 ns) and in each APB phase,
                       with clk_adc running and stopped, then an access in the
-                      first cycle after release
+                      first cycle after release. A last core reset after
+                      every slot has run and restarted brings each slot
+                      register back to its reset value, the sticky counters
+                      included
 test=reset_all        All resets together at 250 ns from a random start state.
                       Core resets with every slot running, mid-record and in
                       the cycle where the slots fold a code index

@@ -256,6 +256,13 @@ fails = "bench:run/test=reset_all,seed=7"
 patch = "tests/cases/fault_top5_outvalid_hold.patch"
 fails = "bench:run/test=resets"
 
+# RESTART_MAX keeps the longest restart of the runs before a core reset.
+# The core reset at the end of the run, after every slot has restarted,
+# must read it zero.
+[[fault]]
+patch = "tests/cases/fault_restart_max_hold.patch"
+fails = "bench:run/test=resets"
+
 # Planted slow drains, each against the drain model of the named run
 # Port B never takes a drain read
 [[fault]]
