@@ -472,8 +472,18 @@ markers, and the slack is the worst of every mode and corner.
      - 0
      - 0
      - 364,976, 338,870
+   * - s18
+     - both
+     - signoff, main
+     - 0a6f1c9
+     - +0.862, +0.640
+     - 0.000
+     - +0.071, +0.040
+     - 0
+     - 0
+     - 364,976, 338,870
 
-The r06, s03, r07, s04, s05, s06, s07, r09, r10, s08, s09, s10, s11, t01, s12, r12, s13, s15 and s17 rows give the
+The r06, s03, r07, s04, s05, s06, s07, r09, r10, s08, s09, s10, s11, t01, s12, r12, s13, s15, s17 and s18 rows give the
 slot's figure and then the top's, the r06 row from the layout flow's own reports and the r07
 row from the sign-off's timing group alone. The s07 row gives the ECO
 levels. Run r07 was made on the working tree
@@ -504,7 +514,10 @@ rebuilt the top alone with a smaller mend in the build of run s15 and was
 stopped in the own checks. The r13 row gives the ECO stage's repaired
 state of the top synthesized at high effort, from the flow's own report,
 whose trials of the clock balance ran on run s16's layout and that top.
-Run s17 signed off main with both, from a clean checkout.
+Run s17 signed off main with both, from a clean checkout. Run s18 signed
+off main again with the testbench's core reset check of the per-slot
+registers and its planted fault, on the same build files and with the
+same final DEFs.
 
 The top's clock figures of run r11's trial builds and of the release
 build are listed in the following table, at slow and fast: the spread of
@@ -782,3 +795,8 @@ The record of each run that decided something is listed below.
        signed off from a clean checkout at both levels, with the 6.25 ns
        bench and faults; every own check passes, and a CI dry run passes
        all 8 steps
+   * - s18
+     - s18_signoff.rst
+     - Main signed off again with test=resets ending in a core reset that
+       every per-slot register must follow, and the planted fault of a
+       RESTART_MAX kept through it, caught at both periods
